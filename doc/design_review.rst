@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was read against the requirements alone, by reading only, before the RTL was written. Each finding below
+was shown with a failing case, and the plan was changed where a fix is given. The last column names the bench run,
+project script or layout run that covers the finding. Bench runs are the ``+test=NAME`` entries of
+``design.json``; run records are in ``runs/``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One clock gate per lane, held off until the next round, freezes or corrupts the next round's first words,
+       which already sit in the stages ahead of the loop. A stop at word 10 let words 11 to 14 drain into the sum
+       (count 15 instead of 11).
+     - serious
+     - Every word carries a valid bit and a round-start bit. The stop sets a stopped flag that holds only the sum
+       and count, whose clock gate follows it. The front stages are gated by valid bits only.
+     - bench run ``stops`` (stops at words 0, 1 and 52 to 59 in every lane, back-to-back rounds); unit bench
+       ``tb/psa_lane_tb.sv``
+   * - R2
+     - The lane-count rule picked four or five lanes from a realistic cell count, which breaks the macro count and
+       the 6,000-cycle bound.
+     - serious
+     - ``LANES`` is 6 in the block. The RTL accepts 4 to 7. The planned size follows the first synthesis.
+     - cell count by unit in ``doc/plan.rst``; ``scripts/run_lanes.sh`` runs LANES = 4 and 7 against the model
+   * - R3
+     - A grid-size packet accepted at once rewrote the single grid register while an earlier group waited, so the
+       engine and the fetch block disagreed on every later pass. The matrix had the same fault.
+     - serious
+     - A group takes the grid size in force at its first event and carries it. A matrix packet waits until ingest
+       has finished every earlier event.
+     - bench runs ``config`` (600, 48, 600 between groups, G = 1, G = 50) and ``biggrid`` (G = 4096)
+   * - R4
+     - An open group of two events waited forever for an unrelated later packet.
+     - serious
+     - A header-only group-end packet closes a group. The trigger block must close every group of fewer than four.
+     - bench run ``groups`` (groups of one to three closed by flag and by packet, and an open group that gives no
+       result until it is closed)
+   * - R5
+     - A reset in mid-traffic was undefined at the ports, a registered tready accepted a beat as reset took hold,
+       and gated registers missed a one-cycle reset.
+     - serious
+     - ``rst_n`` is registered and spread by a pipelined tree. Every tready is low from a flop during reset, every
+       clock gate is enabled in reset, and the specification states the minimum length and what is lost.
+     - bench runs ``reset_event``, ``reset_pass`` and ``reset_result`` (minimum-length and longer resets, access in
+       the first cycle after reset); four-state check ``make xcheck``
+   * - R6
+     - SRAM DIN, BM and ADDR hold (about 1.0 ns slow, 0.4 ns fast) fails against a flop clock-to-output of 0.35 and
+       0.15 ns with a balanced tree.
+     - serious
+     - The macro clock pins lead their driving flops, sized from hold. MEN and WEN flops sit next to the pins.
+     - routed hold at the macro pins at the slow and fast corners, and the lead of each macro clock pin in the
+       insertion-delay report (``runs/``)
+   * - R7
+     - A group of two or three events is bound by the basis port (720 beats per chunk), not by the search.
+     - moderate
+     - The specification states max(240 N, 720) cycles per chunk and takes the throughput figure from groups of
+       four.
+     - bench run ``groups`` (rate of groups of two and three)
+   * - R8
+     - The cell estimate was low, and 576 matrix bits on hold multiplexers cost 1,152 cells alone.
+     - moderate
+     - The estimate was raised to about 32,600 cells and the matrix registers sit behind the ingest clock gate.
+     - cell count by unit at the first synthesis, in ``doc/plan.rst``
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With ``res_tready`` registered at its pin and ``res_tvalid`` straight from a flop, the output flop cannot
+       tell an accepted result from a refused one, so a result is either offered twice or lost.
+     - serious
+     - ``res_tready`` is not registered. It steers the next state of the ``res_tvalid`` and ``res_tdata`` flops
+       directly, within its 3.3 ns input budget.
+     - bench runs ``random`` and ``reset_result`` (random ``res_tready``, output held stable while refused)
+   * - S2
+     - After an engine reset the fetch block still counts the events of the group that was open, so its grouping
+       and grid size run one pass out of step with the engine's.
+     - serious
+     - The integration rules require the fetch block, on every engine reset, to drop its open group and pending
+       passes and return to a grid of 4 x LANES points, and the trigger block to resend its configuration.
+     - ``doc/interface.rst`` and ``doc/integration.rst``; reset bench runs restart both drivers that way
+   * - S3
+     - ``tready`` cleared through the registered reset falls one or more cycles after ``rst_n`` is sampled low, so a
+       header offered in that window is accepted and then lost.
+     - serious
+     - The tready and ``res_tvalid`` flops are cleared directly from the ``rst_n`` pin and held low until the last
+       stage of the reset tree has released.
+     - bench runs ``reset_event``, ``reset_pass``, ``reset_result`` (no transfer while in reset)

@@ -1,0 +1,219 @@
+PSA engine plan
+===============
+
+The PSA engine finds, for each event of one HPGe crystal, the grid point whose stored basis signal gives the
+lowest chi-square against the event's six corrected traces. It is one flat block on IHP SG13G2 clocked at
+120 MHz. Six lanes each compare one grid point per 60-cycle round. Each lane reads its own basis bank, and a
+trace word is broadcast to all of them. The ports, packets and results are specified in ``doc/interface.rst``.
+This document covers the units, the pipeline, the memories, clocking, test, the floorplan and the budgets behind
+them.
+
+Data flow
+---------
+
+::
+
+    evt --> packet decoder --> ingest --> trace buffer --> trace broadcast --+
+                                                                            v
+    bas --> loader --> banks 0..LANES-1 ---------------------------> lanes 0..LANES-1
+                                                                            |
+    res <-- result formatter <-- best table <-- reduction <-----------------+
+                 sequencer: groups, rounds, addresses, bank and slot handover
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Clock gate
+   * - stream input
+     - ``psa_stream_in``
+     - pin flops and a four-entry FIFO for the event and basis ports
+     - no
+   * - packet decoder
+     - ``psa_packet``
+     - packet types, payload padding, grouping, grid size per group, matrix hand-over
+     - no
+   * - ingest
+     - ``psa_ingest``
+     - matrix registers, raw event buffer, crosstalk sum, gain, rounding, trace-buffer writes
+     - yes
+   * - loader
+     - ``psa_loader``
+     - basis beats into bank halves, pass and chunk counting
+     - yes
+   * - sequencer
+     - ``psa_sequencer``
+     - group and round schedule, trace and bank reads, broadcast
+     - no
+   * - lane
+     - ``psa_lane``
+     - one grid point per round, the one-cycle loop
+     - yes, one per lane
+   * - reduction
+     - ``psa_reduce``
+     - minimum over lanes, best table, pair counts
+     - no
+   * - result formatter
+     - ``psa_result``
+     - result beats in event order
+     - no
+   * - wrappers
+     - ``psa_sram``, ``psa_clock_gate``
+     - the two-port SRAM with BIST tied off, and the ``sg13g2_slgcp_1`` gate with its test enable on ``scan_en``
+     -
+
+Operation
+---------
+
+Events arrive grouped. A group holds one to four events and is searched against one basis pass. While a group is
+searched from one half of the trace buffer, ingest fills the other half with the next group. The basis pass is
+cut into chunks of 4 x LANES points. The loader fills one half of every bank while the lanes search the other.
+
+For each chunk, slot and event, in that order, the sequencer runs one round of 60 cycles. In every cycle of a
+round the trace buffer gives one word (two samples) of the event, and each bank gives the same word of its own
+point. A lane subtracts, squares and accumulates both samples, and stops as soon as its sum reaches the event's
+best so far. At the end of a round the reduction takes the smallest sum of the lanes that did not stop and writes
+it, with its grid index, into the event's entry of the best table. When a group's last round has been reduced,
+its results leave in event order.
+
+Throughput
+~~~~~~~~~~
+
+A chunk of a group of four takes 4 slots x 4 events x 60 cycles = 960 cycles, while its 4 x 6 x 30 = 720 basis
+beats arrive, so the basis port is 75% busy. A grid of 600 points is 25 chunks, which gives 24,000 cycles per
+group and 6,000 cycles per event. Rounds must follow each other with no idle cycle, across slot, chunk and group
+boundaries, because the specification's bound of 6,000 cycles has no margin. A group of N < 4 events is bound by
+the basis port and takes max(240 N, 720) cycles per chunk.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The read addresses are registered first. Each SRAM output is captured in a flop at the macro's pin edge, because
+the macro's clock-to-output is 6.6 to 6.9 ns at the slow corner. The lane then forms the two residuals, squares
+them over two stages and adds them in the loop. The loop is one cycle. It holds the three-input saturating add,
+the compare with the best and the stop. Saturation keeps the sum out of carry-save form, and the pair count in the
+result depends on the exact stop cycle, so the loop cannot be split.
+
+Every word carries a valid bit and a round-start bit. Near the end of a round the stages ahead of the loop
+already hold the next round's first words, so those stages are gated by the valid bits only. The stop sets the
+lane's stopped flag, which holds the sum and count and turns off their clock gate. The remaining words of that
+round are dropped at the loop, and the next round-start word clears the flag.
+
+Memories
+--------
+
+All seven memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um, every pin on one long edge).
+Port A writes and port B reads. The BIST inputs are tied inactive because memory test belongs to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Written by
+     - Read by
+     - Address
+   * - trace buffer
+     - ingest
+     - sequencer, broadcast to every lane
+     - 64 x slot + word, slot = 4 x half + event
+   * - bank 0 to 5
+     - loader
+     - its own lane
+     - 256 x bank half + 64 x slot + word
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, in both modes. The functional mode runs at 8.333 ns and the scan shift mode at 40 ns
+with ``scan_en`` held high. Gated clocks come from ``sg13g2_slgcp_1`` cells on the lanes, ingest and the loader.
+Their test enable is ``scan_en``, so every gate is transparent in shift.
+
+The tree must reach every flop and all fourteen macro clock pins within 2.7 ns at the slow corner. The macro
+inputs need a long hold (DIN, BM and ADDR about 1.0 ns at the slow corner and 0.4 ns at the fast one) against a
+flop clock-to-output of about 0.35 and 0.15 ns. We therefore clock the macro pins ahead of the flops that drive
+them, by about 0.8 ns at the slow corner, and let delay cells cover the rest. The lead also gives time back to
+the SRAM output paths. MEN and WEN have positive setup times (0.31 to 0.85 ns at the slow corner), so their flops
+sit next to the pins. The lead is built after the tree, not written as SDC latency.
+
+``rst_n`` is synchronous. It is registered at its pin, registered once more, and then reaches one reset flop per
+unit. Units are therefore reset three edges after ``rst_n`` is first sampled low. The tready flops and the
+``res_tvalid`` flop are cleared straight from the pin and stay low until the last stage has released, so no port
+accepts a transfer while the logic behind it is in reset. Every clock gate is enabled in reset.
+
+Test
+----
+
+The block has full scan with six chains of roughly equal length, stitched by location after the first global
+placement. Scan flops are ``sg13g2_sdfrbpq_1``. The scan ports are declared in the RTL, with ``scan_out`` tied low
+until the chains are stitched.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - clock period
+     - 8.333 ns (120 MHz) at slow, 1.08 V, 125 C
+     - specification
+   * - uncertainty
+     - 0.25 ns setup, 0.05 ns hold
+     - specification
+   * - on-chip variation
+     - 5% early and late on cells and nets
+     - specification
+   * - event and other west inputs
+     - 3.3 ns from the mean clock arrival
+     - specification
+   * - result and other west outputs
+     - 3.7 ns
+     - specification
+   * - basis port, both ways
+     - 4.5 ns
+     - specification
+   * - insertion delay
+     - at most 2.7 ns to every flop and SRAM clock pin at the slow corner
+     - specification
+   * - scan shift
+     - 40 ns, 40% of the period on every port
+     - specification
+
+Every port is registered at its pin except ``res_tready``, which must steer the output flops in the same cycle.
+Its path is one gate level into the ``res_tvalid`` and ``res_tdata`` flops, well inside the 3.3 ns budget.
+
+Floorplan
+---------
+
+The die is a roughly 3:2 rectangle whose core gives a starting utilization of 53%, counted as standard-cell area
+after the scan swap plus macro area. Event and result pins are on the west edge, facing the trigger block, with
+``clk`` and ``rst_n`` at its middle and the scan pins below. The basis pins are on the north edge over the west
+half, toward the fetch block.
+
+::
+
+    +-------------------------------------------------------------------+
+    |                 loader                                            |
+    |           | bank 0  R0, pins south     | bank 1  R0, pins south   |
+    |  packet   | channel 1: lanes 0 and 1 above, lanes 2 and 3 below   |
+    |  ingest   | bank 2  MX, pins north     | bank 3  MX, pins north   |
+    |  trace    | bank 4  R0, pins south     | bank 5  R0, pins south   |
+    |  buffer   | channel 2: lanes 4 and 5                              |
+    |  sequencer, reduction, result                                     |
+    +-------------------------------------------------------------------+
+
+Each bank faces its lane across a channel, because the 32 data pins of a bank are spread over its 685 um edge and
+each output needs its capture flop close by. The trace buffer sits at the west mouths of the two channels, so the
+broadcast reaches both from one place. A vertical gap of at least 60 um separates the two bank columns, since the
+macros block Metal1 to Metal4 and only Metal5 crosses them.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps that also cross the macros and meet their Metal4 supply pins, and
+TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the top, which feeds the block where its
+TopMetal2 straps cross the block's TopMetal1 straps. The static drop limit is 3% per rail.

@@ -1,0 +1,59 @@
+# PSA engine, flat block on IHP SG13G2: the specification's targets
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling: twice the estimate of about 30,000 cells
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, 120 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift, 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# basis port: fetch block across the die, both directions
+[[timing.port]]
+name = "bas_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# west edge: event, result, reset and scan ports face the trigger block
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan shift: every port against the 40 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# throughput: 600 grid points, six lanes, steady state
+[[goal]]
+figure = "bench_event_cycles"
+max = 6000
