@@ -1,0 +1,394 @@
+PSA engine interface
+====================
+
+The engine receives events and in-band configuration on one AXI4-Stream port,
+basis signals on a second one, and returns one result word per event on a third.
+All three run on ``clk`` (120 MHz), the only clock. Events are grouped by the
+engine from the stream alone, and the basis fetch block sends one pass over the
+grid for every group. The reference model (``model/psa_model.py``) follows
+these rules bit for bit.
+
+Ports
+-----
+
+======================= ===== ===== =====================================================
+port                    dir   width notes
+======================= ===== ===== =====================================================
+``clk``                 in    1     120 MHz
+``rst_n``               in    1     active low, synchronous, registered at the pin
+``evt_tdata``           in    64    event stream
+``evt_tvalid``          in    1
+``evt_tlast``           in    1     last beat of a packet
+``evt_tready``          out   1
+``bas_tdata``           in    64    basis stream
+``bas_tvalid``          in    1
+``bas_tlast``           in    1     last beat of a pass, accepted and ignored
+``bas_tready``          out   1
+``res_tdata``           out   64    result word
+``res_tvalid``          out   1
+``res_tready``          in    1     not registered, see below
+``scan_en``             in    1     high in scan shift, low in function
+``scan_in``             in    6     scan chain inputs, connected in the layout
+``scan_out``            out   6     scan chain outputs, tied low in the RTL
+======================= ===== ===== =====================================================
+
+The block has a parameter ``LANES`` (6 in this block, 4 to 7 accepted by the
+RTL). Every stream follows AXI4-Stream: a beat moves at a rising edge where
+``tvalid`` and ``tready`` are both high, a source holds ``tdata`` and ``tlast``
+stable while ``tvalid`` waits for ``tready``, and ``tvalid`` never waits for
+``tready``.
+
+Every data and handshake input is captured in a flop at its pin, and every output
+comes straight from a flop. The exception is ``res_tready``, which steers the next
+state of the ``res_tvalid`` and ``res_tdata`` flops directly. A registered copy
+would let the engine drop or repeat a result in the cycle after the sink lowers
+``res_tready``, so we give it the west input budget into that logic instead.
+``scan_en`` is a static mode input that drives the clock gates and the scan
+flops, and it is not registered either.
+
+Port budgets count from the mean clock arrival at the registers.
+
+================================================ ========== ===============
+ports                                            mode       budget
+================================================ ========== ===============
+west inputs (``evt_*``, ``res_tready``,          func       3.3 ns input
+``rst_n``, ``scan_en``, ``scan_in``)
+west outputs (``evt_tready``, ``res_*``,         func       3.7 ns output
+``scan_out``)
+basis port (``bas_*``), inputs and               func       4.5 ns
+``bas_tready``
+every port                                       shift      16 ns (40% of 40 ns)
+================================================ ========== ===============
+
+Event stream packets
+--------------------
+
+Every packet is a header beat followed by payload beats, and it ends with the
+beat that has ``evt_tlast`` set. The header gives the type in bits [63:60].
+Header bits not listed here are reserved and ignored.
+
+====== ============ ========================================= ======================
+type   packet       header fields                             payload
+====== ============ ========================================= ======================
+0      event        gain [15:0] (Q4.12 unsigned),             30 beats of samples
+                    group-end flag [16]
+1      matrix       none                                      9 beats of coefficients
+2      grid size    G - 1 in [11:0]                           none
+3      group end    none                                      none
+4..15  unknown                                                dropped through tlast
+====== ============ ========================================= ======================
+
+An event has six traces of 20 samples (core, hit segment, neighbors 1 to 4). The
+payload is trace-major, so sample n of trace t sits in beat 5t + n/4, in the
+16-bit lane n mod 4 at bits [16k+15:16k] (k = n mod 4). A sample is 14-bit two's
+complement in bits [13:0] of its lane, and bits [15:14] are ignored.
+
+The engine always sees exactly 30 payload beats per event. A short payload is
+padded with zero beats, a long one is cut after beat 30 and the rest is dropped up
+to ``tlast``. An event header with ``tlast`` set has an all-zero payload and still
+gives a result. Every event header gives exactly one result.
+
+A matrix payload holds the 36 Q1.15 coefficients ``C[i][j]`` of the crosstalk
+matrix, four per beat, lowest lane first. Beat k, lane q holds coefficient number
+4k + q, which is row i = (4k + q) / 6 and column j = (4k + q) mod 6. Row i gives
+corrected trace i. A short matrix packet writes only the coefficients it carries
+and the others keep their values. Beats after the ninth are dropped.
+
+A grid-size packet sets G from bits [11:0] plus one, so G is 1 to 4096. Its
+payload beats, if any, are dropped. A group-end packet is a header alone, and its
+payload beats, if any, are dropped as well. Unknown types are dropped up to
+``tlast`` and have no other effect, so they neither close nor open a group.
+
+Groups
+------
+
+A group is one to four consecutive events. It is searched as one unit against
+one basis pass, and its results leave in event order. An open group closes:
+
+* after its fourth event,
+* after an event whose group-end flag is set,
+* at a group-end packet,
+* before a matrix packet or a grid-size packet.
+
+A group-end packet with no open group does nothing. There is no time-out, so an
+open group gives no result until one of these closes it.
+
+A group takes the grid size in force at its first event, in stream order, and
+keeps it. A grid-size packet therefore applies to groups whose first event comes
+after it, and it takes effect in the decoder at once, whatever earlier groups are
+doing. A matrix packet applies to the events after it. The decoder holds it until
+ingest has finished every earlier event, and the event stream stalls meanwhile.
+
+For example, the stream ``grid(600) event event(flag) grid(48) event matrix event
+group-end`` forms three groups: two events at G = 600, one at G = 48 with the old
+matrix, and one at G = 48 with the new matrix.
+
+Basis stream
+------------
+
+The fetch block sends one pass per group, in group order. A pass
+is ceil(G / (4 x LANES)) chunks, and a chunk holds 4 x LANES grid points in
+120 x LANES beats (720 beats at six lanes). Inside chunk c, beat b is ::
+
+    b = (p * 30 + w) * LANES + l
+
+for slot p (0 to 3), word pair w (0 to 29) and lane l (0 to LANES - 1). The beat
+holds samples 4w to 4w + 3 of point (c, p, l), counted trace-major over the six
+traces as in an event payload (flattened sample s = 20t + n), with sample 4w + k
+in lane k at bits [16k+15:16k]. A sample is 14-bit two's complement in bits
+[13:0], and bits [15:14] are ignored. Point (c, p, l) has grid index
+(4c + p) x LANES + l. Points with an index of G or more take no part, so the
+content of padding points is free.
+
+At six lanes, beats 0 to 5 carry samples 0 to 3 of points 0 to 5, beat 6 carries
+samples 4 to 7 of point 0, beat 180 starts slot 1 with point 6, and chunk 1 starts
+at beat 720 with point 24. G = 600 takes 25 chunks (18,000 beats), G = 50 takes 3
+chunks with points 50 to 71 unused, and G = 4096 takes 171 chunks (123,120
+beats).
+
+The engine frames passes by count from each group's G and ignores ``bas_tlast``.
+A pass of the wrong length therefore misaligns every later pass, and the engine
+cannot detect it. Results stay wrong until both blocks are reset together.
+
+Basis beats that arrive before any group is open wait. The loader starts a pass
+only once the decoder has accepted the first event header of its group, and
+``bas_tready`` stays high only while the basis input FIFO (4 entries behind the
+pin stage) has space.
+
+Arithmetic
+----------
+
+Ingest corrects crosstalk and applies the gain, with exact products and sum and a
+single rounding at the output. The treatment of coefficient quantization and
+product round-off follows Finite Word Length Effects in IIR Filters, section
+2.2.2. With x[j][n] the sign-extended 14-bit sample of trace j and g the gain::
+
+    y[i][n] = sum over j of C[i][j] * x[j][n]           (exact, |y| < 2^31)
+
+    z[i][n] = sat16(floor((y[i][n] * g + 2^26) / 2^27))
+
+This rounds half up, toward plus infinity. For example, with C[0][0] = 0x4000
+(0.5) and g = 0x1000 (1.0), a sample of 3 gives z = 2 and a sample of -3 gives
+z = -1. sat16 clamps to -32768 and 32767. With the reset matrix (0x7FFF on the
+diagonal) and g = 0x1000, z equals x for every 14-bit sample.
+
+Word 10t + n/2 of an event's trace-buffer slot holds z[t][n] in [15:0] and
+z[t][n+1] in [31:16] (n even). Bank word 2w + h of a point holds its samples
+4w + 2h in [15:0] and 4w + 2h + 1 in [31:16]. Word w of the trace and word w of
+the point therefore hold the same two sample positions.
+
+The search runs one round per chunk c, slot p and event e, in that order. In a
+round, each enabled lane l compares point (c, p, l) with event e, word by word
+for w = 0 to 59:
+
+1. For both halves, r = z - b, where b is bits [13:0] of the basis sample sign
+   extended (r is 17-bit signed).
+2. Each r is squared and shifted right by 6 (floor).
+3. Both terms are added to the 32-bit sum, which saturates at 2^32 - 1.
+4. If the sum is now at least the event's best (as it stood when the round
+   started), the point stops.
+
+A point that stops at word w has a pair count of w + 1. A point that runs to the
+end has a pair count of 60 and is a candidate, and its sum is below the best.
+The reduction takes the candidate with the smallest sum, the lower lane on a tie,
+and it replaces the event's best sum and index with that sum and the point's grid
+index. A later point whose final sum equals the best stops (at word 59 or
+earlier) and is no candidate, so ties go to the lower grid index overall. The
+event's count adds the pair count of every enabled point and saturates at
+2^20 - 1. A point with an index of G or more takes no part and adds nothing.
+
+Every event of a group starts at best 2^32 - 1, index 0 and count 0. A round for
+event e starts only when e's best includes every earlier round of e.
+
+Two saturations cannot be reached with legal operands, so a testbench cannot hit
+them. The largest term is floor(40959^2 / 64) = 26,213,120, so a full round sums
+to at most 3,145,574,400, below 2^32 - 1. This also means the first round of an
+event never stops. The largest count is 60 x 4096 = 245,760, below 2^20 - 1.
+Because point 0 always takes part, the first round always gives a candidate and
+the index always names a real point.
+
+Results
+-------
+
+One result word leaves per event, in event order across all groups.
+
+========== ============ ===========================================
+bits       field        content
+========== ============ ===========================================
+[63:52]    index        grid index of the best point
+[51:20]    chi-square   best sum
+[19:0]     count        pair count over every enabled point
+========== ============ ===========================================
+
+Memory maps
+-----------
+
+The trace buffer is one 512 x 32 two-port SRAM with eight slots of 64 words.
+Slot s = 4h + e holds event e of a group in half h, at address 64s + w for
+word w (0 to 59). Groups alternate halves, starting with half 0 after reset.
+
+Each lane has its own 512 x 32 bank. Word w of slot p in bank half h is at
+address 256h + 64p + w. Chunks alternate bank halves across group boundaries,
+starting with half 0 after reset.
+
+Ordering and common resources
+-----------------------------
+
+The order of results is fixed. Everything else that can meet on one resource is
+listed here with its outcome, or with the note that the order is free.
+
+============================================ =============================================
+situation                                    outcome
+============================================ =============================================
+matrix packet while earlier events are       Held in the decoder until ingest has finished
+still in ingest                              every earlier event. The event stream stalls.
+                                             Earlier events use the old matrix.
+matrix packet while earlier groups are       No wait for the search, which reads corrected
+searched                                     samples only.
+grid-size packet while earlier groups wait   Applied at once. Every group keeps the G it
+or are searched                              took at its first event.
+a group needs a trace-buffer half that is    Its first event header waits in the decoder
+still being searched                         until the last round of the older group has
+                                             read the half. The event stream stalls.
+the loader needs a bank half that is still   The loader waits until the last round of that
+being searched                               chunk has read the half. ``bas_tready`` falls
+                                             once the basis FIFO is full.
+``res_tready`` low while the best table      The best table holds two groups. The first
+is full                                      round of a third group waits for a free entry,
+                                             then trace and bank halves stay occupied and
+                                             both input streams stall. Nothing is lost,
+                                             and results resume in order.
+basis beat before any group is open          Waits in the basis FIFO. ``bas_tready`` stays
+                                             high only while the FIFO has space.
+the reduction writes one event's best while  Different entries, both take effect. The
+a round of another event reads the table     reading round gets its own event's best, which
+                                             already holds every earlier round of that
+                                             event. A round never reads an entry that is
+                                             still to be written, by the round-start rule.
+ingest writes the trace buffer while rounds  Always different halves, no conflict.
+read it
+the loader writes a bank while lanes read it Always different halves, no conflict.
+timing of the event stream against the       Free. Passes are paired with groups by order
+basis stream                                 alone.
+cycles in which a ``tready`` rises or falls, Free, within AXI4-Stream. A test must check
+and the cycle of each result                 order and content only, except for the
+                                             throughput figures below.
+two configuration packets in a row           Applied in stream order.
+the pass of a group that is still open       Loaded into free bank halves as it arrives.
+                                             The group's rounds start once it is closed
+                                             and its events are ingested.
+============================================ =============================================
+
+Throughput
+----------
+
+In steady state, a group of N events takes ::
+
+    max(240 * N, 120 * LANES)
+
+cycles per chunk. The first term is the search (4 slots x N events x 60 cycles)
+and the second is the basis port at one beat per cycle. At six lanes a group of
+four takes 960 cycles per chunk, which gives 24,000 cycles per group and 6,000
+cycles per event at G = 600, with the basis port 75% busy. This figure has no
+slack: rounds follow each other with no idle cycle, across chunk and group
+boundaries too. Groups of one to three at six lanes are bound by the basis port
+at 720 cycles per chunk (9,000 cycles per event for groups of two at G = 600).
+
+Steady state here means ``res_tready`` high, the basis source never idle while the
+engine can take a beat, and the event stream at least one group ahead. The first
+chunk of a run also waits for its own load (120 x LANES cycles) and the pipeline.
+
+Two cases depend on the RTL, and tests allow for them:
+
+* With N = 3 at six lanes the search and the load of a chunk take the same 720
+  cycles, so the handover of the bank halves adds a few cycles per chunk. A test
+  accepts up to 5% above 720.
+* A group of one must wait for the reduction between its rounds, so it takes at
+  least 4 x (60 + D) cycles per chunk, where D is the latency from a round's last
+  word to its best in the table. D must stay below 120 cycles, so at six lanes a
+  group of one stays at 720 cycles per chunk (a test accepts 2%). Where
+  4 x (60 + D) exceeds 120 x LANES (possible at four or five lanes), a group of one
+  takes within 10% of 4 x (60 + D) cycles per chunk.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the block has a single clock
+domain, so a reset of the block is the only reset. Its minimum length is one
+rising edge with ``rst_n`` low, and it may last any number of cycles.
+
+Let ``rst_n`` first be sampled low at edge k and first sampled high again at
+edge m (m = k + 1 for a minimum-length reset).
+
+=================================== ==============================================
+when                                what happens
+=================================== ==============================================
+edge k                              Transfers on every port still complete. A
+                                    result transferred here is delivered, and
+                                    input beats taken here are lost.
+from the cycle after edge k         ``evt_tready``, ``bas_tready`` and
+                                    ``res_tvalid`` are low, so no transfer
+                                    happens on any port.
+edges k + 3 to m + 2                Every unit is reset.
+edge m + 3                          Units run.
+cycle after edge m + 3              ``evt_tready`` and ``bas_tready`` rise.
+edge m + 4                          First possible input transfer.
+=================================== ==============================================
+
+A reset loses every event, packet in progress, open or waiting group, basis beat
+and pass in progress, and every result not yet transferred, including those held
+in the best table. The decoder then expects a header and the loader the first
+beat of a pass. Datapath registers and memory contents are not reset, and they
+are not visible at the ports. ``res_tdata`` is undefined while ``res_tvalid`` is
+low.
+
+================================ =============================================
+state                            after reset
+================================ =============================================
+crosstalk matrix                 identity, 0x7FFF on the diagonal, 0 elsewhere
+grid size                        G = 4 x LANES (24 at six lanes)
+open group                       none
+waiting and searched groups      none
+trace-buffer halves              both free, next group in half 0
+bank halves                      both free, next chunk in half 0
+best table                       empty
+``evt_tready``, ``bas_tready``   low until the cycle after edge m + 3
+``res_tvalid``                   low until a result is ready
+================================ =============================================
+
+Configuration state
+-------------------
+
+The engine has no software-visible registers. Configuration arrives in-band on
+the event stream and lives in the state below, which a test observes only
+through the results.
+
+==================== ============== ====================================================
+state                size           written by
+==================== ============== ====================================================
+matrix ``C[i][j]``   36 x 16 bits   matrix packets, coefficient by coefficient
+grid size            12 bits, G - 1 grid-size packets, taken by each group at its first
+                                    event
+open group           0 to 3 events  event headers, group-end packets and configuration
+                                    packets
+==================== ============== ====================================================
+
+Integration rules
+-----------------
+
+The trigger block and the basis fetch block see the same event stream, and the
+fetch block must apply exactly the same grouping rules to send one pass per
+group with the length given by the group's G. The following rules keep the two
+in step.
+
+* The trigger block must close every group of fewer than four events, with the
+  group-end flag or a group-end packet, because an open group waits without a
+  time-out.
+* After an engine reset, the trigger block restarts at a packet boundary and
+  resends its configuration (matrix and grid size) before any event, because the
+  engine has returned to the identity matrix and G = 4 x LANES.
+* After an engine reset, the fetch block restarts at a pass boundary, discards its
+  open group and any pending passes, and returns its grid size to 4 x LANES.
+  Both sides then agree on grouping again from the next packet.
+* Neither stream carries a tag, so nothing in flight at a reset can be recovered
+  and no stream can be resumed in the middle.

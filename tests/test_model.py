@@ -1,0 +1,155 @@
+"""Hand-worked checks of the reference model."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+import psa_model as model  # noqa: E402
+
+
+def zero_matrix():
+    return [[0] * 6 for _ in range(6)]
+
+
+def raw_with(values):
+    raw = [[0] * 20 for _ in range(6)]
+    for trace, value in values.items():
+        raw[trace][0] = value
+    return raw
+
+
+def zero_words():
+    return [(0, 0)] * 60
+
+
+# ingest
+
+def test_ingest_rounds_half_up():
+    # C[0][0] = 0.5 and unit gain: y = 16384 * 3 = 49152, y * 4096 + 2^26 = 2 * 2^27
+    matrix = zero_matrix()
+    matrix[0][0] = 0x4000
+    assert model.correct_sample(matrix, raw_with({0: 3}), 0x1000, 0, 0) == 2
+
+    # -1.5 rounds up to -1: -201326592 + 67108864 = -1 * 2^27
+    assert model.correct_sample(matrix, raw_with({0: -3}), 0x1000, 0, 0) == -1
+
+    # just below one half: 49152 * 4095 + 2^26 = 268386304, below 2 * 2^27
+    assert model.correct_sample(matrix, raw_with({0: 3}), 0x0FFF, 0, 0) == 1
+
+
+def test_ingest_saturates_at_both_ends():
+    # C[0][0] = C[0][1] = 0.5 and gain 8.0 give z = 4 * (x0 + x1)
+    matrix = zero_matrix()
+    matrix[0][0] = 0x4000
+    matrix[0][1] = 0x4000
+    gain = 0x8000
+    assert model.correct_sample(matrix, raw_with({0: 8191}), gain, 0, 0) == 32764
+    assert model.correct_sample(matrix, raw_with({0: 8191, 1: 1}), gain, 0, 0) == 32767
+    assert model.correct_sample(matrix, raw_with({0: -8192}), gain, 0, 0) == -32768
+    assert model.correct_sample(matrix, raw_with({0: -8192, 1: -1}), gain, 0, 0) == -32768
+    assert model.correct_sample(matrix, raw_with({0: -8191, 1: 1}), gain, 0, 0) == -32760
+
+
+def test_identity_passes_samples():
+    raw = [[(t * 20 + n) * 67 - 4000 for n in range(20)] for t in range(6)]
+    assert model.ingest(model.identity_matrix(), raw, 0x1000) == raw
+
+
+# lane
+
+def test_stop_at_word_zero():
+    # r = 80: 6400 >> 6 = 100 reaches the best of 100 at word 0
+    bank = zero_words()
+    words = [(80, 0)] + zero_words()[1:]
+    assert model.run_lane(words, bank, 100) == (100, 1, False)
+
+
+def test_stop_at_word_59():
+    bank = zero_words()
+    words = zero_words()[:59] + [(80, 0)]
+    assert model.run_lane(words, bank, 100) == (100, 60, False)
+
+    # r = 79: 6241 >> 6 = 97 stays below the best, so the point is a candidate
+    words = zero_words()[:59] + [(79, 0)]
+    assert model.run_lane(words, bank, 100) == (97, 60, True)
+
+
+def test_basis_sample_is_14_bit():
+    # 0xFFC0 holds -64 in bits [13:0], so r = 64 and 4096 >> 6 = 64 for each half
+    bank = [(0xFFC0, 0x3FC0)] + zero_words()[1:]
+    assert model.run_lane(zero_words(), bank, model.BEST_START) == (128, 60, True)
+
+
+# reduction and result
+
+def test_tie_goes_to_lower_lane():
+    results = [(50, 60, True), (40, 60, True), (40, 60, True), (30, 20, False)]
+    assert model.reduce_round(results) == (1, 40)
+    assert model.reduce_round([(10, 5, False)] * 3) is None
+
+
+def test_tie_in_a_full_run():
+    # LANES = 4, G = 4: lanes 1 and 2 hold the same point with one sample of 10 (sum 1)
+    # point 0: 120 * (10000 >> 6) = 18720, point 3: 120 * (40000 >> 6) = 75000
+    lanes = 4
+    points = [[100] * 120, [10] + [0] * 119, [10] + [0] * 119, [200] * 120]
+    grid = [points[index] if index < 4 else [0] * 120 for index in range(16)]
+    basis = []
+    for p in range(4):
+        for w in range(30):
+            for lane in range(lanes):
+                flat = grid[p * lanes + lane]
+                word = 0
+                for k in range(4):
+                    word |= (flat[4 * w + k] & 0xFFFF) << (16 * k)
+                basis.append((word, False))
+    events = [((2 << 60) | 3, True), ((1 << 16) | 0x1000, False)] + [(0, False)] * 29 + [(0, True)]
+    run = model.run(events, basis, lanes)
+    assert run.results == [(1 << 52) | (1 << 20) | 240]
+    assert [g.basis_beats for g in run.groups] == [480]
+    assert [(p.index, p.total, p.count) for p in run.points] == [(0, 18720, 60), (1, 1, 60), (2, 1, 60), (3, 75000, 60)]
+
+
+def test_count_saturates():
+    assert model.sat_count(1000) == 1000
+    assert model.sat_count(model.COUNT_MAX - 5 + 60) == 2**20 - 1
+    assert model.sat_sum(2**32 + 7) == 2**32 - 1
+
+
+def test_result_word_layout():
+    state = model.EventState(best=0x12345678, index=0xABC, count=0x54321)
+    assert model.result_word(state) == 0xABC1234567854321
+
+
+# packets
+
+def test_short_payload_is_padded():
+    payload = [0x0004_0003_0002_0001, 0xC005_4006_0007_3FFF]
+    traces = model.event_traces(model.fit_payload(payload))
+    assert traces[0][:8] == [1, 2, 3, 4, -1, 7, 6, 5]
+    assert traces[0][8:] == [0] * 12
+    assert all(value == 0 for row in traces[1:] for value in row)
+
+
+def test_long_payload_is_cut():
+    payload = [1] * 30 + [0xFFFF] * 5
+    assert model.fit_payload(payload) == [1] * 30
+
+
+def test_grouping_rules():
+    def event(flag=False):
+        return [((int(flag) << 16) | 0x1000, False)] + [(0, False)] * 29 + [(0, True)]
+
+    stream = []
+    stream += event() + event(flag=True)
+    stream += [(3 << 60, True)]
+    stream += event() + [((7 << 60), False), (0, True)] + event()
+    stream += [((2 << 60) | 47, False), (5, True)]
+    stream += event() * 4 + event()
+    stream += [((1 << 60), True)]
+    stream += event()
+    packets, _ = model.split_packets(stream)
+    decoded = model.decode(packets, 6)
+    assert [(len(g.events), g.points) for g in decoded.groups] == [(2, 24), (2, 24), (4, 48), (1, 48)]
+    assert [g.closed_by for g in decoded.groups] == ["flag", "grid-size packet", "fourth event", "matrix packet"]
+    assert len(decoded.open_group.events) == 1
