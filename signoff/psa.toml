@@ -24,3 +24,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the six chains are stitched by location after the first global placement"
+
+# Saturations that legal operands never reach
+[[coverage.exclude]]
+module = "psa_lane"
+text = ["assign next_sum = total[32] ? 32'hFFFF_FFFF : total[31:0];"]
+reason = "the 32-bit sum cannot saturate: a residual is at most 32767 + 8192 = 40959, so a term is at most floor(40959^2 / 64) = 26,213,120 and a round of 120 terms reaches at most 3,145,574,400, below 2^32 - 1"
+
+[[coverage.exclude]]
+module = "psa_reduce"
+text = ["assign count_total = count_sum[20] ? 20'hFFFFF : count_sum[19:0];"]
+reason = "the 20-bit count cannot saturate: an entry is cleared at its group's start and gains at most 60 pairs per point, so G = 4096 gives at most 245,760, below 2^20 - 1"
