@@ -1,0 +1,58 @@
+# Project checks beside the sign-off command, run by laypnr, poppy and KLayout's Python
+
+CHECKS_DIR ?= build/checks
+FINAL_DIR ?= build/psa/6_final
+CHECK_DATABASE ?= $(FINAL_DIR)/psa.odb
+CHECK_GDS ?= $(FINAL_DIR)/psa.gds
+CHECK_NETLIST ?= $(FINAL_DIR)/psa.v
+CHECK_SPEF ?= build/signoff/psa/parasitics/slow.spef
+CHECK_PNR ?= laypnr -exit -no_splash
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KIT_CELLS_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SCAN_MODELS := $(KIT_CELLS_VERILOG)/sg13g2_udp.v $(KIT_CELLS_VERILOG)/sg13g2_stdcell.v \
+               $(KIT_SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(KIT_SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# The netlist starts from X, and the kit's models run without their timing.
+SCAN_SIM ?= poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 4
+
+.PHONY: checks insertion-delay lane-slack check-tm2 scan-sim
+
+checks: insertion-delay lane-slack check-tm2 scan-sim
+
+# Each check keeps its whole log and shows its table and verdict; a missing input fails it.
+insertion-delay:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CHECK_DATABASE) || { echo "INSERTION FAIL no database $(CHECK_DATABASE)"; exit 1; }
+	@test -f $(CHECK_SPEF) || { echo "INSERTION FAIL no SPEF $(CHECK_SPEF)"; exit 1; }
+	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow ARRIVALS=$(CHECKS_DIR)/clock_arrivals.txt \
+	  $(CHECK_PNR) scripts/insertion_delay.tcl > $(CHECKS_DIR)/insertion_delay.log 2>&1; \
+	  status=$$?; sed -n '/^database /,$$p' $(CHECKS_DIR)/insertion_delay.log; \
+	  tail -n 1 $(CHECKS_DIR)/insertion_delay.log | grep -q '^INSERTION PASS' && [ $$status -eq 0 ]
+
+lane-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CHECK_DATABASE) || { echo "LANE SLACK FAIL no database $(CHECK_DATABASE)"; exit 1; }
+	@test -f $(CHECK_SPEF) || { echo "LANE SLACK FAIL no SPEF $(CHECK_SPEF)"; exit 1; }
+	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow SDC=constraints/psa_func.sdc \
+	  $(CHECK_PNR) scripts/lane_slack.tcl > $(CHECKS_DIR)/lane_slack.log 2>&1; \
+	  status=$$?; sed -n '/^database /,$$p' $(CHECKS_DIR)/lane_slack.log; \
+	  tail -n 1 $(CHECKS_DIR)/lane_slack.log | grep -q '^LANE SLACK PASS' && [ $$status -eq 0 ]
+
+check-tm2:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CHECK_GDS) || { echo "TM2 FAIL no GDS $(CHECK_GDS)"; exit 1; }
+	@$(CHECK_PYTHON) scripts/check_tm2.py $(CHECK_GDS) --top psa > $(CHECKS_DIR)/check_tm2.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/check_tm2.log; exit $$status
+
+# Chain lengths come from tracing the netlist, and the simulation must then
+# see every chain shift at exactly that length.
+scan-sim:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(CHECK_NETLIST) || { echo "SCAN FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECKS_DIR)/scan/lengths.f
+	@$(SCAN_SIM) $(SCAN_MODELS) $(CHECK_NETLIST) tb/psa_scan_tb.sv --top psa_scan_tb \
+	  -f $(CHECKS_DIR)/scan/lengths.f > $(CHECKS_DIR)/scan/scan_sim.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/scan/scan_sim.log; \
+	  grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan_sim.log && [ $$status -eq 0 ]

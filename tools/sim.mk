@@ -1,0 +1,76 @@
+# Simulation: top-level testbench in Verilator and Poppy, lane-count builds, four-state X check
+
+SIM_BUILD ?= build/tb
+SIM_RTL ?= rtl
+SIM_JOBS ?= 4
+
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+             $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(wildcard tb/models/*.sv)
+SIM_SOURCES = $(wildcard $(SIM_RTL)/*.sv)
+BENCH_SOURCES = $(wildcard tb/psa_tb*.sv)
+
+# Run names as the sign-off bench names them: commas separate the plusargs.
+SIM_RUNS ?= test=workload test=stops test=config test=biggrid test=groups test=errors \
+            test=reset_event test=reset_pass,reset_cycles=6 test=reset_result,reset_cycles=2 \
+            test=random,seed=1 test=random,seed=2,stall=burst test=config,seed=3,stall=burst
+SIM_PERIOD ?= 8.333
+
+# FUNCTIONAL selects the kit SRAM model without timing checks.
+VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+                  --top-module psa_tb -j $(SIM_JOBS)
+POPPY_SIM = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1
+
+$(SIM_BUILD)/obj/Vpsa_tb: $(SIM_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
+	mkdir -p $(SIM_BUILD)/obj
+	$(VERILATOR_BENCH) -Mdir $(SIM_BUILD)/obj $(SIM_MODELS) $(SIM_SOURCES) $(BENCH_SOURCES) > $(SIM_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
+
+# A run passes on a last line of BENCH PASS, ignoring the simulator's closing report, with no failure before it.
+# $(1): command that takes the plusargs, $(2): log folder
+define run_bench
+	@mkdir -p $(2); \
+	status=0; \
+	for run in $(SIM_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(2)/$$(echo "$$run" | tr '=,' '-_').log; \
+	  start=$$(date +%s%N); \
+	  $(1) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q -e "BENCH FAIL" -e "%Error" -e "ERROR" -e "Assertion failed" $$log; then \
+	    printf "PASS  %-40s %6s s\n" "$$run" "$$seconds"; \
+	  else \
+	    printf "FAIL  %-40s %6s s  %s\n" "$$run" "$$seconds" "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e 'ERROR' $$log)"; \
+	    status=1; \
+	  fi; \
+	  grep "^FIGURE" $$log || true; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: sim sim-build sim-run sim-4state sim-lanes xcheck
+sim-build: $(SIM_BUILD)/obj/Vpsa_tb
+
+sim-run: $(SIM_BUILD)/obj/Vpsa_tb
+	$(call run_bench,$(SIM_BUILD)/obj/Vpsa_tb,$(SIM_BUILD))
+
+sim: sim-run
+
+# the same runs in four states
+sim-4state:
+	$(call run_bench,$(POPPY_SIM) --top psa_tb $(SIM_MODELS) $(SIM_SOURCES) $(BENCH_SOURCES),$(SIM_BUILD)/4state)
+
+sim-lanes:
+	scripts/run_lanes.sh
+
+# Four-state run from an all-X start
+XCHECK_RTL ?= rtl
+XCHECK_BUILD ?= build/tb/xcheck
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	$(POPPY_SIM) --top psa_xcheck_tb $(SIM_MODELS) $(wildcard $(XCHECK_RTL)/*.sv) tb/psa_xcheck_tb.sv \
+	  > $(XCHECK_BUILD)/xcheck.log 2>&1; status=$$?; \
+	tail -n 3 $(XCHECK_BUILD)/xcheck.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_BUILD)/xcheck.log)" = "XCHECK PASS" ]
