@@ -1,0 +1,119 @@
+# PSA engine build: synth, floorplan, place, cts, route and finish, then the checks
+
+DESIGN := psa
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+STAMP := python3 scripts/stamp.py
+
+ifneq ($(wildcard design.json),)
+RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+else
+RTL := $(wildcard rtl/*.sv)
+endif
+
+FUNC_SDC := constraints/psa_func.sdc
+SHIFT_SDC := constraints/psa_shift.sdc
+SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/psa_common.sdc
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Stage databases
+SYNTH_DIR := $(BUILD)/1_synth
+SYNTH_DONE := $(SYNTH_DIR)/synth.done
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN).sdc
+FLOORPLAN_DB := $(BUILD)/2_1_floorplan/$(DESIGN).odb
+PDN_DB := $(BUILD)/2_2_pdn/$(DESIGN).odb
+PLACE_DB := $(BUILD)/3_place/$(DESIGN).odb
+CTS_DB := $(BUILD)/4_cts/$(DESIGN).odb
+ROUTE_DB := $(BUILD)/5_route/$(DESIGN).odb
+FINISH_DB := $(BUILD)/6_final/$(DESIGN).odb
+PLACE_NETLIST := $(BUILD)/3_place/$(DESIGN).v
+PLACE_DEF := $(BUILD)/3_place/$(DESIGN).def
+
+# Scripts of the layout stages
+LAYOUT_COMMON := flow/setup.tcl flow/lib.tcl flow/scan.tcl
+
+# Netlist for the equivalence check, and netlist or DEF for the early sign-off run
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(PLACE_DEF)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv early signoff ci clean FORCE
+
+all: finish
+
+# Recipes of synthesis, layout, equivalence, simulation and the project's own checks
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(PDN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINISH_DB)
+
+# Content hashes of each stage's inputs
+# A stage is redone when the content of its inputs changes, not their dates. The hash file of a stage is
+# rewritten only when the hash moves, and the stage depends on that file.
+$(STAMPS)/synth.hash: FORCE
+	@$(STAMP) $@ $(RTL) $(SDC) tools/synth.tcl tools/timing_groups.tcl
+
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC) $(LAYOUT_COMMON) flow/floorplan.tcl
+
+$(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl
+
+$(STAMPS)/place.hash: $(PDN_DB) FORCE
+	@$(STAMP) $@ $(PDN_DB) $(SDC) $(LAYOUT_COMMON) flow/place.tcl
+
+$(STAMPS)/cts.hash: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(SDC) $(LAYOUT_COMMON) flow/cts.tcl
+
+$(STAMPS)/route.hash: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(SDC) $(LAYOUT_COMMON) flow/route.tcl
+
+$(STAMPS)/finish.hash: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(SDC) $(LAYOUT_COMMON) flow/finish.tcl
+
+FORCE:
+
+# Stages, each redone when its hash file changes
+# Synthesis copies up only the files whose content changed, so a stage that follows the netlist's date
+# still sees only real changes.
+$(SYNTH_DONE): $(STAMPS)/synth.hash
+$(SYNTH_NETLIST) $(SYNTH_SDC): $(SYNTH_DONE) ;
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
+$(PDN_DB): $(STAMPS)/pdn.hash
+$(PLACE_DB): $(STAMPS)/place.hash
+$(CTS_DB): $(STAMPS)/cts.hash
+$(ROUTE_DB): $(STAMPS)/route.hash
+$(FINISH_DB): $(STAMPS)/finish.hash
+$(PLACE_NETLIST) $(PLACE_DEF): $(PLACE_DB) ;
+
+cell-count: $(SYNTH_NETLIST)
+	python3 scripts/cell_count.py $(SYNTH_NETLIST)
+
+# Checks
+equiv: $(SYNTH_DONE) $(EQUIV_NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff: $(FINISH_DB)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+# What .ci/run calls: sources and bench, the flow through placement with its floorplan check, the equivalence
+# of the placed netlist and the early sign-off of the placed layout
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_NETLIST)
+	$(MAKE) early EARLY_INPUT=$(PLACE_DEF)
+
+clean:
+	rm -rf $(BUILD)
