@@ -1,0 +1,204 @@
+# Clock tree
+
+set stage 4_cts
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib.tcl
+source $flow_dir/scan.tcl
+set_thread_count [env_or LAYOUT_THREADS 8]
+
+open_stage 3_place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Trunk nets, which reach no register or memory pin, are kept to the two
+# upper signal layers.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# memory clock pins
+# The memory inputs need about 1.0 ns of hold at the slow corner against a
+# flop clock-to-output of 0.35 ns, so the memory clock pins must come well
+# before the flops that drive them. The pins leave the clock net here, so
+# that the tree builder does not balance them with the flops, and are hung
+# on an earlier net of the finished tree below.
+foreach memory [sram_instances] {
+  foreach name {A_CLK B_CLK} {
+    [$memory findITerm $name] disconnect
+  }
+}
+
+# tree
+# The kit's fanout limit of 8 holds on clock nets too. The root and the
+# trunk take the large buffers.
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 \
+  -max_skew 0.2
+set_propagated_clock [all_clocks]
+set time_tree [expr {[clock seconds] - $start}]
+
+# memory clock branch
+# The memory clock pins are fed from a branch of their own that leaves the
+# clock port beside the root buffer. One buffer stands at the root, and a
+# chain of buffers, one every 400 um at most, runs from it to the pins of
+# each memory. The branch has a few stages where the tree has about eight,
+# so each memory comes 0.6 to 1.1 ns ahead of its flops at the slow corner
+# and hold repair pads what is left. The lead also gives the read data path,
+# the tightest in the design, that much more time.
+set stage_length 400.0
+set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set last_master [[ord::get_db] findMaster sg13g2_buf_16]
+set port_net [[$block findBTerm clk] getNet]
+set root_input {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_input $iterm
+  }
+}
+lassign [iterm_point $root_input] root_x root_y
+
+proc add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+set branch_net [add_buffer $branch_master clkbuf_memory_root $root_x [expr {$root_y + [dbu 8]}] $port_net]
+set branch_lines {}
+foreach memory [sram_instances] {
+  lassign [iterm_point [$memory findITerm A_CLK]] ax ay
+  lassign [iterm_point [$memory findITerm B_CLK]] bx by
+  set mx [expr {($ax + $bx) / 2}]
+  set my [expr {($ay + $by) / 2}]
+  set distance [um [expr {abs($mx - $root_x) + abs($my - $root_y)}]]
+  set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
+  set net $branch_net
+  for {set step 0} {$step < $stages} {incr step} {
+    set share [expr {double($step) / $stages}]
+    set x [expr {round($root_x + ($mx - $root_x) * $share)}]
+    set y [expr {round($root_y + ($my - $root_y) * $share)}]
+    set master [expr {$step < $stages - 1 ? $branch_master : $last_master}]
+    set net [add_buffer $master clkbuf_memory_[llength $branch_lines]_$step $x $y $net]
+  }
+  [$memory findITerm A_CLK] connect $net
+  [$memory findITerm B_CLK] connect $net
+  lappend branch_lines [format "%-32s %5.0f um from the root, %d buffers" [$memory getName] $distance $stages]
+}
+global_connect
+detailed_placement
+
+# constraints behind the tree
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC reads once the tree is built.
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# earliest clock arrival at the flops that drive a memory's inputs
+proc launch_arrival {memory} {
+  set cell [get_cells [$memory getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name !~ *_CLK && name !~ *BIST*"]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+      lappend arrivals [arrival $start]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no flop launches into [$memory getName]"
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
+set stream [open $report_dir/memory_branch.rpt w]
+puts $stream [join $branch_lines "\n"]
+puts $stream ""
+foreach memory [sram_instances] {
+  set launch [launch_arrival $memory]
+  foreach name {A_CLK B_CLK} {
+    set value [arrival [get_pins [$memory getName]/$name]]
+    puts $stream [format "%-32s %s at %.3f ns, first launching flop at %.3f ns, lead %.3f ns" \
+      [$memory getName] $name $value $launch [expr {$launch - $value}]]
+  }
+}
+close $stream
+
+# repair
+# The tie-high net holds every flop reset pin. Placement gave the ties out
+# and merged neighbours up to the fanout limit, so here they are only checked.
+repair_design
+set time_design [expr {[clock seconds] - $start - $time_tree}]
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+set time_setup [expr {[clock seconds] - $start - $time_tree - $time_design}]
+
+# Hold is repaired at both corners, with a margin because routing adds wire
+# to the short paths unevenly. Memory inputs get more, since their large
+# hold times leave the estimate least room.
+set hold_margin 0.05
+set memory_hold_extra 0.1
+set memory_clock_pin_list [get_pins -of_objects [get_cells [lmap inst [sram_instances] {$inst getName}]] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $memory_hold_extra}] $memory_clock_pin_list
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set time_hold [expr {[clock seconds] - $start - $time_tree - $time_design - $time_setup}]
+
+# Shift mode holds scan_en high, which times the scan paths into every SCD
+# pin. Its SDC replaces the functional one for one hold repair, and the
+# functional one is read back afterwards.
+read_sdc_strict constraints/psa_shift.sdc
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold [expr {0.05 + $memory_hold_extra}] $memory_clock_pin_list
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set shift_hold [worst_slack -min]
+unset_clock_uncertainty -hold $memory_clock_pin_list
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+set time_shift [expr {[clock seconds] - $start - $time_tree - $time_design - $time_setup - $time_hold}]
+
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts.rpt
+report_clock_latency -digits 3 > $report_dir/clock_latency.rpt
+report_design_area > $report_dir/area.rpt
+report_utilization $report_dir/utilization.rpt
+report_timing_groups $report_dir/timing.rpt
+set stream [open $report_dir/hold.rpt w]
+foreach corner {slow fast} {
+  puts $stream [format "func %s: worst hold slack %.3f ns, TNS %.3f ns" $corner \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+puts $stream [format "shift, after its hold repair: worst hold slack %.3f ns" $shift_hold]
+close $stream
+report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $report_dir/hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -format end >> $report_dir/hold.rpt
+set stream [open $report_dir/runtime.rpt w]
+puts $stream "clock tree and memory branch $time_tree s"
+puts $stream "repair_design $time_design s"
+puts $stream "setup repair $time_setup s"
+puts $stream "hold repair $time_hold s"
+puts $stream "shift hold repair $time_shift s"
+close $stream
+
+# stage checks
+check_supplies
+check_constraints
+check_scan_chains
+
+save_stage

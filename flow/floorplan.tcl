@@ -1,0 +1,243 @@
+# Floorplan
+
+set stage 2_1_floorplan
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib.tcl
+source $flow_dir/scan.tcl
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_verilog $netlist
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# outline from the netlist
+# Flops are counted at the size of the scan flop that replaces them.
+set scan_flop_area [expr {[um [[$db findMaster $scan_flop] getWidth]] * [um [[$db findMaster $scan_flop] getHeight]]}]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] in $plain_flops || [$master getName] eq $scan_flop} {
+    set cell_area [expr {$cell_area + $scan_flop_area}]
+    incr flop_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.53
+set aspect [expr {3.0 / 2.0}]
+set site_width 0.48
+set row_height 3.78
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_target * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_target / $core_width / $row_height)}]
+
+# Margins are whole sites and rows, so the tracks below line up with the cells.
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks
+# Metal1 to Metal5 take the cells' own grid (0.48 across, 0.42 along the rows),
+# which the kit's preferred pitches miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# memory geometry
+set sram [$db findMaster $sram_master]
+set macro_width [um [$sram getWidth]]
+set macro_height [um [$sram getHeight]]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+
+# Columns: the two bank columns end at the east edge of the core with a
+# routing gap between them, because only Metal5 crosses a memory.
+set column_gap 80.0
+set east_x [expr {$core_x1 - $macro_width}]
+set west_x [expr {$east_x - $column_gap - $macro_width}]
+
+# Rows, from the north: loader strip, banks 0 and 1, channel 1 (lanes 0 to 3),
+# banks 2 and 3 back to back with banks 4 and 5, channel 2 (lanes 4 and 5), and
+# the sequencer, reduction and result in the south. Channel 1 holds two lanes
+# a column and channel 2 one. With these shares of the free height a lane
+# fills about half of the room in front of its bank.
+set back_to_back_gap [expr {2 * $halo}]
+set free_height [expr {$core_height - 3 * $macro_height - $back_to_back_gap}]
+set loader_height [expr {0.10 * $free_height}]
+set channel1_height [expr {0.40 * $free_height}]
+set channel2_height [expr {0.25 * $free_height}]
+set south_height [expr {$free_height - $loader_height - $channel1_height - $channel2_height}]
+
+set row0_y [expr {$core_y1 - $loader_height - $macro_height}]
+set row1_y [expr {$row0_y - $channel1_height - $macro_height}]
+set row2_y [expr {$row1_y - $back_to_back_gap - $macro_height}]
+set channel1_y [expr {$row1_y + $macro_height}]
+set channel2_y [expr {$row2_y - $channel2_height}]
+
+proc snap {value pitch origin} {
+  return [expr {$origin + $pitch * floor(($value - $origin) / $pitch + 1e-6)}]
+}
+
+proc place_memory {inst x y orientation} {
+  set x [snap $x $::site_width $::core_x0]
+  set y [snap $y $::row_height $::core_y0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  puts [format "memory %-12s %-40s at %8.2f %8.2f %s" $::memory_role [$inst getName] $x $y $orientation]
+}
+
+set bank_rows [list $row0_y R0 $row1_y MX $row2_y R0]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [lrange $bank_rows [expr {2 * ($lane / 2)}] end] y orientation
+  set x [expr {$lane % 2 ? $east_x : $west_x}]
+  set memory_role "bank$lane"
+  place_memory [bank_instance $lane] $x $y $orientation
+}
+
+# The trace buffer is turned (R90) so that its pin edge faces east into the
+# mouths of both channels, with the broadcast register in the strip between.
+set broadcast_gap 100.0
+set trace_x [expr {$west_x - $broadcast_gap - $macro_height}]
+set trace_middle [expr {($channel1_y + $channel1_height / 2 + $channel2_y + $channel2_height / 2) / 2}]
+set trace_y [expr {$trace_middle - $macro_width / 2}]
+set memory_role "trace_buffer"
+place_memory [trace_buffer_instance] $trace_x $trace_y R90
+
+# keep-outs
+# Rows are cut around each memory, and the narrow strip between the back-to-back
+# rows goes with them. The column gap beside the memory rows gets a partial
+# blockage, so that the placer leaves room for the wires through it.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+foreach {west east} {0 1 4 3} {
+  set west_box [[bank_instance $west] getBBox]
+  set east_box [[bank_instance $east] getBBox]
+  set screen [odb::dbBlockage_create $block \
+    [expr {[$west_box xMax] + [dbu $halo]}] [$west_box yMin] \
+    [expr {[$east_box xMin] - [dbu $halo]}] [$east_box yMax]]
+  $screen setMaxDensity 30
+}
+
+# pins
+# West edge, from the north: event port, clk and rst_n at the middle, scan
+# ports below them, then the result port. The basis port takes the north edge
+# over the west half.
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle + 6}]] -force_to_die_boundary
+
+set scan_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+}
+set scan_ports [concat scan_en $scan_ports]
+set scan_top [expr {$middle - 10}]
+set scan_bottom [expr {$scan_top - 80}]
+set_io_pin_constraint -pin_names [port_names $scan_ports] -region left:$scan_bottom-$scan_top -group -order
+set_io_pin_constraint -pin_names [port_names {evt_*}] -region left:[expr {$middle + 20}]-[expr {$die_height - 50}]
+set_io_pin_constraint -pin_names [port_names {res_*}] -region left:50-[expr {$scan_bottom - 10}]
+set_io_pin_constraint -pin_names [port_names {bas_*}] -region top:50-[expr {$die_width / 2 - 10}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+
+# scan flops
+swap_scan_flops
+free_scan_outputs
+
+# lane regions
+# Each lane is held to a region in front of its own bank's pins, so that its
+# bank outputs and its loop stay short. Left free, the lanes of banks 2 and 3
+# drift south toward the reduction, 500 um from their banks. A region is as
+# deep as the lane's cells need at 55% fill, and the middle of channel 1 stays
+# open for the loader and the broadcast. The loader's write flops of a bank
+# join its lane. The regions follow the scan swap, which makes the flops anew.
+set region_fill 0.55
+set region_lines {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set bank [bank_instance $lane]
+  set box [$bank getBBox]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $lane_cells_regexp [$inst getName] -> found] && $found == $lane && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
+  }
+  foreach flop [memory_pin_flops $bank] {
+    if {$flop ni $members} {
+      lappend members $flop
+    }
+  }
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+  set depth [expr {$area / ([um [$box dx]] * $region_fill)}]
+  if {[$bank getOrient] eq "MX"} {
+    set y0 [expr {[um [$box yMax]] + $halo}]
+    set y1 [expr {min($y0 + $depth, $channel1_y + $channel1_height / 2)}]
+  } else {
+    set y1 [expr {[um [$box yMin]] - $halo}]
+    set y0 [expr {max($y1 - $depth, $lane < 2 ? $channel1_y + $channel1_height / 2 : $channel2_y)}]
+  }
+  set region [odb::dbRegion_create $block lane$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [dbu $y0] [$box xMax] [dbu $y1]
+  set group [odb::dbGroup_create $region lane$lane]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend region_lines [format "region lane%d: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f" \
+    $lane [llength $members] $area [um [$box xMin]] [um [$box xMax]] $y0 $y1]
+}
+
+# record
+set report [open $report_dir/floorplan.rpt w]
+puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts $report [format "cell area after scan swap %.0f um2 (%d flops), memory area %.0f um2" $cell_area $flop_count $macro_area]
+puts $report [format "starting utilization %.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "loader strip %.1f, channel 1 %.1f, channel 2 %.1f, south %.1f um high" \
+  $loader_height $channel1_height $channel2_height $south_height]
+set west_box [[bank_instance 0] getBBox]
+set east_box [[bank_instance 1] getBBox]
+puts $report [format "bank columns at x %.2f and %.2f, gap %.2f um, halo %.1f um" [um [$west_box xMin]] \
+  [um [$east_box xMin]] [um [expr {[$east_box xMin] - [$west_box xMax]}]] $halo]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  puts $report [format "%-48s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+puts $report [join $region_lines "\n"]
+close $report
+
+check_macros
+save_stage
