@@ -5,7 +5,7 @@ FINAL_DIR ?= build/psa/6_final
 CHECK_DATABASE ?= $(FINAL_DIR)/psa.odb
 CHECK_GDS ?= $(FINAL_DIR)/psa.gds
 CHECK_NETLIST ?= $(FINAL_DIR)/psa.v
-CHECK_SPEF ?= build/signoff/psa/parasitics/slow.spef
+CHECK_SPEF ?= build/signoff/psa/parasitics/slow_1p08V_125C.spef
 CHECK_PNR ?= laypnr -exit -no_splash
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

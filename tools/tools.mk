@@ -52,26 +52,9 @@ equiv:
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict\|diagnosis" eqcheck.out; exit $$status
 
-# Layout recipes come from pnr.mk, simulation from sim.mk and the project's own checks from checks.mk
-ifneq ($(wildcard tools/pnr.mk),)
+# Layout recipes come from pnr.mk and backend.mk, simulation from sim.mk and the project's own checks
+# from checks.mk
 include tools/pnr.mk
-else
-$(FLOORPLAN_DB) $(PDN_DB) $(PLACE_DB) $(CTS_DB) $(ROUTE_DB) $(FINISH_DB):
-	@echo "tools/pnr.mk is missing, so $@ has no recipe" >&2; exit 1
-endif
-
-ifneq ($(wildcard tools/sim.mk),)
+include tools/backend.mk
 include tools/sim.mk
-else
-.PHONY: sim
-sim:
-	@echo "tools/sim.mk is missing" >&2; exit 1
-endif
-
-ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
-else
-.PHONY: checks
-checks:
-	@echo "tools/checks.mk is missing" >&2; exit 1
-endif
