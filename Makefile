@@ -106,10 +106,11 @@ signoff: $(FINISH_DB)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) checks
 
-# What .ci/run calls: sources and bench, the flow through placement with its floorplan check, the equivalence
+# What .ci/run calls: the model's tests, sources, bench, coverage and mutants, the flow through placement with its floorplan check, the equivalence
 # of the placed netlist and the early sign-off of the placed layout
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	python3 -m pytest -q tests/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_NETLIST)

@@ -11,6 +11,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# port buffers
+# Sign-off wants a buffer between each switching port and its logic, and the
+# pin registers have none. The buffers go in ahead of the tree, so that the
+# repairs below size them and pad hold behind them.
+buffer_ports -inputs -outputs
+
 # Trunk nets, which reach no register or memory pin, are kept to the two
 # upper signal layers.
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
@@ -20,8 +26,8 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # The memory inputs need about 1.0 ns of hold at the slow corner against a
 # flop clock-to-output of 0.35 ns, so the memory clock pins must come well
 # before the flops that drive them. The pins leave the clock net here, so
-# that the tree builder does not balance them with the flops, and are hung
-# on an earlier net of the finished tree below.
+# that the tree builder does not balance them with the flops, and get a
+# branch of their own once the tree stands.
 foreach memory [sram_instances] {
   foreach name {A_CLK B_CLK} {
     [$memory findITerm $name] disconnect
@@ -41,14 +47,13 @@ set time_tree [expr {[clock seconds] - $start}]
 # memory clock branch
 # The memory clock pins are fed from a branch of their own that leaves the
 # clock port beside the root buffer. One buffer stands at the root, and a
-# chain of buffers, one every 400 um at most, runs from it to the pins of
+# chain of buffers, one every 550 um at most, runs from it to the pins of
 # each memory. The branch has a few stages where the tree has about eight,
 # so each memory comes 0.6 to 1.1 ns ahead of its flops at the slow corner
 # and hold repair pads what is left. The lead also gives the read data path,
 # the tightest in the design, that much more time.
-set stage_length 400.0
+set stage_length 550.0
 set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
-set last_master [[ord::get_db] findMaster sg13g2_buf_16]
 set port_net [[$block findBTerm clk] getNet]
 set root_input {}
 foreach iterm [$port_net getITerms] {
@@ -84,8 +89,7 @@ foreach memory [sram_instances] {
     set share [expr {double($step) / $stages}]
     set x [expr {round($root_x + ($mx - $root_x) * $share)}]
     set y [expr {round($root_y + ($my - $root_y) * $share)}]
-    set master [expr {$step < $stages - 1 ? $branch_master : $last_master}]
-    set net [add_buffer $master clkbuf_memory_[llength $branch_lines]_$step $x $y $net]
+    set net [add_buffer $branch_master clkbuf_memory_[llength $branch_lines]_$step $x $y $net]
   }
   [$memory findITerm A_CLK] connect $net
   [$memory findITerm B_CLK] connect $net
@@ -135,8 +139,6 @@ foreach memory [sram_instances] {
 close $stream
 
 # repair
-# The tie-high net holds every flop reset pin. Placement gave the ties out
-# and merged neighbours up to the fanout limit, so here they are only checked.
 repair_design
 set time_design [expr {[clock seconds] - $start - $time_tree}]
 
@@ -197,6 +199,59 @@ puts $stream "shift hold repair $time_shift s"
 close $stream
 
 # stage checks
+# The tie-high net holds every flop reset pin and scan_en reaches every scan
+# flop and clock gate. Placement built both as trees within the fanout
+# limit, and no repair may have undone that.
+proc check_fanout_tree {net limit} {
+  set reached 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set stage [repeater_output [$iterm getInst]]
+      if {[llength $stage]} {
+        lappend nets [lindex $stage 0]
+      } else {
+        incr reached
+      }
+    }
+    if {$loads > $limit} {
+      error "net [$net getName] drives $loads pins, over $limit"
+    }
+  }
+  return $reached
+}
+
+set tie_loads 0
+set tie_nets 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr tie_loads [check_fanout_tree [$iterm getNet] 8]
+        incr tie_nets
+      }
+    }
+  }
+}
+set scan_enable_loads [check_fanout_tree [scan_enable_net] 8]
+set scan_enable_pins 0
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SCE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    incr scan_enable_pins
+  }
+}
+if {$scan_enable_loads < $scan_enable_pins} {
+  error "scan_en reaches $scan_enable_loads of $scan_enable_pins test enable pins through its tree"
+}
+puts "ties: $tie_nets nets, $tie_loads loads; scan_en: $scan_enable_loads loads, fanout at most 8"
 check_supplies
 check_constraints
 check_scan_chains

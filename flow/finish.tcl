@@ -25,13 +25,14 @@ write_gds -tech $platform_dir/sg13g2.lyt \
   $final_dir/$design.gds
 
 # parasitics
-# The kit's extraction rules are nominal. The slow and fast corners take
-# their capacitance 12 % higher and lower, as sign-off does.
+# The kit's extraction rules (the platform's rcx_patterns.rules is the same
+# file) are nominal, which is the typical corner. The slow and fast corners
+# take their capacitance 12 % higher and lower, as sign-off does.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
-write_spef $final_dir/$design.spef
-set stream [open $final_dir/$design.spef]
+write_spef $final_dir/${design}_typ.spef
+set stream [open $final_dir/${design}_typ.spef]
 set text [read $stream]
 close $stream
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -65,6 +66,22 @@ proc report_mode {mode} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/electrical_$mode.rpt
 }
 report_mode func
+
+# Memory pins, where the clock lead decides hold and the read data path
+set memories [get_cells [lmap inst [sram_instances] {$inst getName}]]
+set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name !~ *_CLK"]
+set stream [open $report_dir/memory_pins.rpt w]
+foreach corner {slow fast} {
+  foreach {name options} [list "into memory inputs" [list -to $memory_inputs] "from memory outputs" [list -from $memories]] {
+    set late [worst_path {*}$options -corner $corner]
+    set early [lindex [find_timing_paths {*}$options -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    puts $stream [format "%-5s %-20s setup %7.3f ns  hold %7.3f ns  (%s)" $corner $name \
+      [get_property $late slack] [get_property $early slack] [get_full_name [get_property $early endpoint]]]
+  }
+}
+close $stream
+report_checks -to $memory_inputs -path_delay min -corner fast -group_path_count 2 -format full_clock_expanded -digits 3 \
+  >> $report_dir/memory_pins.rpt
 report_clock_latency -digits 3 > $report_dir/clock_latency.rpt
 report_clock_skew -digits 3 >> $report_dir/clock_latency.rpt
 report_clock_min_period -scale_port_delays > $report_dir/min_period.rpt

@@ -8,7 +8,7 @@ foreach lef $lef_files {
 read_def $::env(DEF)
 
 # The supply straps would cover everything else.
-save_image -width 1800 \
+save_image -width [env_or IMAGE_WIDTH 1800] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} \

@@ -69,6 +69,14 @@ foreach corner {slow fast} {
 close $stream
 report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report_dir/global_route_timing.rpt
 
+# Detailed routing starts only from a global route that holds timing within
+# reach of the repairs on extracted wires, and without overflow, which
+# global_route has already refused.
+set route_slack_floor -0.1
+if {[worst_slack -max -corner slow] < $route_slack_floor || [worst_slack -min] < $route_slack_floor} {
+  error "timing on global routes is too far off for detailed routing, see $report_dir/global_route_timing.rpt"
+}
+
 # antennas
 # Diodes go in on the global routes, and detailed routing mends what is
 # left with jumpers.
@@ -91,7 +99,11 @@ check_placement
 mark fill
 
 # reports
-set drc_count [detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt]
+# The checker writes one marker per violation into its report.
+detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+set stream [open $report_dir/route_drc_final.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
 check_antennas -report_file $report_dir/antenna.rpt
 set antenna_count [ant::antenna_violation_count]
 set wiring_faults [check_wiring]

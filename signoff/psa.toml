@@ -1,12 +1,18 @@
 # Sign-off configuration of the PSA engine. The specification's targets stand in
 # the included limits file; this file follows the implementation.
-include = "signoff/psa.limits.toml"
+include = ["signoff/psa.limits.toml", "signoff/psa_power.toml"]
 design = "design.json"
+patience = 2
+
+# signoff run ... -D layout=FOLDER judges a saved copy of the final stage
+[vars]
+layout = "build/psa/6_final"
+synth = "build/psa/1_synth/psa.v"
 
 [files]
-synth = "build/psa/1_synth/psa.v"
-def = "build/psa/6_final/psa.def"
-gds = "build/psa/6_final/psa.gds"
+synth = "$synth"
+def = "$layout/psa.def"
+gds = "$layout/psa.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -35,3 +41,13 @@ reason = "the 32-bit sum cannot saturate: a residual is at most 32767 + 8192 = 4
 module = "psa_reduce"
 text = ["assign count_total = count_sum[20] ? 20'hFFFFF : count_sum[19:0];"]
 reason = "the 20-bit count cannot saturate: an entry is cleared at its group's start and gains at most 60 pairs per point, so G = 4096 gives at most 245,760, below 2^20 - 1"
+
+# The extra rules run on one core and take over an hour on this die; the
+# release bar leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["bas_tlast"]
+reason = "the loader frames every basis pass by count from its group's grid size, so the last-beat flag is accepted for AXI4-Stream and not used, as doc/interface.rst states"

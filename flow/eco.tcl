@@ -1,0 +1,63 @@
+# Timing ECO on the final layout
+
+set stage 7_eco
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib.tcl
+source $flow_dir/scan.tcl
+set_thread_count [env_or LAYOUT_THREADS 8]
+
+open_stage 6_final
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+lappend fill_cells sg13g2_fill_4 sg13g2_fill_8
+set final_dir $build_dir/$stage
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The repairs need free sites, so the fill goes and comes back at the end.
+remove_fillers
+
+# Each round repairs on extracted wires, routes the changed nets in detail
+# and extracts again, and a round that makes timing worse is taken back.
+# Extraction here is nominal at both corners, where sign-off takes 12 %
+# less capacitance at the fast one, so hold keeps a margin of 0.03 ns.
+set hold_margin 0.03
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+
+# scan paths in shift mode
+read_sdc_strict constraints/psa_shift.sdc
+set_propagated_clock [all_clocks]
+repair_routed_timing -hold_margin $hold_margin -skip_design -extract_args [list -ext_model_file $rules]
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+
+# antennas and fill
+check_antennas -report_file $report_dir/antenna.rpt
+set antenna_count [ant::antenna_violation_count]
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# reports
+detailed_route -check_only -output_drc $report_dir/route_drc.rpt
+set stream [open $report_dir/route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+set stream [open $report_dir/eco.rpt w]
+puts $stream "router violations $drc_count"
+puts $stream "antenna violations $antenna_count"
+close $stream
+report_utilization $report_dir/utilization.rpt
+
+# stage checks
+check_supplies
+check_constraints
+check_scan_chains
+
+save_stage
+write_gds -tech $platform_dir/sg13g2.lyt \
+  -cells [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds] \
+  -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} \
+  $final_dir/$design.gds
