@@ -38,11 +38,14 @@ $(CTS_DB): $(PLACE_DB)
 	$(call layout_report,scripts/lane_slack.tcl,$@,,$(BUILD)/4_cts/reports/lane_slack.rpt)
 	@tail -n 1 $(BUILD)/4_cts/reports/insertion_delay.rpt $(BUILD)/4_cts/reports/lane_slack.rpt
 
+# The congestion tables of the global routes are cut from the log.
 $(ROUTE_DB): $(CTS_DB)
 	$(call layout_stage,5_route,route)
+	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/5_route/5_route.log \
+	  > $(BUILD)/5_route/reports/congestion.rpt
 	@cat $(BUILD)/5_route/reports/route.rpt
 
-# The final stage writes the GDS and the parasitics of both corners.
+# The final stage writes the GDS and the parasitics of the three corners.
 $(FINISH_DB): $(ROUTE_DB)
 	$(call layout_stage,6_final,finish)
 	$(call layout_report,scripts/insertion_delay.tcl,$@,$(BUILD)/6_final/$(DESIGN)_slow.spef,$(BUILD)/6_final/reports/insertion_delay.rpt)
@@ -50,7 +53,7 @@ $(FINISH_DB): $(ROUTE_DB)
 	@head -n 4 $(BUILD)/6_final/reports/timing_func.rpt $(BUILD)/6_final/reports/timing_shift.rpt
 	@tail -n 1 $(BUILD)/6_final/reports/insertion_delay.rpt $(BUILD)/6_final/reports/lane_slack.rpt
 
-$(BUILD)/6_final/$(DESIGN).gds $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_fast.spef: $(FINISH_DB)
+$(BUILD)/6_final/$(DESIGN).gds $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_typ.spef $(BUILD)/6_final/$(DESIGN)_fast.spef: $(FINISH_DB)
 	@test -f $@
 
 # Hand-off views: LEF abstract, netlist without fill cells, Liberty of each
@@ -60,7 +63,7 @@ $(VIEWS_DIR)/views.done: $(FINISH_DB) flow/views.tcl $(SDC)
 	python3 scripts/inline_sdc.py $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	python3 scripts/inline_sdc.py $(SHIFT_SDC) > $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_DIR)/$(DESIGN)_model.sdc
-	cp $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_fast.spef $(BUILD)/6_final/$(DESIGN).gds $(VIEWS_DIR)/
+	cp $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_typ.spef $(BUILD)/6_final/$(DESIGN)_fast.spef $(BUILD)/6_final/$(DESIGN).gds $(VIEWS_DIR)/
 	LAYOUT_BUILD=$(BUILD) VIEW=abstract $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
 	LAYOUT_BUILD=$(BUILD) VIEW=slow $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/slow.log flow/views.tcl
 	LAYOUT_BUILD=$(BUILD) VIEW=fast $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/fast.log flow/views.tcl
