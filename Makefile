@@ -39,7 +39,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv early signoff ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv early signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: finish
 
@@ -102,19 +102,38 @@ equiv: $(SYNTH_DONE) $(EQUIV_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-signoff: $(FINISH_DB)
+# The sign-off command, then the project's own checks of what it does not measure
+signoff: $(FINISH_DB) views
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks xcheck sim-lanes check-floorplan
 
-# What .ci/run calls: the model's tests, sources, bench, coverage and mutants, the flow through placement with its floorplan check, the equivalence
-# of the placed netlist and the early sign-off of the placed layout
+# What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early
+
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the model's own tests
+ci-model:
 	python3 -m pytest -q tests/test_model.py
+
+# sources, bench, coverage and mutants
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_NETLIST)
-	$(MAKE) early EARLY_INPUT=$(PLACE_DEF)
+
+# the placed, stitched netlist against the RTL
+ci-equiv: $(PLACE_DB)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACE_NETLIST)
+
+# constraints of the placed layout, in both modes
+ci-early: $(PLACE_DB)
+	$(MAKE) --no-print-directory early EARLY_INPUT=$(PLACE_DEF)
 
 clean:
 	rm -rf $(BUILD)
