@@ -101,6 +101,54 @@ already hold the next round's first words, so those stages are gated by the vali
 lane's stopped flag, which holds the sum and count and turns off their clock gate. The remaining words of that
 round are dropped at the loop, and the next round-start word clears the flag.
 
+Size
+----
+
+The first full synthesis (run s1) gave 38,853 cells, 7,689 of them flops, so the planned size of the block is
+about 39,000 cells rather than the early estimate of 32,600. The specification's ceiling is 60,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - lanes, six
+     - 15,594
+     - 2,275
+   * - ingest
+     - 12,925
+     - 2,748
+   * - reduction and best table
+     - 4,687
+     - 1,111
+   * - stream inputs, two
+     - 2,430
+     - 663
+   * - loader
+     - 1,133
+     - 340
+   * - sequencer
+     - 1,138
+     - 268
+   * - packet decoder
+     - 559
+     - 128
+   * - result formatter
+     - 277
+     - 79
+   * - reset tree, bank read copies, ties
+     - 103
+     - 77
+   * - SRAMs
+     - 7
+     -
+
+Ingest is larger than estimated because its six products are full 14 x 16 multipliers and the gain product is
+split into two halves for timing. The reduction keeps its best table on plain flops, and the two stream input
+stages were not in the estimate. ``LANES`` stays at 6, the only value that gives seven macros and 6,000 cycles
+per event. Nothing was padded or cut.
+
 Memories
 --------
 
@@ -206,7 +254,48 @@ half, toward the fetch block.
     |  sequencer, reduction, result                                     |
     +-------------------------------------------------------------------+
 
-Each bank faces its lane across a channel, because the 32 data pins of a bank are spread over its 685 um edge and
+The floorplan script sizes the core from the netlist, counting every flop at the scan flop's area, and places
+the memories by query. Run p1 gave these figures, which hold for the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,297.28 x 1,542.24 um (1.49:1), 3.543 mm2
+   * - core
+     - 2,277.12 x 1,519.56 um, 3.460 mm2
+   * - starting utilization
+     - 52.95%: 777,612 um2 of cells with scan flops and 1,054,551 um2 of memories
+   * - loader strip, channel 1, channel 2, south region
+     - 84.0, 336.1, 210.1 and 210.1 um high (10, 40, 25 and 25% of the free height)
+   * - gap between the bank columns
+     - 79.6 um
+   * - halo around each memory
+     - 10 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Orientation
+     - Lower left (um)
+   * - bank 0 / bank 1
+     - R0, pins south
+     - 836.16, 1224.72 / 1601.28, 1224.72
+   * - bank 2 / bank 3
+     - MX, pins north
+     - 836.16, 669.06 / 1601.28, 669.06
+   * - bank 4 / bank 5
+     - R0, pins south
+     - 836.16, 430.92 / 1601.28, 430.92
+   * - trace buffer
+     - R90, pins east
+     - 516.00, 347.76
+
+Each lane has a placement region in front of its bank's pins, sized from its area at 55% fill, and the bank
+read-data flops are placed at their pins (all within 24 um). Each bank faces its lane across a channel, because the 32 data pins of a bank are spread over its 685 um edge and
 each output needs its capture flop close by. The trace buffer sits at the west mouths of the two channels, so the
 broadcast reaches both from one place. A vertical gap of at least 60 um separates the two bank columns, since the
 macros block Metal1 to Metal4 and only Metal5 crosses them.
@@ -217,3 +306,36 @@ Power grid
 The grid uses Metal1 rails, Metal5 straps that also cross the macros and meet their Metal4 supply pins, and
 TopMetal1 straps that carry the block's supply pins. TopMetal2 is left to the top, which feeds the block where its
 TopMetal2 straps cross the block's TopMetal1 straps. The static drop limit is 3% per rail.
+
+The core grid has Metal1 rails and TopMetal1 straps 4 um wide, a VDD and VSS pair every 40 um, joined by stacked
+vias. Metal5 straps 2 um wide every 20 um cross the upright and mirrored banks and meet their Metal4 supply
+columns. The trace buffer is turned, so its supply columns run east to west like Metal5, and the TopMetal1
+straps meet them by stacked vias instead.
+
+The drop budget is 3% of 1.20 V, 36 mV per rail, shared with the top. At the workload's 71.5 mW (60 mA) a
+TopMetal1 strap (0.021 ohm per square, 5.3 mohm per um) carries about 1 mA, fed every 100 um, and drops a few
+microvolts. A Metal1 rail (0.135 ohm per square, 0.31 ohm per um) between two vias of its net 40 um apart carries
+about 2.6 uA at the block's mean density and drops under 0.1 mV even at five times that density. The static drop
+therefore does not bind the pitch, which is set by the trace buffer's 47 um wide VDD! field that one strap of
+every pair must cross. The sign-off run measured 0.10% (1.2 mV), which leaves almost the whole budget to the top.
+Its feed points assume the top's TopMetal2 straps run east to west, each net every 100 um
+(``scripts/power_sources.py`` writes them from the final DEF).
+
+Clock tree
+----------
+
+The tree has a ``sg13g2_buf_16`` root at the middle of the west edge, eight levels of ``buf_4`` to ``buf_16``
+buffers with at most eight loads each, a skew bound of 0.2 ns and its trunk on Metal4 and Metal5. The fourteen
+SRAM clock pins are taken off before the tree is built and then hung on a branch of their own, one ``buf_16``
+beside the root and a chain of ``buf_16`` every 550 um to each memory, so that they lead the flops that drive
+them by 0.70 to 1.18 ns at the slow corner. Hold repair pads the rest with delay cells. Run c1 records how this was
+chosen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2030d5a. The outline that the 53% starting utilization gives from the frozen
+netlist is a die of 2,297.28 x 1,542.24 um (3.543 mm2) with a core of 2,277.12 x 1,519.56 um, and
+``signoff/psa.toml`` holds the die area as a goal. From here on an RTL change needs a reason from a report, a
+review or a failing test.
+

@@ -51,3 +51,10 @@ extra_rules = false
 what = "unread_input"
 names = ["bas_tlast"]
 reason = "the loader frames every basis pass by count from its group's grid size, so the last-beat flag is accepted for AXI4-Stream and not used, as doc/interface.rst states"
+
+# Outline frozen with the RTL at commit 2030d5a: the die that 53% starting
+# utilization gives from the frozen netlist (2,297.28 x 1,542.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3542900
+max = 3543000
