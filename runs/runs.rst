@@ -1,0 +1,63 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS, slow (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - s1
+     - synthesis
+     - -0.98 (ideal clock, fan-out wires)
+     - -194.3
+     - not timed
+     - 
+     - 
+     - 665,916 (777,929 with scan flops)
+     - ``s1_first_synthesis.rst``
+   * - p1
+     - placement, trial global route
+     - +0.847 (ideal clock)
+     - 0
+     - not timed
+     - 0
+     - 
+     - 812,702
+     - ``p1_first_placement.rst``
+   * - c1
+     - clock tree, scratch tries
+     - see record
+     - 0
+     - see record
+     - 
+     - 
+     - 
+     - ``c1_clock_tree.rst``
+   * - r1
+     - routed, GDS, full sign-off
+     - +0.796
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 844,171
+     - ``r1_first_signoff.rst``
+   * - r2
+     - routed, GDS, full sign-off (PASS)
+     - +0.823
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 843,329
+     - ``r2_signoff.rst``
+
+WNS and hold of r1 and r2 are the sign-off command's figures with extracted parasitics. The layout picture
+``layout.png`` is of the r2 database, and ``signoff.csv`` holds the figures that the record check compares.
