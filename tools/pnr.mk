@@ -18,6 +18,7 @@ PLACE_DB ?= $(BUILD)/3_place/$(DESIGN).odb
 export LAYOUT_BUILD := $(BUILD)
 export LAYOUT_NETLIST := $(SYNTH_NETLIST)
 export LAYOUT_SDC := $(FUNC_SDC)
+export LAYOUT_HOOKS := tools/hooks/router.tcl
 
 # $(call layout_stage,STAGE,SCRIPT)
 layout_stage = mkdir -p $(BUILD)/$(1) && \
