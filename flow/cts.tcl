@@ -40,7 +40,7 @@ foreach memory [sram_instances] {
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
-  -max_skew 0.2
+  {*}[clock_tree_skew_options 0.2]
 set_propagated_clock [all_clocks]
 set time_tree [expr {[clock seconds] - $start}]
 

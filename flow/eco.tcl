@@ -24,12 +24,12 @@ remove_fillers
 # Extraction here is nominal at both corners, where sign-off takes 12 %
 # less capacitance at the fast one, so hold keeps a margin of 0.03 ns.
 set hold_margin 0.03
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+repair_on_routed_wires $hold_margin $rules
 
 # scan paths in shift mode
 read_sdc_strict constraints/psa_shift.sdc
 set_propagated_clock [all_clocks]
-repair_routed_timing -hold_margin $hold_margin -skip_design -extract_args [list -ext_model_file $rules]
+repair_on_routed_wires $hold_margin $rules -skip_design
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -41,7 +41,7 @@ global_connect
 check_placement
 
 # reports
-detailed_route -check_only -output_drc $report_dir/route_drc.rpt
+check_routed_drc $report_dir/route_drc.rpt
 set stream [open $report_dir/route_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
@@ -57,7 +57,7 @@ check_constraints
 check_scan_chains
 
 save_stage
-write_gds -tech $platform_dir/sg13g2.lyt \
-  -cells [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds] \
-  -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} \
+write_layout_gds $platform_dir/sg13g2.lyt \
+  [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds] \
+  {RM_IHPSG13_\dP_BITKIT_16x2_.*} \
   $final_dir/$design.gds

@@ -19,9 +19,9 @@ save_stage
 
 # GDS with the cells' and memories' layouts
 # The memory GDS holds empty placeholder cells of the bit cell kit.
-write_gds -tech $platform_dir/sg13g2.lyt \
-  -cells [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds] \
-  -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} \
+write_layout_gds $platform_dir/sg13g2.lyt \
+  [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_master.gds] \
+  {RM_IHPSG13_\dP_BITKIT_16x2_.*} \
   $final_dir/$design.gds
 
 # parasitics
@@ -84,7 +84,7 @@ report_checks -to $memory_inputs -path_delay min -corner fast -group_path_count 
   >> $report_dir/memory_pins.rpt
 report_clock_latency -digits 3 > $report_dir/clock_latency.rpt
 report_clock_skew -digits 3 >> $report_dir/clock_latency.rpt
-report_clock_min_period -scale_port_delays > $report_dir/min_period.rpt
+report_min_period $report_dir/min_period.rpt
 
 # shift mode
 read_sdc_strict constraints/psa_shift.sdc

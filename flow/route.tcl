@@ -100,13 +100,13 @@ mark fill
 
 # reports
 # The checker writes one marker per violation into its report.
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+check_routed_drc $report_dir/route_drc_final.rpt
 set stream [open $report_dir/route_drc_final.rpt]
 set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 check_antennas -report_file $report_dir/antenna.rpt
 set antenna_count [ant::antenna_violation_count]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 report_design_area > $report_dir/area.rpt
 report_utilization $report_dir/utilization.rpt
 set stream [open $report_dir/route.rpt w]

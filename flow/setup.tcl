@@ -15,6 +15,9 @@ proc env_or {name default} {
 set build_dir [env_or LAYOUT_BUILD build/psa]
 set netlist [env_or LAYOUT_NETLIST $build_dir/1_synth/psa.v]
 set sdc_file [env_or LAYOUT_SDC constraints/psa_func.sdc]
+
+# the router's own commands, behind procedures
+source [env_or LAYOUT_HOOKS tools/hooks/router.tcl]
 if {[info exists stage]} {
   set report_dir $build_dir/$stage/reports
   file mkdir $report_dir
