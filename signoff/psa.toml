@@ -58,3 +58,12 @@ reason = "the loader frames every basis pass by count from its group's grid size
 figure = "die_area_um2"
 min = 3542900
 max = 3543000
+
+# Faults planted in a copy of the project, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/faults/lane_strict_stop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tready_late_in_reset.patch"
+fails = "bench"
