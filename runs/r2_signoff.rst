@@ -92,3 +92,15 @@ The lane slack and insertion scripts read the kit's standard-cell Liberty from t
 sign-off and the flow read the platform's copy (revision 0.1.3), which is faster. The scripts' figures are
 therefore the more pessimistic ones: the lane loop reads +0.534 ns in the script against +0.735 ns in the flow's
 report of the same layout.
+
+Repeat with make signoff
+------------------------
+
+A second fresh clone, at the commit that recorded r2, ran ``make signoff`` from a clean checkout: synthesis, the
+whole layout, the hand-off views, the sign-off command and the project's own checks. It ended with::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS psa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every own check passed as above. The layout scripts were then changed to reach the router's own commands
+through ``tools/hooks/router.tcl``; the rebuilt DEF and GDS were byte for byte those of r2.

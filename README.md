@@ -43,6 +43,31 @@ release above 10,000 cells) and LVS, and the project's own checks passed on the 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze). Open items, if any, stand in
 `signoff/pending` and `tb/pending` with their figures.
 
+## Known limits
+
+These were found by the runs, by the mutant draws or by reasoning, and none fails a target.
+
+* Three mutants of the default draw survive: a clock gate's clock inverted on one coefficient beat (the beat is
+  written half a cycle early with the same data, while nothing reads it), the lost reset of the sequencer's
+  first-word flag (ignored without its valid bit, which is reset) and lane 2's last-word capture stuck at 1 (lanes
+  1 to 5 report in the same cycle as lane 0, whose pulse alone is used). None changes what the ports show in any
+  test we could build. In another draw, the lost reset of the reduction's first valid bit shows only when a
+  minimum-length reset lands in the one cycle in 60 when lane 0's result leaves at the end of a group; no bench
+  run sweeps a reset through every cycle of a round.
+* The 32-bit sum and the 20-bit count saturate as specified, but legal operands never reach either bound, so both
+  branches are excluded from coverage with that reason.
+* The sign-off command's rtl check proves 24,932 of 25,237 compare points; the remaining 305 (partial products of
+  the lanes' squarers) rest on its 20,000 random cycles.
+* DRC runs the kit's main rules. The extra rules are left out, as the release bar does above 10,000 cells.
+* The static drop (0.09%) assumes that the top feeds the block where its TopMetal2 straps, each net every
+  100 um, cross the block's TopMetal1 straps. A coarser top grid raises it, and `scripts/power_sources.py`
+  rewrites the feed points for another pitch.
+* The insertion-delay and lane-slack scripts read the standard-cell Liberty of the PDK (revision 0.1.4), which is
+  slower than the platform's copy that the flow and the sign-off command read, so their figures are pessimistic.
+* The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
+  stacked vias instead of the Metal5 straps that the other memories get.
+* The ECO stage (`make eco`) exists for late fixes, but the signed-off layout needed none.
+
 ## Test command
 
     bash .ci/run
