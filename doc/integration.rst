@@ -45,8 +45,11 @@ Clock
 
 The block has one clock input, ``clk``, with no asynchronous domain. Its tree reaches every flop and all fourteen
 SRAM clock pins within 2.7 ns at the slow corner, and the neighbours' trees are built to the same insertion delay.
-The SRAM clock pins run ahead of the flops that drive them, by design, to meet the macros' input hold. The
-measured insertion delay of each sink is in the run records.
+The SRAM clock pins run ahead of the flops that drive them, by design, to meet the macros' input hold. In run r2
+the flops' clock arrives 1.56 to 1.85 ns after the ``clk`` pin at the slow corner (mean 1.60 ns, as sign-off
+reads it), the SRAM clock pins 0.53 to 0.91 ns after it, and 0.70 ns at the fast corner on average. The port
+budgets count from the mean arrival, so the neighbours' trees should be built to about 1.6 ns at the slow
+corner.
 
 Reset and stream restart
 ------------------------
@@ -65,9 +68,13 @@ Neither stream carries a tag, so the neighbours must restart with the engine:
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. The top feeds them from its TopMetal2 straps where those cross
-the block. The block's share of the static drop budget is stated with the power grid figures in ``doc/plan.rst``,
-and the top must keep its own drop within the rest of the 3% per rail.
+The block's supply pins are its TopMetal1 straps, 4 um wide, running north to south with a VDD and VSS pair
+every 40 um. The top feeds them from its TopMetal2 straps where those cross the block. The block's own static
+drop was 0.09% (1.06 mV) of the 1.2 V supply in run r2, with the top's TopMetal2 straps assumed to run east to
+west with each net every 100 um, and the workload drawing 71.3 mW. The top keeps its own drop within the rest
+of the 3% per rail, since the two add. With a coarser top grid, ``scripts/power_sources.py --top-layer-pitch``
+writes new feed points for the block's sign-off. TopMetal2 lines of the top that pass over the block must keep
+the kit's TM2.bR spacing among themselves; the block draws nothing on TopMetal2.
 
 Test
 ----
