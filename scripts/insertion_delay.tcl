@@ -1,23 +1,6 @@
 # Clock insertion delay at the flops and memory clock pins
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc finish {faults summary} {
-  if {[llength $faults]} {
-    foreach fault $faults {
-      puts "fault: $fault"
-    }
-    puts "INSERTION FAIL $summary, [llength $faults] faults"
-    exit 1
-  }
-  puts "INSERTION PASS $summary"
-  exit 0
-}
+source [file join [file dirname [info script]] load_layout.tcl]
 
 set database [setting DATABASE ""]
 set spef [setting SPEF ""]
@@ -25,33 +8,12 @@ set corner [setting CORNER slow]
 set sdc [setting SDC constraints/psa_func.sdc]
 set cap [setting CAP_NS 2.7]
 set arrival_file [setting ARRIVALS ""]
-if {$database eq "" || ![file exists $database]} {
-  finish [list "no database (DATABASE=$database)"] "max=none"
-}
 
-# libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-if {![dict exists $corner_names $corner]} {
-  finish [list "unknown corner $corner"] "max=none"
+# libraries, layout and constraints
+set problem [load_layout $database $corner $sdc]
+if {$problem ne ""} {
+  finish_check "INSERTION" [list $problem] "max=none"
 }
-lassign [dict get $corner_names $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
-
-# layout
-if {[file extension $database] eq ".def"} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-  read_def $database
-} else {
-  read_db $database
-}
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # parasitics
 if {$spef ne ""} {
@@ -86,7 +48,7 @@ set faults {}
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  finish [list "no clock port clk"] "max=none"
+  finish_check "INSERTION" [list "no clock port clk"] "max=none"
 }
 set root_net [$clock_port getNet]
 set buffers 0
@@ -150,7 +112,7 @@ if {$unclocked} {
   lappend faults "$unclocked flop clock pins have no clock arrival"
 }
 if {[llength $flop_arrivals] == 0} {
-  finish [concat $faults [list "no flop clock pins"]] "max=none"
+  finish_check "INSERTION" [concat $faults [list "no flop clock pins"]] "max=none"
 }
 set flop_arrivals [lsort -real -index 0 $flop_arrivals]
 if {$arrival_file ne ""} {
@@ -250,4 +212,4 @@ foreach name $memories {
 }
 
 set worst [expr {max($flop_max, $memory_max)}]
-finish $faults [format "max=%.3f ns cap=%.3f ns" $worst $cap]
+finish_check "INSERTION" $faults [format "max=%.3f ns cap=%.3f ns" $worst $cap]

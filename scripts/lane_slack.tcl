@@ -1,23 +1,6 @@
 # Worst setup slack into each lane's one-cycle loop
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc finish {faults summary} {
-  if {[llength $faults]} {
-    foreach fault $faults {
-      puts "fault: $fault"
-    }
-    puts "LANE SLACK FAIL $summary, [llength $faults] faults"
-    exit 1
-  }
-  puts "LANE SLACK PASS $summary"
-  exit 0
-}
+source [file join [file dirname [info script]] load_layout.tcl]
 
 set database [setting DATABASE ""]
 set spef [setting SPEF ""]
@@ -25,33 +8,12 @@ set corner [setting CORNER slow]
 set sdc [setting SDC constraints/psa_func.sdc]
 set period [setting PERIOD_NS ""]
 set lanes [setting LANES 6]
-if {$database eq "" || ![file exists $database]} {
-  finish [list "no database (DATABASE=$database)"] "worst=none"
-}
 
-# libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-if {![dict exists $corner_names $corner]} {
-  finish [list "unknown corner $corner"] "worst=none"
+# libraries, layout and constraints
+set problem [load_layout $database $corner $sdc]
+if {$problem ne ""} {
+  finish_check "LANE SLACK" [list $problem] "worst=none"
 }
-lassign [dict get $corner_names $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
-
-# layout and constraints
-if {[file extension $database] eq ".def"} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-  read_def $database
-} else {
-  read_db $database
-}
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # A tighter period is only for trying the check; uncertainty and derates stay.
 if {$period ne ""} {
@@ -127,6 +89,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 if {$worst eq ""} {
-  finish $faults "worst=none"
+  finish_check "LANE SLACK" $faults "worst=none"
 }
-finish $faults [format "worst=%.3f ns" $worst]
+finish_check "LANE SLACK" $faults [format "worst=%.3f ns" $worst]
