@@ -36,8 +36,9 @@ outside the repository, and the commands below repeat them.
      - the stage failed on 73 unconstrained endpoints, on the unmatched line, on the illegal macro and on the
        unconnected supply
    * - ``scripts/run_lanes.sh``
-     - runs the bench's own checks at LANES = 4 and 7, which fail on wrong results as in every bench run
-     - both pass on the frozen RTL
+     - a copy of the lanes4 case with one expected chi-square bit flipped
+     - ``FAIL test=lanes4,lanes=4 ... BENCH FAIL cycle 1963: result 0 of part 1: chi-square 0, expected 1``,
+       exit 1
    * - bench, through ``[[fault]]``
      - ``tests/cases/faults/lane_strict_stop.patch``, ``tests/cases/faults/tready_late_in_reset.patch``
      - the sign-off command's fault check: ``PASS faults 2 of 2 items passed`` (each patch fails the bench)
