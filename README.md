@@ -70,11 +70,12 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
 
 ## Test command
 
-    bash .ci/run
+    make ci
 
-It installs what it needs, then runs `make ci`: the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through global placement with its own checks, the equivalence of the placed
-netlist with the RTL, the early sign-off of the placed layout, and the floorplan and scan check.
+`.ci/run` installs what the tests need (pytest) and calls it with a new build folder. It runs the model's tests,
+the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with
+its own checks, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and
+the floorplan and scan check, and ends with a line counting the passed and failed steps.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the full sign-off and the project's own
 checks (insertion delay, lane loop slack, TopMetal2, scan shift and the four-state X check). `make views` writes
