@@ -231,6 +231,16 @@ Timing budgets
      - 40 ns, 40% of the period on every port
      - specification
 
+The SRAM paths set the clock structure. A read launches at the macro's clock pin and its data appears 6.56 to
+6.86 ns later at the slow corner, 7.2 ns with the 5% derate. With the macro clocked at the same time as the
+capture flop, 8.333 - 7.2 - 0.25 (uncertainty) - 0.1 (setup) leaves under 0.8 ns for the wire, which is too
+little across a 685 um pin edge. Clocking the macro about 0.8 ns early adds that lead to the budget. On the input
+side, DIN, BM and ADDR need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast one. A flop launches
+0.35 ns after its clock at the slow corner, so with the macro clocked 0.8 ns early the hold window is already
+met at the slow corner and delay cells cover the rest at the fast one. In run r2 the lead is 0.70 to 1.22 ns, the
+read path keeps +1.38 ns of setup at the slow corner, and hold into the macro inputs is +0.31 ns at the slow
+corner and +0.12 ns at the fast one.
+
 Every port is registered at its pin except ``res_tready``, which must steer the output flops in the same cycle.
 Its path is one gate level into the ``res_tvalid`` and ``res_tdata`` flops, well inside the 3.3 ns budget.
 
