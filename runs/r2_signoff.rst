@@ -23,7 +23,7 @@ Sign-off verdict::
     SIGNOFF PASS psa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The DRC ran the kit's main rules without the extra rules (``[decks] extra_rules = false``, as the release bar does
-above 10,000 cells). The record check wrote ``runs/signoff.csv`` in this run and compares against it from now on.
+above 10,000 cells); run r3 added them. The record check wrote ``runs/signoff.csv`` in this run and compares against it from now on.
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,15 @@ Runs
      - 0
      - 843,329
      - ``r2_signoff.rst``
+   * - r3
+     - full sign-off with the extra DRC rules and faults (PASS)
+     - +0.823
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 843,329
+     - ``r3_full_drc.rst``
 
-WNS and hold of r1 and r2 are the sign-off command's figures with extracted parasitics. The layout picture
+WNS and hold of r1, r2 and r3 are the sign-off command's figures with extracted parasitics. The layout picture
 ``layout.png`` is of the r2 database, and ``signoff.csv`` holds the figures that the record check compares.

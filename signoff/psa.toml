@@ -42,10 +42,6 @@ module = "psa_reduce"
 text = ["assign count_total = count_sum[20] ? 20'hFFFFF : count_sum[19:0];"]
 reason = "the 20-bit count cannot saturate: an entry is cleared at its group's start and gains at most 60 pairs per point, so G = 4096 gives at most 245,760, below 2^20 - 1"
 
-# The extra rules run on one core and take over an hour on this die; the
-# release bar leaves them out above 10,000 cells too.
-[decks]
-extra_rules = false
 
 [[allow]]
 what = "unread_input"

@@ -15,7 +15,8 @@ trace buffer turned toward the channel mouths, and the packet decoder, ingest an
 ## Targets and results
 
 Figures are from run r2 (`runs/r2_signoff.rst`), the full sign-off of the layout that this commit builds, unless
-another run is named.
+another run is named. Run r3 (`runs/r3_full_drc.rst`) signed the same layout off again with the kit's extra DRC
+rules and the planted faults.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,13 +36,13 @@ another run is named.
 
 ## Status
 
-The block is signed off: run r2, a full rebuild from a fresh clone of this repository, gave `SIGNOFF PASS psa`
-with all 29 checks that apply passing, including DRC (the kit's main rules; the extra rules are left out as at a
-release above 10,000 cells) and LVS, and the project's own checks passed on the same database. Nothing stands in
-`signoff/pending` or `tb/pending`.
+The block is signed off. Run r3, on the layout that this commit builds, gave
+`SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels`, with DRC (the kit's main and extra rules)
+and LVS clean and both planted faults caught. Run r2, a full rebuild from a fresh clone with `make signoff`, had
+given SIGNOFF PASS before the extra rules were added, and the project's own checks passed on the same database.
+Nothing stands in `signoff/pending` or `tb/pending`.
 
-The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze). Open items, if any, stand in
-`signoff/pending` and `tb/pending` with their figures.
+The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze).
 
 ## Known limits
 
@@ -58,7 +59,8 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   branches are excluded from coverage with that reason.
 * The sign-off command's rtl check proves 24,932 of 25,237 compare points; the remaining 305 (partial products of
   the lanes' squarers) rest on its 20,000 random cycles.
-* DRC runs the kit's main rules. The extra rules are left out, as the release bar does above 10,000 cells.
+* The DRC deck's density rules are not run (the sign-off command checks density only when asked), and the SRAMs
+  are checked at their boundary as the kit's black boxes.
 * The static drop (0.09%) assumes that the top feeds the block where its TopMetal2 straps, each net every
   100 um, cross the block's TopMetal1 straps. A coarser top grid raises it, and `scripts/power_sources.py`
   rewrites the feed points for another pitch.
