@@ -264,8 +264,10 @@ half, toward the fetch block.
     |  sequencer, reduction, result                                     |
     +-------------------------------------------------------------------+
 
-The floorplan script sizes the core from the netlist, counting every flop at the scan flop's area, and places
-the memories by query. Run p1 gave these figures, which hold for the frozen RTL:
+The core was sized at the RTL freeze from the frozen netlist, counting every flop at the scan flop's area, and
+run p1 gave the figures below. Since the freeze they are fixed numbers in the floorplan script, which finds each
+memory by query and puts it at its fixed origin. The script still works out the starting utilization of the
+netlist at hand in the frozen core and prints it, and it stops when the figure leaves 50% to 56%.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +281,12 @@ the memories by query. Run p1 gave these figures, which hold for the frozen RTL:
    * - starting utilization
      - 52.95%: 777,612 um2 of cells with scan flops and 1,054,551 um2 of memories
    * - loader strip, channel 1, channel 2, south region
-     - 84.0, 336.1, 210.1 and 210.1 um high (10, 40, 25 and 25% of the free height)
+     - 84.0, 336.1, 210.1 and 210.1 um high (10, 40, 25 and 25% of the free height at p1)
+   * - pin regions, west edge (y)
+     - ``clk`` at 771.12 and ``rst_n`` at 777.12, scan 681.12 to 761.12, event 791.12 to 1,492.24,
+       result 50 to 671.12
+   * - pin region, north edge (x)
+     - basis 50 to 1,138.64
    * - gap between the bank columns
      - 79.6 um
    * - halo around each memory
@@ -345,7 +352,23 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2030d5a. The outline that the 53% starting utilization gives from the frozen
-netlist is a die of 2,297.28 x 1,542.24 um (3.543 mm2) with a core of 2,277.12 x 1,519.56 um, and
-``signoff/psa.toml`` holds the die area as a goal. From here on an RTL change needs a reason from a report, a
-review or a failing test.
+netlist is a die of 2,297.28 x 1,542.24 um (3.543 mm2) with a core of 2,277.12 x 1,519.56 um. The locked limits
+hold the die area as a goal, and the die, the core, the memory origins and orientations and the pin regions are
+fixed figures in ``flow/floorplan.tcl``, so that neither a new synthesis nor an ECO can move them. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+Libraries
+---------
+
+Synthesis, every layout stage, the project's own timing scripts, the hand-off views and the sign-off command read
+one set of timing libraries: the standard-cell Liberty of the kit's own release (revision 0.1.4) and the kit's
+SRAM Liberty, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. The flow's platform folder
+carries an older copy of the cell Liberty (revision 0.1.3), which the layout and the sign-off read up to run r3.
+Its cells, areas, units and delay tables are the same to within 0.1%, but the newer release gives most input
+pins a capacitance range instead of one value. Timing takes the top of the range on late paths and the bottom on
+early ones, so every stage sees a heavier load for setup and a lighter one for hold. On the r2 layout this cost
+about 0.3 ns on the lane loop (lane 1 from +0.745 to +0.459 ns with the same SPEF, stage delays 1 to 2% slower
+all along the path), 0.30 ns of setup overall and 26 ps of hold at the fast corner. Layout and repair now work
+against the same ranges. Cell and technology LEF, RC and the GDS still come from the platform folder; the cell
+LEF differs from the kit's in no pin or size.
 

@@ -15,8 +15,26 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# outline from the netlist
-# Flops are counted at the size of the scan flop that replaces them.
+# outline
+# The die, the core and the memories were fixed at the RTL freeze (commit
+# 2030d5a), from a core that held the frozen netlist at 53% starting
+# utilization with a 3:2 aspect, and stay put for every later netlist. The
+# margins are whole sites and rows, so the tracks below line up with the cells.
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set core_width 2277.12
+set core_height 1519.56
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# starting utilization of this netlist
+# Flops are counted at the size of the scan flop that replaces them. A netlist
+# that leaves 50% to 56% in the frozen core stops the flow.
 set scan_flop_area [expr {[um [[$db findMaster $scan_flop] getWidth]] * [um [[$db findMaster $scan_flop] getHeight]]}]
 set cell_area 0.0
 set macro_area 0.0
@@ -33,23 +51,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization 0.53
-set aspect [expr {3.0 / 2.0}]
-set site_width 0.48
-set row_height 3.78
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_target * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_target / $core_width / $row_height)}]
-
-# Margins are whole sites and rows, so the tracks below line up with the cells.
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f %% in the frozen core (53%% at the freeze)" [expr {100 * $utilization}]]
+if {$utilization < 0.50 || $utilization > 0.56} {
+  error [format "starting utilization %.2f %% is outside 50%% to 56%%: the outline no longer fits this netlist" \
+    [expr {100 * $utilization}]]
+}
 
 # tracks
 # Metal1 to Metal5 take the cells' own grid (0.48 across, 0.42 along the rows),
@@ -60,66 +67,42 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# memory geometry
-set sram [$db findMaster $sram_master]
-set macro_width [um [$sram getWidth]]
-set macro_height [um [$sram getHeight]]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-
-# Columns: the two bank columns end at the east edge of the core with a
-# routing gap between them, because only Metal5 crosses a memory.
-set column_gap 80.0
-set east_x [expr {$core_x1 - $macro_width}]
-set west_x [expr {$east_x - $column_gap - $macro_width}]
-
-# Rows, from the north: loader strip, banks 0 and 1, channel 1 (lanes 0 to 3),
-# banks 2 and 3 back to back with banks 4 and 5, channel 2 (lanes 4 and 5), and
-# the sequencer, reduction and result in the south. Channel 1 holds two lanes
-# a column and channel 2 one. With these shares of the free height a lane
-# fills about half of the room in front of its bank.
-set back_to_back_gap [expr {2 * $halo}]
-set free_height [expr {$core_height - 3 * $macro_height - $back_to_back_gap}]
-set loader_height [expr {0.10 * $free_height}]
-set channel1_height [expr {0.40 * $free_height}]
-set channel2_height [expr {0.25 * $free_height}]
-set south_height [expr {$free_height - $loader_height - $channel1_height - $channel2_height}]
-
-set row0_y [expr {$core_y1 - $loader_height - $macro_height}]
-set row1_y [expr {$row0_y - $channel1_height - $macro_height}]
-set row2_y [expr {$row1_y - $back_to_back_gap - $macro_height}]
-set channel1_y [expr {$row1_y + $macro_height}]
-set channel2_y [expr {$row2_y - $channel2_height}]
-
-proc snap {value pitch origin} {
-  return [expr {$origin + $pitch * floor(($value - $origin) / $pitch + 1e-6)}]
+# memories
+# Two bank columns end at the east edge of the core with an 80 um routing gap
+# between them, because only Metal5 crosses a memory. From the north: a loader
+# strip, banks 0 and 1, channel 1 (lanes 0 to 3), banks 2 and 3 turned (MX)
+# back to back with banks 4 and 5, channel 2 (lanes 4 and 5), and the
+# sequencer, reduction and result in the south. The trace buffer is turned
+# (R90) so that its pin edge faces east into the mouths of both channels, with
+# the broadcast register in the 100 um strip between. Origins are lower-left
+# corners in um, on the site and row grid.
+set memory_places {
+  bank0        {836.16 1224.72 R0}
+  bank1        {1601.28 1224.72 R0}
+  bank2        {836.16 669.06 MX}
+  bank3        {1601.28 669.06 MX}
+  bank4        {836.16 430.92 R0}
+  bank5        {1601.28 430.92 R0}
+  trace_buffer {516.00 347.76 R90}
 }
-
-proc place_memory {inst x y orientation} {
-  set x [snap $x $::site_width $::core_x0]
-  set y [snap $y $::row_height $::core_y0]
+foreach {role place} $memory_places {
+  lassign $place x y orientation
+  if {$role eq "trace_buffer"} {
+    set inst [trace_buffer_instance]
+  } else {
+    set inst [bank_instance [string range $role 4 end]]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  puts [format "memory %-12s %-40s at %8.2f %8.2f %s" $::memory_role [$inst getName] $x $y $orientation]
+  puts [format "memory %-12s %-40s at %8.2f %8.2f %s" $role [$inst getName] $x $y $orientation]
 }
 
-set bank_rows [list $row0_y R0 $row1_y MX $row2_y R0]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  lassign [lrange $bank_rows [expr {2 * ($lane / 2)}] end] y orientation
-  set x [expr {$lane % 2 ? $east_x : $west_x}]
-  set memory_role "bank$lane"
-  place_memory [bank_instance $lane] $x $y $orientation
-}
-
-# The trace buffer is turned (R90) so that its pin edge faces east into the
-# mouths of both channels, with the broadcast register in the strip between.
-set broadcast_gap 100.0
-set trace_x [expr {$west_x - $broadcast_gap - $macro_height}]
-set trace_middle [expr {($channel1_y + $channel1_height / 2 + $channel2_y + $channel2_height / 2) / 2}]
-set trace_y [expr {$trace_middle - $macro_width / 2}]
-set memory_role "trace_buffer"
-place_memory [trace_buffer_instance] $trace_x $trace_y R90
+# channels between the memory rows, for the lane regions
+set sram [$db findMaster $sram_master]
+set macro_height [um [$sram getHeight]]
+set channel1_y [expr {669.06 + $macro_height}]
+set channel1_height [expr {1224.72 - $channel1_y}]
+set channel2_y 220.82
+set channel2_height [expr {430.92 - $channel2_y}]
 
 # keep-outs
 # Rows are cut around each memory, and the narrow strip between the back-to-back
@@ -153,7 +136,7 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-set middle [expr {$die_height / 2}]
+set middle 771.12
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle + 6}]] -force_to_die_boundary
 
@@ -162,12 +145,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
 }
 set scan_ports [concat scan_en $scan_ports]
-set scan_top [expr {$middle - 10}]
-set scan_bottom [expr {$scan_top - 80}]
-set_io_pin_constraint -pin_names [port_names $scan_ports] -region left:$scan_bottom-$scan_top -group -order
-set_io_pin_constraint -pin_names [port_names {evt_*}] -region left:[expr {$middle + 20}]-[expr {$die_height - 50}]
-set_io_pin_constraint -pin_names [port_names {res_*}] -region left:50-[expr {$scan_bottom - 10}]
-set_io_pin_constraint -pin_names [port_names {bas_*}] -region top:50-[expr {$die_width / 2 - 10}]
+set_io_pin_constraint -pin_names [port_names $scan_ports] -region left:681.12-761.12 -group -order
+set_io_pin_constraint -pin_names [port_names {evt_*}] -region left:791.12-1492.24
+set_io_pin_constraint -pin_names [port_names {res_*}] -region left:50-671.12
+set_io_pin_constraint -pin_names [port_names {bas_*}] -region top:50-1138.64
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
 # scan flops
@@ -224,9 +205,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $report [format "cell area after scan swap %.0f um2 (%d flops), memory area %.0f um2" $cell_area $flop_count $macro_area]
-puts $report [format "starting utilization %.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "loader strip %.1f, channel 1 %.1f, channel 2 %.1f, south %.1f um high" \
-  $loader_height $channel1_height $channel2_height $south_height]
+puts $report [format "starting utilization %.2f %%" [expr {100 * $utilization}]]
+puts $report [format "channel 1 %.2f um high from y %.2f, channel 2 %.2f um high from y %.2f" \
+  $channel1_height $channel1_y $channel2_height $channel2_y]
 set west_box [[bank_instance 0] getBBox]
 set east_box [[bank_instance 1] getBBox]
 puts $report [format "bank columns at x %.2f and %.2f, gap %.2f um, halo %.1f um" [um [$west_box xMin]] \

@@ -26,7 +26,11 @@ if {[info exists stage]} {
 set_thread_count 4
 
 # kit
+# Technology and cell LEF, RC and the GDS merge come from the flow's platform
+# folder. Every timing step reads the standard-cell Liberty of the kit's own
+# release (0.1.4), the same files as synthesis and the sign-off.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set lef_files [list \
@@ -35,9 +39,9 @@ set lef_files [list \
   $sram_dir/lef/$sram_master.lef]
 
 define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 
 # cells

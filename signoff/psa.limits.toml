@@ -57,3 +57,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_event_cycles"
 max = 6000
+
+# outline fixed at RTL freeze from 53% starting utilization: 2,297.28 x 1,542.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 3542900
+max = 3543000

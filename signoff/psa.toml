@@ -48,12 +48,19 @@ what = "unread_input"
 names = ["bas_tlast"]
 reason = "the loader frames every basis pass by count from its group's grid size, so the last-beat flag is accepted for AXI4-Stream and not used, as doc/interface.rst states"
 
-# Outline frozen with the RTL at commit 2030d5a: the die that 53% starting
-# utilization gives from the frozen netlist (2,297.28 x 1,542.24 um)
-[[goal]]
-figure = "die_area_um2"
-min = 3542900
-max = 3543000
+# The kit's current Liberty release (0.1.4) at every corner, as in synthesis,
+# layout and the hand-off views. The memories' views come from the kit.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 # Faults planted in a copy of the project, each of which the bench must catch
 [[fault]]
