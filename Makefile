@@ -39,7 +39,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv early signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: finish
 
@@ -99,13 +99,19 @@ cell-count: $(SYNTH_NETLIST)
 # Checks
 equiv: $(SYNTH_DONE) $(EQUIV_NETLIST)
 
+# the final routed netlist (scan stitched, clock tree, hold buffers and any ECO cells) against the RTL
+FINAL_NETLIST := $(BUILD)/6_final/$(DESIGN).v
+equiv-final: $(FINISH_DB)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_final
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# The sign-off command, then the project's own checks of what it does not measure
-signoff: $(FINISH_DB) views
+# The sign-off command, then the equivalence of the final netlist, the hand-off views and the project's own
+# checks of what the command does not measure. The views and the own timing checks read the command's SPEF.
+signoff: $(FINISH_DB)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks xcheck sim-lanes check-floorplan
+	$(MAKE) equiv-final checks xcheck sim-lanes check-floorplan
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early
