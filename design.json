@@ -26,15 +26,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stops",
+      "+test=stops +init_reset=1",
       "+test=config",
       "+test=biggrid",
       "+test=groups",
-      "+test=errors",
-      "+test=reset_event",
+      "+test=errors +init_reset=1",
+      "+test=reset_event +init_reset=1",
       "+test=reset_pass +reset_cycles=6",
       "+test=reset_result +reset_cycles=2",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +init_reset=1",
       "+test=random +seed=2 +stall=burst",
       "+test=config +seed=3 +stall=burst"
     ]

@@ -2,25 +2,26 @@
 
 // Runs (one per plusargs entry, from the project root):
 //   +test=workload                        groups of four at G = 600, event_cycles figure
-//   +test=stops                           lane stops at the start and end of back-to-back rounds
+//   +test=stops +init_reset=1             lane stops at the start and end of back-to-back rounds
 //   +test=config                          grid-size and matrix packets while earlier groups are searched
 //   +test=biggrid                         G = 4096
 //   +test=groups                          small groups, open group held, basis-bound rate
-//   +test=errors                          packet errors
-//   +test=reset_event                     reset in an event payload, minimum length
+//   +test=errors +init_reset=1            packet errors
+//   +test=reset_event +init_reset=1       reset in an event payload, then one-edge resets swept over
+//                                         the last round of a group and its reduction and result stages
 //   +test=reset_pass +reset_cycles=6      reset in a basis pass
 //   +test=reset_result +reset_cycles=2    reset while results are held back
-//   +test=random +seed=1                  random gaps on both inputs, random res_tready
+//   +test=random +seed=1 +init_reset=1    random gaps on both inputs, random res_tready
 //   +test=random +seed=2 +stall=burst     long gaps and long back-pressure phases
 //   +test=config +seed=3 +stall=burst     configuration changes under long stalls
-// Options: +case=NAME (default: the test name), +lanes=N (default 6), +stall=none|random|burst.
+// Options: +case=NAME (default: the test name), +lanes=N (default 6), +stall=none|random|burst,
+// +init_reset=N (edges of the first reset, default 3).
 module psa_tb;
 
   localparam int EVT_DEPTH = 1 << 16;
   localparam int BAS_DEPTH = 1 << 19;
   localparam int RES_DEPTH = 1 << 13;
   localparam int META_DEPTH = 256;
-  localparam int INIT_RESET_CYCLES = 3;
   localparam int DRAIN_CYCLES = 3000;
   localparam int IDLE_LIMIT = 40000;
   localparam int MAX_FAILS = 10;
@@ -78,14 +79,14 @@ module psa_tb;
   logic [64:0] bas_mem [BAS_DEPTH];
   logic [63:0] res_mem [RES_DEPTH];
   logic [31:0] meta_file [META_DEPTH];
-  int unsigned meta [2][META_DEPTH];
-  int evt_base [2];
-  int evt_count [2];
-  int bas_base [2];
-  int bas_count [2];
-  int bas_repeat [2];
-  int res_base [2];
-  int res_count [2];
+  int unsigned meta [3][META_DEPTH];
+  int evt_base [3];
+  int evt_count [3];
+  int bas_base [3];
+  int bas_count [3];
+  int bas_repeat [3];
+  int res_base [3];
+  int res_count [3];
   int res_time [RES_DEPTH];
   int parts;
 
@@ -96,6 +97,7 @@ module psa_tb;
   int seed;
   int lanes;
   int reset_cycles;
+  int init_reset;
 
   // run state
   int cycle;
@@ -126,6 +128,8 @@ module psa_tb;
   // reset and pause bookkeeping
   int reset_kind;
   int reset_start;
+  int reset_length;
+  int next_part;
   int reset_first_edge;
   int reset_release_edge;
   bit reset_active;
@@ -134,6 +138,15 @@ module psa_tb;
   int pause_beat;
   int pause_end;
   bit pause_checked;
+
+  // reset sweep over the third part
+  int sweep_window;
+  int sweep_checked;
+  int sweep_trial;
+  int sweep_latency;
+  int trial_start;
+  int trial_offset;
+  int last_result_cycle;
 
   // previous cycle, for the output stream rules
   bit prev_res_valid;
@@ -380,6 +393,17 @@ module psa_tb;
 
   // Check what the reset was meant to hit, so that a changed case cannot quietly miss it.
   task automatic check_reset_target();
+    if (part == 1 || (part == 2 && sweep_trial == 0))
+      return;
+    if (part == 2) begin
+      if (res_next < sweep_checked)
+        fail($sformatf("sweep reset at offset %0d of trial %0d came before the checked group's %0d results",
+                       trial_offset, sweep_trial, sweep_checked));
+      if (res_next == res_count[2])
+        fail($sformatf("sweep reset at offset %0d of trial %0d came after the last result, outside the window",
+                       trial_offset, sweep_trial));
+      return;
+    end
     if (reset_kind == 1 && !(evt_packet_type == 0 && evt_packet_beats >= 1))
       fail($sformatf("reset did not land in an event packet (type %0d, %0d beats in)", evt_packet_type, evt_packet_beats));
     if (reset_kind == 2 && (bas_total == 0 || bas_last_tlast))
@@ -388,6 +412,27 @@ module psa_tb;
       fail("reset did not land while a result was held back");
     $display("reset at edge %0d: %0d event beats, %0d basis beats and %0d results accepted in part 1",
              cycle + 1, evt_next, bas_total, res_next);
+  endtask
+
+  task automatic plan_reset(int start, int length, int target);
+    if (start <= cycle) begin
+      fail($sformatf("reset planned for cycle %0d, which has passed", start));
+      finish_run();
+    end
+    reset_start = start;
+    reset_length = length;
+    next_part = target;
+  endtask
+
+  // A trial's reset at the offset of its latency also samples the target result's transfer, which is delivered.
+  task automatic end_trial();
+    int expected;
+    if (part != 2 || sweep_trial == 0)
+      return;
+    expected = (trial_offset == sweep_latency) ? res_count[2] : sweep_checked;
+    if (res_next != expected)
+      fail($sformatf("sweep trial %0d, reset at offset %0d: %0d results before the reset, expected %0d",
+                     sweep_trial, trial_offset, res_next, expected));
   endtask
 
   task automatic start_part(int index);
@@ -410,10 +455,16 @@ module psa_tb;
     pass_index = 0;
   endtask
 
-  function automatic bit run_done();
-    if (parts == 2 && part == 0)
-      return 1'b0;
+  function automatic bit part_done();
     return evt_next == evt_count[part] && bas_pass == bas_repeat[part] && res_next == res_count[part];
+  endfunction
+
+  function automatic bit run_done();
+    if (part != parts - 1 || next_part >= 0)
+      return 1'b0;
+    if (part == 2 && sweep_trial != sweep_window + 2)
+      return 1'b0;
+    return part_done();
   endfunction
 
   // end of run checks
@@ -465,6 +516,10 @@ module psa_tb;
         fail($sformatf("rate check %0d: %0d cycles against %0d within %0d%%", r, measured, expected, tolerance));
     end
 
+    if (parts == 3)
+      $display("sweep: %0d one-edge resets at offsets %0d to %0d, each followed by a checked group", sweep_window + 1,
+               sweep_latency - sweep_window, sweep_latency);
+
     if (test_name == "workload") begin
       if (group_start.size() < 3) begin
         fail($sformatf("workload has %0d groups, at least three are needed", group_start.size()));
@@ -510,30 +565,52 @@ module psa_tb;
       lanes = 6;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
       reset_cycles = 1;
+    if (!$value$plusargs("init_reset=%d", init_reset))
+      init_reset = 3;
     if (!$value$plusargs("stall=%s", stall))
       stall = (test_name == "random") ? "random" : "none";
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 7);
     if (random_state == 0)
       random_state = 1;
-    $display("test %s, case %s, stall %s, seed %0d, period %0.3f ns", test_name, case_name, stall, seed, period_ns);
+    $display("test %s, case %s, stall %s, seed %0d, period %0.3f ns, first reset %0d edges", test_name, case_name,
+             stall, seed, period_ns, init_reset);
 
+    // parts and reset sweep
     load_part(0, "");
     reset_kind = int'(meta[0][8]);
-    parts = (reset_kind != 0) ? 2 : 1;
-    if (parts == 2)
+    parts = 1;
+    if (reset_kind != 0) begin
       load_part(1, "2");
+      parts = 2;
+      if (meta[1][8] == 4) begin
+        load_part(2, "3");
+        parts = 3;
+      end
+    end
     parse_groups(0);
     trigger_count = int'(meta[0][9]);
     trigger_delay = int'(meta[0][10]);
+    sweep_checked = int'(meta[1][9]);
+    sweep_window = int'(meta[1][10]);
+    if (parts == 3 && (sweep_checked < 1 || sweep_checked >= res_count[2] || sweep_window < 1))
+      fail($sformatf("sweep of %0d cycles with %0d checked results of %0d", sweep_window, sweep_checked, res_count[2]));
 
     cycle_limit = 200000;
     for (int p = 0; p < parts; p++)
-      cycle_limit += 4 * (evt_count[p] + bas_count[p] * bas_repeat[p]) + int'(meta[p][5]) + 2000 * res_count[p];
+      cycle_limit += (p == 2 ? sweep_window + 3 : 1)
+                   * (4 * (evt_count[p] + bas_count[p] * bas_repeat[p]) + int'(meta[p][5]) + 2000 * res_count[p]);
     if (stall != "none")
       cycle_limit *= 3;
 
     start_part(0);
     reset_start = -1;
+    reset_length = 0;
+    next_part = -1;
+    sweep_trial = -1;
+    sweep_latency = -1;
+    trial_start = -1;
+    trial_offset = -1;
+    last_result_cycle = -1;
     reset_first_edge = -1;
     reset_release_edge = -1;
     reset_active = 1'b0;
@@ -597,8 +674,9 @@ module psa_tb;
           fail("evt_tready did not rise in the cycle after edge m + 3");
         if (bas_tready !== 1'b1)
           fail("bas_tready did not rise in the cycle after edge m + 3");
-        $display("reset from edge %0d, rst_n first high at edge m = %0d, tready checked low to m + 2 and high after m + 3",
-                 reset_first_edge, reset_release_edge);
+        if (part != 2)
+          $display("reset from edge %0d, rst_n first high at edge m = %0d, tready checked low to m + 2 and high after m + 3",
+                   reset_first_edge, reset_release_edge);
       end
 
       // result stream held while not accepted
@@ -609,11 +687,21 @@ module psa_tb;
           fail($sformatf("res_tdata changed from %016h to %016h while not accepted", prev_res_data, res_tdata));
       end
 
-      // second part after the reset
-      switch_part = sampled_low && parts == 2 && part == 0 && reset_start >= 0;
+      // next part after the reset, or the next trial of the sweep
+      switch_part = sampled_low && next_part >= 0;
       if (switch_part) begin
-        start_part(1);
+        end_trial();
+        if (part == 2 && sweep_trial > 0)
+          $display("sweep trial %0d: reset at edge %0d, offset %0d, %0d results before it", sweep_trial,
+                   reset_start + 1, trial_offset, res_next);
+        start_part(next_part);
+        next_part = -1;
         reset_done = 1'b1;
+        if (part == 2) begin
+          sweep_trial++;
+          trial_start = reset_start;
+          trial_offset = -1;
+        end
       end
 
       // pause end: exactly the results of the closed groups are out
@@ -626,9 +714,9 @@ module psa_tb;
       end
 
       // reset input
-      if (cycle < INIT_RESET_CYCLES)
+      if (cycle < init_reset)
         rst_n = 1'b0;
-      else if (reset_start >= 0 && cycle >= reset_start && cycle < reset_start + reset_cycles)
+      else if (reset_start >= 0 && cycle >= reset_start && cycle < reset_start + reset_length)
         rst_n = 1'b0;
       else
         rst_n = 1'b1;
@@ -692,7 +780,7 @@ module psa_tb;
           $display("event driver paused before beat %0d, until edge %0d", pause_beat, pause_end);
         end
         if (part == 0 && reset_kind == 1 && reset_start < 0 && evt_next == trigger_count)
-          reset_start = cycle + 1 + trigger_delay;
+          plan_reset(cycle + 1 + trigger_delay, reset_cycles, 1);
       end
       evt_pending = evt_tvalid && !evt_xfer;
 
@@ -705,7 +793,7 @@ module psa_tb;
           bas_pass++;
         end
         if (part == 0 && reset_kind == 2 && reset_start < 0 && bas_total == trigger_count)
-          reset_start = cycle + 1 + trigger_delay;
+          plan_reset(cycle + 1 + trigger_delay, reset_cycles, 1);
 
         // a pass loads only after its group's first event header
         if (part == 0) begin
@@ -720,14 +808,31 @@ module psa_tb;
 
       if (res_xfer) begin
         check_result(res_tdata, cycle + 1);
+        last_result_cycle = cycle;
         if (part == 0 && reset_kind == 3 && reset_start < 0 && res_next == trigger_count) begin
           results_held = 1'b1;
-          reset_start = cycle + 1 + trigger_delay;
+          plan_reset(cycle + 1 + trigger_delay, reset_cycles, 1);
         end
       end
-      if (part == 0 && reset_kind == 3 && reset_start < 0 && trigger_count == 0 && cycle >= INIT_RESET_CYCLES) begin
+      if (part == 0 && reset_kind == 3 && reset_start < 0 && trigger_count == 0 && cycle >= init_reset) begin
         results_held = 1'b1;
-        reset_start = cycle + trigger_delay;
+        plan_reset(cycle + trigger_delay, reset_cycles, 1);
+      end
+
+      // Reset sweep: a calibration trial measures the latency from its reset to its last result, then one trial
+      // for every offset of the window that ends at that latency, and a last trial that runs to the end.
+      if (parts == 3 && part == 1 && next_part < 0 && part_done())
+        plan_reset(cycle + 1, 1, 2);
+      if (part == 2 && next_part < 0 && !sampled_low) begin
+        if (sweep_trial == 0 && part_done()) begin
+          sweep_latency = last_result_cycle - trial_start;
+          $display("sweep calibration: last result %0d cycles after the reset, offsets %0d to %0d follow",
+                   sweep_latency, sweep_latency - sweep_window, sweep_latency);
+          plan_reset(cycle + 1, 1, 2);
+        end else if (sweep_trial >= 1 && sweep_trial <= sweep_window + 1) begin
+          trial_offset = sweep_latency - sweep_window + sweep_trial - 1;
+          plan_reset(trial_start + trial_offset, 1, 2);
+        end
       end
       prev_res_valid = res_tvalid === 1'b1;
       prev_res_ready = res_tready;
