@@ -12,9 +12,9 @@ SIM_SOURCES = $(wildcard $(SIM_RTL)/*.sv)
 BENCH_SOURCES = $(wildcard tb/psa_tb*.sv)
 
 # Run names as the sign-off bench names them: commas separate the plusargs.
-SIM_RUNS ?= test=workload test=stops test=config test=biggrid test=groups test=errors \
-            test=reset_event test=reset_pass,reset_cycles=6 test=reset_result,reset_cycles=2 \
-            test=random,seed=1 test=random,seed=2,stall=burst test=config,seed=3,stall=burst
+SIM_RUNS ?= test=workload test=stops,init_reset=1 test=config test=biggrid test=groups test=errors,init_reset=1 \
+            test=reset_event,init_reset=1 test=reset_pass,reset_cycles=6 test=reset_result,reset_cycles=2 \
+            test=random,seed=1,init_reset=1 test=random,seed=2,stall=burst test=config,seed=3,stall=burst
 SIM_PERIOD ?= 8.333
 
 # FUNCTIONAL selects the kit SRAM model without timing checks.
