@@ -56,18 +56,107 @@ $(FINISH_DB): $(ROUTE_DB)
 $(BUILD)/6_final/$(DESIGN).gds $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_typ.spef $(BUILD)/6_final/$(DESIGN)_fast.spef: $(FINISH_DB)
 	@test -f $@
 
-# Hand-off views: LEF abstract, netlist without fill cells, Liberty of each
-# corner from a session of its own, SPEF and SDC
-$(VIEWS_DIR)/views.done: $(FINISH_DB) flow/views.tcl $(SDC)
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+# Hand-off views
+# They read the final stage and the sign-off's parasitics. The inputs are files
+# of FINAL_DIR, so a saved layout (FINAL_DIR=...) is used as it is, while the
+# default folder is the final stage and is rebuilt first when out of date.
+FINAL_DIR ?= $(BUILD)/6_final
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+PARASITICS_DIR ?= $(SIGNOFF_DIR)/parasitics
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
+VIEWS_CHECK_DIR ?= build/checks/views
+VIEW_THREADS ?= 4
+VIEW_PNR = $(LAYPNR) $(LAYPNR_FLAGS) -threads $(VIEW_THREADS)
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VIEW_LEF_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SIGNOFF_SPEF_slow := $(PARASITICS_DIR)/slow_1p08V_125C.spef
+SIGNOFF_SPEF_typ := $(PARASITICS_DIR)/typ_1p20V_25C.spef
+SIGNOFF_SPEF_fast := $(PARASITICS_DIR)/fast_1p32V_m40C.spef
+VIEW_INPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
+               $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_typ) $(SIGNOFF_SPEF_fast)
+VIEW_SCRIPTS := flow/views.tcl scripts/inline_sdc.py scripts/insertion_delay.tcl scripts/lane_slack.tcl \
+                scripts/load_layout.tcl scripts/scan_chains.py scripts/scan_description.py scripts/manifest.py
+
+$(PARASITICS_DIR)/%.spef:
+	@echo "VIEWS FAIL no sign-off parasitics $@, run the sign-off first"; exit 1
+
+# $(call view_report,SCRIPT,LABEL,SETTINGS,EXTRA) runs one of the project's
+# timing checks on the final layout with the sign-off's slow SPEF. The report
+# keeps the check's table without the router's notes, then the output of the
+# commands EXTRA, then its verdict. A check that gives no verdict stops the
+# views.
+view_report = DATABASE=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef CORNER=slow \
+  SDC=$(FUNC_SDC) $(3) $(VIEW_PNR) scripts/$(1).tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1; \
+  tail -n 1 $(VIEWS_DIR)/logs/$(1).log | grep -E '^$(2) (PASS|FAIL)' \
+    || { echo "VIEWS FAIL $(1).tcl gave no verdict, see $(VIEWS_DIR)/logs/$(1).log"; exit 1; }; \
+  { sed -n '/^database /,$$p' $(VIEWS_DIR)/logs/$(1).log | sed '$$d' | grep -v '^\[INFO '; $(4) tail -n 1 $(VIEWS_DIR)/logs/$(1).log; } \
+    > $(VIEWS_DIR)/$(1).rpt
+
+CLOCK_ARRIVALS = $(VIEWS_DIR)/logs/clock_arrivals.txt
+LIST_ARRIVALS = printf '\nclock arrival at each flop in ns (late rising edge)\n'; cat $(CLOCK_ARRIVALS);
+
+$(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	python3 scripts/inline_sdc.py $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	python3 scripts/inline_sdc.py $(SHIFT_SDC) > $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_DIR)/$(DESIGN)_model.sdc
-	cp $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_final/$(DESIGN)_typ.spef $(BUILD)/6_final/$(DESIGN)_fast.spef $(BUILD)/6_final/$(DESIGN).gds $(VIEWS_DIR)/
-	LAYOUT_BUILD=$(BUILD) VIEW=abstract $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
-	LAYOUT_BUILD=$(BUILD) VIEW=slow $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/slow.log flow/views.tcl
-	LAYOUT_BUILD=$(BUILD) VIEW=fast $(LAYPNR) $(LAYPNR_FLAGS) -log $(VIEWS_DIR)/fast.log flow/views.tcl
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	cp $(SIGNOFF_SPEF_slow) $(VIEWS_DIR)/$(DESIGN)_slow.spef
+	cp $(SIGNOFF_SPEF_typ) $(VIEWS_DIR)/$(DESIGN)_typ.spef
+	cp $(SIGNOFF_SPEF_fast) $(VIEWS_DIR)/$(DESIGN)_fast.spef
+	for view in abstract slow typ fast; do \
+	  FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view LAYOUT_THREADS=$(VIEW_THREADS) \
+	    $(LAYPNR) $(LAYPNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/$$view.log 2>&1 \
+	    || { tail -n 5 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
+	done
+	{ echo "corner, mean flop clock arrival, reference clock pin of the port budgets"; \
+	  cat $(VIEWS_DIR)/logs/reference_slow.txt $(VIEWS_DIR)/logs/reference_typ.txt \
+	    $(VIEWS_DIR)/logs/reference_fast.txt; } > $(VIEWS_DIR)/clock_reference.txt
+	@$(call view_report,insertion_delay,INSERTION,ARRIVALS=$(CLOCK_ARRIVALS),$(LIST_ARRIVALS))
+	@$(call view_report,lane_slack,LANE SLACK,,)
+	@DATABASE=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_fast.spef CORNER=fast SDC=$(FUNC_SDC) \
+	  $(VIEW_PNR) scripts/insertion_delay.tcl > $(VIEWS_DIR)/logs/insertion_delay_fast.log 2>&1; \
+	  tail -n 1 $(VIEWS_DIR)/logs/insertion_delay_fast.log | grep -E '^INSERTION (PASS|FAIL)' \
+	    || { echo "VIEWS FAIL insertion_delay.tcl gave no verdict at the fast corner"; exit 1; }; \
+	  sed -n '/^database /,$$p' $(VIEWS_DIR)/logs/insertion_delay_fast.log | grep -v '^\[INFO ' \
+	    > $(VIEWS_DIR)/insertion_delay_fast.rpt
+	python3 scripts/scan_description.py $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+	  --liberty $(VIEW_CELL_LIB) --out $(VIEWS_DIR)/scan.txt
+	python3 scripts/manifest.py $(VIEWS_DIR) --skip views.done
 	touch $@
+
+# Checks of the views against the layout and the sign-off, each with its own verdict. All run, and any failure
+# fails the target. The views come first, since the model checks read them too.
+views-check: $(VIEWS_DIR)/views.done check-liberty check-model $(SIGNOFF_REPORT)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	$(VIEW_PYTHON) scripts/check_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).def \
+	  --lef-files $(VIEW_LEF_FILES) > $(VIEWS_CHECK_DIR)/check_lef.log 2>&1 || status=1; \
+	cat $(VIEWS_CHECK_DIR)/check_lef.log; \
+	python3 scripts/check_netlist.py $(VIEWS_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).def \
+	  > $(VIEWS_CHECK_DIR)/check_netlist.log 2>&1 || status=1; \
+	cat $(VIEWS_CHECK_DIR)/check_netlist.log; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(VIEWS_CHECK_DIR)/sdc_$${mode}_$$corner.log; \
+	    NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	      SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc MODE=$$mode CORNER=$$corner SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	      $(VIEW_PNR) scripts/check_view_sdc.tcl > $$log 2>&1 || status=1; \
+	    sed -n '/^fault: /p; /^SDC CHECK /p' $$log; \
+	    tail -n 1 $$log | grep -q '^SDC CHECK PASS' || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+$(SIGNOFF_REPORT):
+	@echo "VIEWS CHECK FAIL no sign-off report $@, run the sign-off first"; exit 1
+
+.PHONY: views-check
 
 # Scripted ECO on the final database, for the last violations
 $(ECO_DB): $(FINISH_DB) flow/eco.tcl

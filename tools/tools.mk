@@ -52,9 +52,10 @@ equiv:
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict\|diagnosis" eqcheck.out; exit $$status
 
-# Layout recipes come from pnr.mk and backend.mk, simulation from sim.mk and the project's own checks
-# from checks.mk
+# Layout recipes come from pnr.mk and backend.mk, simulation from sim.mk, the project's own checks from
+# checks.mk and the checks of the Liberty models from model_check.mk
 include tools/pnr.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/model_check.mk
