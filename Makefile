@@ -111,7 +111,7 @@ early: $(EARLY_INPUT)
 # checks of what the command does not measure. The views and the own timing checks read the command's SPEF.
 signoff: $(FINISH_DB)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) equiv-final checks xcheck sim-lanes check-floorplan
+	$(MAKE) equiv-final views views-check checks xcheck sim-lanes check-floorplan path-report
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early
