@@ -56,3 +56,36 @@ scan-sim:
 	  -f $(CHECKS_DIR)/scan/lengths.f > $(CHECKS_DIR)/scan/scan_sim.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/scan/scan_sim.log; \
 	  grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan_sim.log && [ $$status -eq 0 ]
+
+# Worst paths by group for the run records. Each mode and corner gets its own
+# router session, setup at slow and hold at fast, held to the sign-off's figure.
+PATHS_DIR ?= $(CHECKS_DIR)/paths
+PATHS_DATABASE ?= build/psa/6_final/psa.odb
+PATHS_PARASITICS ?= build/signoff/psa/parasitics
+PATHS_REPORT ?= build/signoff/psa/report.json
+PATHS_THREADS ?= 4
+
+.PHONY: path-report
+
+path-report:
+	@mkdir -p $(PATHS_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  verdict=PASS; \
+	  for corner in slow fast; do \
+	    part=$(PATHS_DIR)/$${mode}_$$corner; \
+	    rm -f $$part.txt; \
+	    MODE=$$mode CORNER=$$corner DATABASE=$(PATHS_DATABASE) PARASITICS=$(PATHS_PARASITICS) \
+	      SIGNOFF_REPORT=$(PATHS_REPORT) OUT=$(PATHS_DIR) \
+	      $(CHECK_PNR) -threads $(PATHS_THREADS) scripts/path_report.tcl > $$part.log 2>&1; \
+	    status=$$?; \
+	    test -f $$part.txt || { echo "PATHS $$mode $$corner FAIL no report, see $$part.log" > $$part.txt; tail -n 5 $$part.log >> $$part.txt; }; \
+	    tail -n 1 $$part.txt | grep -q "^PATHS $$mode $$corner PASS" && [ $$status -eq 0 ] || verdict=FAIL; \
+	  done; \
+	  cat $(PATHS_DIR)/$${mode}_slow.txt $(PATHS_DIR)/$${mode}_fast.txt > $(PATHS_DIR)/paths_$$mode.txt; \
+	  echo "PATH REPORT $$mode $$verdict" >> $(PATHS_DIR)/paths_$$mode.txt; \
+	  cat $(PATHS_DIR)/paths_$$mode.txt; \
+	  echo; \
+	  [ $$verdict = PASS ] || failed=1; \
+	done; \
+	exit $$failed
