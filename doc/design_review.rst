@@ -106,3 +106,66 @@ Second reading of the plan
      - The tready and ``res_tvalid`` flops are cleared directly from the ``rst_n`` pin and held low until the last
        stage of the reset tree has released.
      - bench runs ``reset_event``, ``reset_pass``, ``reset_result`` (no transfer while in reset)
+
+Closure and hand-off
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The layout and the sign-off read the platform's copy of the cell Liberty (0.1.3), synthesis and the own
+       timing scripts the kit's release (0.1.4), whose capacitance ranges make late paths slower. On the same
+       layout and SPEF, lane 1's loop read +0.745 ns in the flow and +0.459 ns in the lane-slack script, and the
+       sign-off's setup fell from +0.823 to +0.525 ns once it read the kit's files.
+     - serious
+     - Every timing step reads the kit's release, the sign-off through ``[[corner]]`` entries, and the layout
+       was rebuilt against it.
+     - runs r4 and r5 (``runs/r4_kit_library.rst``, ``runs/r5_signoff.rst``); the lane-slack script and the flow
+       now agree to the picosecond
+   * - C2
+     - The floorplan script sized the die from the netlist at every run, so a new synthesis or an ECO would have
+       moved the outline and every memory after the freeze.
+     - moderate
+     - Die, core, memory origins and pin regions are fixed figures; the starting utilization is printed and
+       stops the flow outside 50% to 56%.
+     - ``make check-floorplan``, the locked die-area goal in every sign-off run
+   * - C3
+     - Every bench run began with a three-cycle reset, so the gate-level runs from random states never met the
+       one-edge reset that the specification allows.
+     - moderate
+     - Four runs start with a one-edge reset (``+init_reset=1``).
+     - bench runs ``stops``, ``errors``, ``reset_event``, ``random`` seed 1, at RTL and in the sign-off's
+       gate-level runs from random states
+   * - C4
+     - No run put a minimum-length reset into each cycle of a group's last round, and a reduction valid bit
+       without its reset passed every run.
+     - moderate
+     - ``reset_event`` sweeps a one-edge reset over 186 offsets up to the result leaving the best table, with a
+       checked group after each.
+     - bench run ``reset_event``; an RTL copy without that reset fails it at offset T - 10
+   * - C5
+     - The Liberty models were written from the platform's Liberty and the flow's own SPEF. Against flat timing
+       with the kit's Liberty and the sign-off's SPEF they were optimistic by up to 129 ps (hold of
+       ``res_tready``) and 92 ps (clock-to-output).
+     - serious
+     - The views are written from the signed-off database, the kit's Liberty and the sign-off's SPEF.
+     - ``make views-check`` (model against flat timing within 10 ps at slow and fast)
+   * - C6
+     - The models' clock-to-output arcs carry no on-chip-variation derate, while their setup and hold arcs do.
+     - moderate
+     - No change to the models. The integration notes ask the top to derate the block's cells by 5% as it
+       derates its own.
+     - ``make check-model`` compares against flat timing with that derate applied
+   * - C7
+     - Only the placed netlist was proved equal to the RTL, and the sign-off's own check leaves 306 of 25,237
+       compare points to random cycles.
+     - moderate
+     - ``make signoff`` proves the routed netlist (clock tree, hold buffers, stitched scan) with ``scan_en`` low.
+     - ``make equiv-final``, run r5

@@ -1,62 +1,166 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the PSA engine next to the trigger and fetch blocks. The ports,
-packets and results are specified in ``doc/interface.rst``, and the plan with its floorplan is in
-``doc/plan.rst``.
+The PSA engine is one hardened block of 2,297.28 x 1,542.24 um, with one clock, one synchronous reset, three
+AXI4-Stream ports and six scan chains. It sits between the trigger block on its west side and the basis fetch
+block to the north. The ports, packets and results are specified in ``doc/interface.rst``, and the plan with its
+floorplan and budgets is in ``doc/plan.rst``. Figures below are from run r5 (``runs/r5_signoff.rst``) unless
+another run is named.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/psa/views/``:
+``make signoff`` builds the views into ``build/psa/views/`` after the sign-off run, from the signed-off
+database, the kit's Liberty (cells revision 0.1.4 and the SRAM views) and the sign-off's own extraction.
+``make views views-check`` builds and checks them again on their own.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``psa.gds``
-   * - abstract
-     - ``psa.lef``
-   * - timing, slow corner (1.08 V, 125 C)
-     - ``psa_slow.lib``
-   * - timing, fast corner (1.32 V, -40 C)
-     - ``psa_fast.lib``
-   * - netlist with scan
-     - ``psa.v``
-   * - parasitics
-     - ``psa_slow.spef``, ``psa_fast.spef``
-   * - constraints
-     - ``psa_func.sdc``, ``psa_shift.sdc``
+   * - File
+     - What it is for
+   * - ``psa.gds``
+     - layout for the top's GDS merge, with the cells' and memories' layouts
+   * - ``psa.lef``
+     - abstract for placement and routing at the top; pins, supply pins and obstructions
+   * - ``psa_slow.lib``, ``psa_fast.lib``
+     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, functional mode
+   * - ``psa.v``
+     - netlist with scan, clock tree and hold buffers, without fill cells, for the top's LVS and gate-level runs
+   * - ``psa_slow.spef``, ``psa_typ.spef``, ``psa_fast.spef``
+     - parasitics of the three corners, for flat timing of the top with the block's netlist
+   * - ``psa_func.sdc``, ``psa_shift.sdc``
+     - the block's constraints in functional and shift mode, as signed off
+   * - ``lane_slack.rpt``
+     - worst setup slack of each lane's one-cycle loop at the slow corner
+   * - ``insertion_delay.rpt``, ``insertion_delay_fast.rpt``
+     - clock arrival at every flop and at the fourteen SRAM clock pins, with the SRAM clock lead
+   * - ``clock_reference.txt``
+     - the clock pin that the port budgets count from, at each corner
+   * - ``scan.txt``
+     - scan chains for pattern generation: ports, lengths, flop order, enable and clock gates
+   * - ``manifest.txt``
+     - size and SHA-256 of each file, and the commit that built them
 
-Each timing view is written in a session with only its own corner loaded, from constraints without the driving
-cell, so that the fast view carries the fast clock-to-output.
+``make views-check`` holds each view to the layout and the sign-off. The LEF must carry the DEF's signal pins on
+the same layers and at the same positions, the supply pins on the TopMetal1 straps, nothing on TopMetal2, and
+obstructions over every drawn shape on Metal1 to Metal5 and TopMetal1. The netlist must hold the DEF's instances
+apart from fill. Each SDC must read without a warning on the netlist and SPEF and give the sign-off's worst
+slack within 2% (3 ps at least). The models must have every port with its direction and capacitance, a setup
+and a hold arc on every input, a clock-to-output arc on every output with the fast one below the slow one, and
+must agree with flat timing of the block within 10 ps at both corners.
 
-Placement at the top
---------------------
+Each model is written in a session with only its own corner loaded, from the functional constraints without
+the driving cell, so that the fast model carries the fast clock-to-output. The models' clock-to-output arcs
+carry no on-chip-variation derate, while their setup and hold arcs include it. The top must therefore derate the
+block's cells by 5% early and late, as it derates its own, or its outputs are 5% optimistic. The shift mode has
+no model, because its 40 ns period leaves every port over 18 ns of slack. ``scan_en`` is held low in the models
+and has no arc, and ``bas_tlast`` is not read by any cell.
 
-Event and result pins lie on the west edge and must face the trigger block. ``clk`` and ``rst_n`` are at the
-middle of the west edge, and the scan pins below them. The basis pins lie on the north edge over the west half,
-toward the fetch block. Signals use Metal1 to Metal5 inside the block. TopMetal2 is free over the whole block.
+Pins
+----
+
+Every signal pin is 0.2 um wide along the die edge and 0.72 um deep, on Metal3 on the west edge and on Metal4 on
+the north edge.
+Positions are pin centres in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer, position
+     - Budget (functional)
+     - Driver and load assumed
+   * - event in
+     - ``evt_tdata[63:0]``, ``evt_tvalid``, ``evt_tlast`` in; ``evt_tready`` out
+     - west, Metal3, y 791.28 to 961.38
+     - 3.3 ns in, 3.7 ns out
+     - ``sg13g2_buf_4``, 10 fF
+   * - result out
+     - ``res_tdata[63:0]``, ``res_tvalid`` out; ``res_tready`` in
+     - west, Metal3, y 532.98 to 669.48
+     - 3.7 ns out, 3.3 ns in
+     - ``sg13g2_buf_4``, 10 fF
+   * - clock and reset
+     - ``clk``, ``rst_n`` in
+     - west, Metal3, y 771.12 and 777.00
+     - ``rst_n`` 3.3 ns
+     - ``sg13g2_buf_4``, 10 fF
+   * - scan
+     - ``scan_en``, ``scan_in[5:0]`` in; ``scan_out[5:0]`` out
+     - west, Metal3, y 732.48 to 757.68
+     - 40% of the 40 ns shift clock
+     - ``sg13g2_buf_4``, 10 fF
+   * - basis in
+     - ``bas_tdata[63:0]``, ``bas_tvalid`` in; ``bas_tready`` out
+     - north, Metal4, x 980.64 to 1,136.64
+     - 4.5 ns both ways
+     - ``sg13g2_buf_4``, 20 fF
+   * - basis last beat
+     - ``bas_tlast`` in, not read
+     - north, Metal4, x 51.84
+     - none
+     - any
+
+A budget is the time from the clock edge, at the block's mean flop clock arrival, that the neighbour takes (an
+input arrives at most this late) or leaves (an output must be captured this long after the edge). Minimum
+input and output delays are 0 ns, so hold at the ports holds for a neighbour whose own clock arrives with the
+block's mean arrival. Every input except ``res_tready`` and ``rst_n`` is registered at its pin. ``res_tready``
+steers the result flops in the same cycle and ``rst_n`` clears the tready flops directly, both within 3.3 ns.
 
 Clock
 -----
 
-The block has one clock input, ``clk``, with no asynchronous domain. Its tree reaches every flop and all fourteen
-SRAM clock pins within 2.7 ns at the slow corner, and the neighbours' trees are built to the same insertion delay.
-The SRAM clock pins run ahead of the flops that drive them, by design, to meet the macros' input hold. In run r2
-the flops' clock arrives 1.56 to 1.85 ns after the ``clk`` pin at the slow corner (mean 1.60 ns, as sign-off
-reads it), the SRAM clock pins 0.53 to 0.91 ns after it, and 0.70 ns at the fast corner on average. The port
-budgets count from the mean arrival, so the neighbours' trees should be built to about 1.6 ns at the slow
-corner.
+The block has one clock input, ``clk``, and no asynchronous domain. Its tree has a ``sg13g2_buf_16`` root at the
+pin and reaches every flop and all fourteen SRAM clock pins. The SRAM clock pins run ahead of the flops that
+drive them, by design, to meet the memories' input hold. Arrivals after the ``clk`` pin, late rising edge with
+the 5% derate (``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow: min / mean / max (ns)
+     - Fast: min / mean / max (ns)
+   * - 7,689 flops
+     - 1.681 / 1.797 / 1.931
+     - 0.740 / 0.796 / 0.868
+   * - 14 SRAM clock pins
+     - 0.521 / 0.770 / 1.004
+     - 0.235 / 0.353 / 0.464
+   * - SRAM lead over the flops that drive them
+     - 0.713 to 1.321
+     - 0.305 to 0.584
+
+The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count from the mean flop arrival
+as the sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and
+0.744 ns at fast. The SDC takes it as the arrival at the flop clock pin nearest that mean, which
+``clock_reference.txt`` names for each corner. The budgets and the 0 ns hold at the neighbours assume that the top aligns
+its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at the block's
+``clk`` pin, which must be reached about 1.7 ns (slow) ahead of the neighbours' flops, and the neighbours are
+built to the same 2.7 ns cap as the block.
+
+The Liberty models carry the latency as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of
+``clk`` (1.74 and 0.38 ns at slow for the smallest input slew), and every setup, hold and clock-to-output arc
+counts from the ``clk`` pin with the block's own tree inside it. A top clock tree that reads the models takes
+the block's pin as a sink with that insertion delay. The models are meant for a propagated clock at the top.
+With an ideal clock the block's tree path is applied as a negative network delay.
+
+The SDCs find their reference pin with the sign-off command's helper ``at_mean_arrival``, which they source
+from the command's installation (``/opt/signoff/sdc.tcl``). A top without it replaces the two lines by
+``set outside [list -clock clk -reference_pin [get_pins NAME]]``, with the pin that ``clock_reference.txt``
+names for the corner being timed.
 
 Reset and stream restart
 ------------------------
 
-``rst_n`` is synchronous and active low. One rising edge with ``rst_n`` low is enough. A reset loses every event,
-basis beat and result in flight, and returns the engine to the identity matrix and a grid of 4 x LANES points.
-Neither stream carries a tag, so the neighbours must restart with the engine:
+``rst_n`` is synchronous and active low. One rising edge with ``rst_n`` low is enough, from any state. From the
+cycle after ``rst_n`` is first sampled low, ``evt_tready``, ``bas_tready`` and ``res_tvalid`` are low, and
+the first input transfer can happen at the fourth edge after ``rst_n`` is first sampled high again
+(``doc/interface.rst``, Reset). A reset loses every event, basis beat and result in flight, and
+returns the engine to the identity matrix and a grid of 4 x LANES points. Neither stream carries a tag, so the
+neighbours must restart with the engine:
 
 * The trigger block restarts at a packet boundary and sends its configuration packets (matrix and grid size)
   again before any event.
@@ -68,17 +172,63 @@ Neither stream carries a tag, so the neighbours must restart with the engine:
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 4 um wide, running north to south with a VDD and VSS pair
-every 40 um. The top feeds them from its TopMetal2 straps where those cross the block. The block's own static
-drop was 0.09% (1.06 mV) of the 1.2 V supply in run r2, with the top's TopMetal2 straps assumed to run east to
-west with each net every 100 um, and the workload drawing 71.3 mW. The top keeps its own drop within the rest
-of the 3% per rail, since the two add. With a coarser top grid, ``scripts/power_sources.py --top-layer-pitch``
-writes new feed points for the block's sign-off. TopMetal2 lines of the top that pass over the block must keep
-the kit's TM2.bR spacing among themselves; the block draws nothing on TopMetal2.
+The block's supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps, 4 um wide, running north to south with a
+VDD and VSS pair every 40 um (57 straps of each net). The top feeds them from its TopMetal2 straps where those
+cross the block. The workload draws 72.1 mW at the typical corner. The block's own static drop, with the top's
+TopMetal2 straps running east to west and each net fed every given pitch, is the worse rail of the sign-off's
+drop check in run r5d (``scripts/drop_study.py`` on the r5 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top strap pitch per net
+     - Feed points VDD / VSS
+     - Block drop
+     - Left to the top of the 3%
+   * - 100 um
+     - 855 / 855
+     - 0.084% (1.00 mV)
+     - 2.916% (35.0 mV)
+   * - 200 um
+     - 456 / 399
+     - 0.083% (1.00 mV)
+     - 2.917% (35.0 mV)
+   * - 400 um
+     - 228 / 171
+     - 0.089% (1.07 mV)
+     - 2.911% (34.9 mV)
+
+The worst point lies in the rails near a clock buffer, not along the straps, so the pitch hardly moves it. The
+two levels' drops add, so the top keeps its own drop within what the table leaves. The sign-off configuration
+assumes the 100 um pitch (``signoff/psa_power.toml``). With another pitch, ``scripts/power_sources.py
+--top-layer-pitch`` writes new feed points for the block's sign-off.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The abstract closes Metal1 to Metal5 and TopMetal1 over the whole die, apart from the pins, so the top routes
+over the block on TopMetal2 only. TopMetal2 is free over the whole block. Lines of the top there must keep the
+kit's TM2.bR spacing among themselves (5 um where one is wider than 5 um and they run side by side for over
+50 um); the block draws nothing on TopMetal2.
 
 Test
 ----
 
-Six scan chains run from ``scan_in[k]`` to ``scan_out[k]`` with ``scan_en`` high, at up to 25 MHz. Every clock
-gate is transparent while ``scan_en`` is high. The SRAM BIST inputs are tied inactive inside the block, because
-memory test belongs to the top, and the macros are not reachable from the chains.
+Six scan chains of 1,281 and 1,282 flops run from ``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is high,
+at up to 25 MHz on ``clk``. Every clock gate (``sg13g2_slgcp_1``, eighteen of them) has its test enable on
+``scan_en`` and passes the clock while it is high. ``scan.txt`` lists each chain's flops from input to output for
+the top's pattern generation. The scan shift is simulated through every chain on the final netlist
+(``make scan-sim``).
+
+The memories' BIST ports are tied inactive inside the block, and their ``A_DLY`` and ``B_DLY`` pins high as the
+memory's datasheet asks. Memory test belongs to the top, which has no access to the memories through the
+block's pins, and the memories are not on the scan chains.
+
+Known limits that concern the top
+---------------------------------
+
+* The SRAMs are the kit's black boxes in the block's DRC and LVS.
+* The models' clock-to-output arcs need the top's cell derate (see Views).
+* The SDCs source the sign-off command's arrival helper (see Clock).
+* The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
+  power.

@@ -73,8 +73,7 @@ if {$view eq "abstract"} {
     error "no reference pin: the clock tree gave no arrivals"
   }
   set stream [open $views_dir/logs/reference_$view.txt w]
-  puts $stream [format "%-5s %.3f ns  %s" $view [mean_clock_arrival clk] \
-    [get_full_name [lindex $arrival [expr {$index + 1}]]]]
+  puts $stream [format "%-5s %s" $view [get_full_name [lindex $arrival [expr {$index + 1}]]]]
   close $stream
 } else {
   error "VIEW must be abstract, slow, typ or fast, not $view"

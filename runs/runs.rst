@@ -67,6 +67,34 @@ Runs
      - 0
      - 843,329
      - ``r3_full_drc.rst``
+   * - r4
+     - sign-off of the r3 layout with the kit's Liberty, then the layout rebuilt against it
+     - +0.525, then +0.992
+     - 0
+     - +0.034, then +0.051
+     - 0
+     - 0
+     - 843,329, then 847,642
+     - ``r4_kit_library.rst``
+   * - r5
+     - routed, GDS, full sign-off with record (PASS), own checks, views
+     - +0.992
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 847,642
+     - ``r5_signoff.rst``
+   * - r5d
+     - static drop at three top strap pitches on the r5 layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r5_signoff.rst`` (figures in ``doc/integration.rst``)
 
-WNS and hold of r1, r2 and r3 are the sign-off command's figures with extracted parasitics. The layout picture
-``layout.png`` is of the r2 database, and ``signoff.csv`` holds the figures that the record check compares.
+WNS and hold of r1 to r5 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
+database, and ``signoff.csv`` holds the figures that the record check compares, written in run r5.

@@ -14,60 +14,74 @@ trace buffer turned toward the channel mouths, and the packet decoder, ingest an
 
 ## Targets and results
 
-Figures are from run r2 (`runs/r2_signoff.rst`), the full sign-off of the layout that this commit builds, unless
-another run is named. Run r3 (`runs/r3_full_drc.rst`) signed the same layout off again with the kit's extra DRC
-rules and the planted faults.
+Figures are from run r5 (`runs/r5_signoff.rst`), the full sign-off and own checks of the layout that commit
+660c1c5 builds; no later commit changes the layout. Run r4 (`runs/r4_kit_library.rst`) explains the move to the
+kit's Liberty, and run r5d is the drop study.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.823 ns | r2 |
-| hold, fast corner | >= 0 | +0.060 ns | r2 |
-| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | r2 |
-| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.847 (flops), 0.912 (SRAM clock pins, latest) ns | r2, `make checks` |
-| SRAM clock lead over driving flops | about 0.8 ns (plan) | 0.73 to 1.22 ns | r2, `make checks` |
-| every lane's loop slack | >= 0 | +0.534 ns worst lane | r2, `make checks` |
-| port budgets | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC from the mean clock arrival, checked by sign-off | r2 |
-| starting utilization | 53% | 52.95% | p1 (`runs/p1_first_placement.rst`) |
-| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1) | p1 |
-| static IR drop | <= 3% per rail | 0.09% | r2 |
-| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | bench run `workload` |
-| scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r2, `make checks` |
-| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis | s1 (`runs/s1_first_synthesis.rst`) |
+| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.992 ns (func), +20.61 ns (shift) | r5, 660c1c5 |
+| hold, fast corner | >= 0 | +0.051 ns (both modes) | r5, 660c1c5 |
+| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | r5, 660c1c5 |
+| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | r5, 660c1c5, `make checks` |
+| SRAM clock lead over driving flops | about 0.8 ns (plan) | 0.71 to 1.32 ns | r5, 660c1c5, `make views` |
+| every lane's loop slack | >= 0 | +1.035 ns worst lane (lane 3) | r5, 660c1c5, `make checks` |
+| port budgets | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC from the mean clock arrival, checked by sign-off | r5, 660c1c5 |
+| starting utilization | 53% | 52.95%, outline fixed at the freeze | r5, 660c1c5 (`make check-floorplan`) |
+| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | r5, 660c1c5 |
+| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | r5 and r5d, 660c1c5 |
+| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | r5, bench run `workload` |
+| scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r5, 660c1c5, `make checks` |
+| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r5 |
+| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r5, 660c1c5, `make equiv-final` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, SDC, Liberty, models within 10 ps) | r5, 660c1c5, `make views views-check` |
 
 ## Status
 
-The block is signed off. Run r3, on the layout that this commit builds, gave
-`SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels`, with DRC (the kit's main and extra rules)
-and LVS clean and both planted faults caught. Run r2, a full rebuild from a fresh clone with `make signoff`, had
-given SIGNOFF PASS before the extra rules were added, and the project's own checks passed on the same database.
-Nothing stands in `signoff/pending` or `tb/pending`.
+The block is signed off. Run r5, on the layout that commit 660c1c5 builds, gave
+`SIGNOFF PASS psa: 30 passed; not applicable: frozen, rebuilt, levels, record`, with DRC (the kit's main and extra
+rules) and LVS clean and both planted faults caught, and every step of `make signoff` after it passed. Nothing
+stands in `signoff/pending` or `tb/pending`.
 
-The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze).
+The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
 
 ## Known limits
 
 These were found by the runs, by the mutant draws or by reasoning, and none fails a target.
 
-* Three mutants of the default draw survive: a clock gate's clock inverted on one coefficient beat (the beat is
-  written half a cycle early with the same data, while nothing reads it), the lost reset of the sequencer's
-  first-word flag (ignored without its valid bit, which is reset) and lane 2's last-word capture stuck at 1 (lanes
-  1 to 5 report in the same cycle as lane 0, whose pulse alone is used). None changes what the ports show in any
-  test we could build. In another draw, the lost reset of the reduction's first valid bit shows only when a
-  minimum-length reset lands in the one cycle in 60 when lane 0's result leaves at the end of a group; no bench
-  run sweeps a reset through every cycle of a round.
+* Three mutants of the default draw survive. Each was run through all twelve bench runs as an RTL copy, and the
+  ports matched the design's cycle by cycle. We hold that no port can tell them from the design:
+  * A coefficient beat's clock gate with its clock inverted (beat 2) loads its four registers at the falling edge
+    inside the write cycle instead of the rising edge that ends it. They load the same value, because the data
+    and the write enable come from flops that hold through the cycle. Their only reader, the coefficient taps of
+    the ingest pipeline, is stopped in every write cycle, because the decoder releases a matrix packet only when
+    ingest is idle. After a reset the taps take the identity half a cycle early, but they are loaded again at the
+    last beat of the next event, before anything they feed is written.
+  * The sequencer's first-word flag (`delay_first`) without its reset holds a stale 1 for one cycle after a
+    one-edge reset. Every user of it is qualified by a valid bit that is reset (`word_valid`, `partial_valid`,
+    `square_valid`), and the next real first word comes at least a chunk load (720 cycles) later.
+  * Lane 2's last-word capture stuck at 1 reloads its result registers after every word. The reduction reads a
+    lane's results only at the edge where lane 0's `result_valid` is high, and lanes 1 to 5's valid outputs are
+    unused. All lanes get the same broadcast valid and last bits, so at that edge lane 2 holds what it loaded at
+    the true last word, exactly as in the design.
 * The 32-bit sum and the 20-bit count saturate as specified, but legal operands never reach either bound, so both
   branches are excluded from coverage with that reason.
-* The sign-off command's rtl check proves 24,932 of 25,237 compare points; the remaining 305 (partial products of
-  the lanes' squarers) rest on its 20,000 random cycles.
+* The sign-off command's own RTL check leaves 306 of 25,237 compare points (partial products of the lanes'
+  squarers) to 20,000 random cycles. The equivalence of the final netlist (`make equiv-final`) proves the whole
+  block with `scan_en` low.
+* The reset sweep's window (185 cycles) follows the specification's bound on the reduction latency, and the
+  sweep runs without stalls.
 * The DRC deck's density rules are not run (the sign-off command checks density only when asked), and the SRAMs
   are checked at their boundary as the kit's black boxes.
-* The static drop (0.09%) assumes that the top feeds the block where its TopMetal2 straps, each net every
-  100 um, cross the block's TopMetal1 straps. A coarser top grid raises it, and `scripts/power_sources.py`
-  rewrites the feed points for another pitch.
-* The insertion-delay and lane-slack scripts read the standard-cell Liberty of the PDK (revision 0.1.4), which is
-  slower than the platform's copy that the flow and the sign-off command read, so their figures are pessimistic.
+* The static drop assumes that the top feeds the block where its TopMetal2 straps cross the block's TopMetal1
+  straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
+* The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and the hand-off SDCs source the
+  sign-off command's clock-arrival helper; `doc/integration.rst` says what the top does about each.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
+* Technology and cell LEF, RC rules and the cell GDS come from the flow's platform folder; only the timing
+  libraries are the kit's release (`doc/plan.rst`, Libraries). The cell LEF differs from the kit's in its bus
+  bit characters alone.
 * The ECO stage (`make eco`) exists for late fixes, but the signed-off layout needed none.
 
 ## Test command
@@ -79,9 +93,12 @@ the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 its own checks, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and
 the floorplan and scan check, and ends with a line counting the passed and failed steps.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the full sign-off and the project's own
-checks (insertion delay, lane loop slack, TopMetal2, scan shift and the four-state X check). `make views` writes
-the hand-off views (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC) into `build/psa/views/`.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, proves the final netlist
+equal to the RTL, builds and checks the hand-off views, and runs the project's own checks (insertion delay, lane
+loop slack, TopMetal2, scan shift, the four-state X check, LANES = 4 and 7, floorplan and scan targets) and the
+path report. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC,
+lane-slack and insertion-delay reports, scan description, manifest) into `build/psa/views/` and checks them
+against the layout and the sign-off; `doc/integration.rst` describes them.
 
 ## Tools
 
