@@ -114,7 +114,7 @@ $(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
 	    $(LAYPNR) $(LAYPNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/$$view.log 2>&1 \
 	    || { tail -n 5 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
 	done
-	{ echo "corner, mean flop clock arrival, reference clock pin of the port budgets"; \
+	{ echo "corner, clock pin nearest the mean flop clock arrival, which the port budgets count from"; \
 	  cat $(VIEWS_DIR)/logs/reference_slow.txt $(VIEWS_DIR)/logs/reference_typ.txt \
 	    $(VIEWS_DIR)/logs/reference_fast.txt; } > $(VIEWS_DIR)/clock_reference.txt
 	@$(call view_report,insertion_delay,INSERTION,ARRIVALS=$(CLOCK_ARRIVALS),$(LIST_ARRIVALS))
