@@ -237,9 +237,9 @@ capture flop, 8.333 - 7.2 - 0.25 (uncertainty) - 0.1 (setup) leaves under 0.8 ns
 little across a 685 um pin edge. Clocking the macro about 0.8 ns early adds that lead to the budget. On the input
 side, DIN, BM and ADDR need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast one. A flop launches
 0.35 ns after its clock at the slow corner, so with the macro clocked 0.8 ns early the hold window is already
-met at the slow corner and delay cells cover the rest at the fast one. In run r2 the lead is 0.70 to 1.22 ns, the
-read path keeps +1.38 ns of setup at the slow corner, and hold into the macro inputs is +0.31 ns at the slow
-corner and +0.12 ns at the fast one.
+met at the slow corner and delay cells cover the rest at the fast one. In run r5 the lead is 0.71 to 1.32 ns, the
+read path keeps +1.39 ns of setup at the slow corner, and hold into the macro inputs is +0.18 ns at the fast
+corner (``make path-report``) and +0.37 ns at the slow one (the flow's final report).
 
 Every port is registered at its pin except ``res_tready``, which must steer the output flops in the same cycle.
 Its path is one gate level into the ``res_tvalid`` and ``res_tdata`` flops, well inside the 3.3 ns budget.
@@ -345,7 +345,7 @@ The tree has a ``sg13g2_buf_16`` root at the middle of the west edge, eight leve
 buffers with at most eight loads each, a skew bound of 0.2 ns and its trunk on Metal4 and Metal5. The fourteen
 SRAM clock pins are taken off before the tree is built and then hung on a branch of their own, one ``buf_16``
 beside the root and a chain of ``buf_16`` every 550 um to each memory, so that they lead the flops that drive
-them by 0.70 to 1.18 ns at the slow corner. Hold repair pads the rest with delay cells. Run c1 records how this was
+them by 0.71 to 1.32 ns at the slow corner (run r5). Hold repair pads the rest with delay cells. Run c1 records how this was
 chosen.
 
 RTL freeze

@@ -42,6 +42,52 @@ outside the repository, and the commands below repeat them.
    * - bench, through ``[[fault]]``
      - ``tests/cases/faults/lane_strict_stop.patch``, ``tests/cases/faults/tready_late_in_reset.patch``
      - the sign-off command's fault check: ``PASS faults 2 of 2 items passed`` (each patch fails the bench)
+   * - ``scripts/check_lef.py`` (``make views-check``)
+     - copies of the LEF with one Metal2 and one Metal1 obstruction deleted, the Metal3 obstruction removed,
+       ``bas_tdata[0]`` moved by 5 nm, a TopMetal2 rectangle added, one VDD strap removed; no cell LEF; no DEF
+     - ``Metal2: 7 drawn areas ... lie outside every obstruction and pin``; ``pin bas_tdata[0] differs on
+       Metal4``; ``the LEF obstructs TopMetal2``; ``supply pin VDD differs from its TopMetal1 straps``; FAIL on
+       each
+   * - ``scripts/check_netlist.py``
+     - the netlist without lane 3's clock gate; the final netlist with its fill cells
+     - ``1 instances of the DEF are not in the netlist``; ``121636 fill cells are in the netlist``; FAIL
+   * - ``scripts/check_view_sdc.tcl``
+     - a sign-off report of another library; an SDC naming a missing port; the typical SPEF read as slow; a SPEF
+       with one net deleted; a netlist with an instance missing; no SPEF
+     - ``SDC CHECK FAIL func slow setup slack 0.5244 ns, sign-off 0.8231 ns``; the STA-0366 warning;
+       ``1 loaded nets have no parasitics``; FAIL on each
+   * - ``scripts/check_liberty.py``
+     - a slow model without the hold arc of ``evt_tdata[5]``; a fast model with one clock-to-output table scaled
+       by 2.5; a fast model that copies the slow one; no netlist
+     - ``input evt_tdata[5] has no hold arc against clk``; ``fast 2.63278 not below slow 2.57381 ns``;
+       ``CHECK-LIBERTY FAIL ... faults=8376``; ``inputs could not be read``
+   * - ``scripts/validate_model.py`` and ``.tcl`` (``make check-model``)
+     - a model with ``bas_tvalid`` setup 30 ps later and ``res_tvalid`` clock-to-output 2% longer; the r3 models
+       against the kit's Liberty; no SPEF
+     - ``difference +31.2 ps`` and ``+47.8 ps``, ``CHECK-MODEL FAIL ... faults=4``; 1,661 faults; ``flat timing
+       failed: no SPEF file``
+   * - ``scripts/scan_description.py``
+     - a netlist copy with lane 2's gate test enable on a tie net; a chain cut; a shift SDC without the case
+       analysis
+     - ``test enable SCE driven from ..., not from scan_en``; the two traces disagree; FAIL on each
+   * - ``scripts/manifest.py``
+     - a folder outside git; an empty folder
+     - ``no git commit``; FAIL
+   * - ``scripts/path_report.tcl`` (``make path-report``)
+     - no SPEF; a database without its 18 clock gates; the sign-off report of another library; the SPEF of the
+       older layout
+     - FAIL in every part; ``clock-gate enables: no pins to time``; the slack difference; ``15397 loaded drivers
+       lack parasitics ... the SPEF does not fit the database``
+   * - ``scripts/drop_study.py``
+     - no DEF; a stand-in sign-off that writes no drop figures; one that reports the 100 um feed counts at 200 um
+     - exit 1; ``no ir_drop_pct, ir_drop_mv``; feed-count mismatch
+   * - bench reset sweep (``reset_event``)
+     - an RTL copy without the reset of the reduction's first valid bit; sweep windows of 1000, 1758 and 0
+     - ``result 0 of part 3: index 19, expected 1 ...`` at offset T - 10; ``came before the checked group's 1
+       results``; ``reset planned for cycle 8037, which has passed``; ``sweep of 0 cycles``
+   * - one-edge first reset (``+init_reset=1``)
+     - an RTL copy whose packet decoder leaves reset only after two edges, from random states
+     - the ``stops`` run fails with a one-edge first reset and passes with three edges
    * - model tests
      - 15 wrong model values in a copy of the model
      - every targeted test failed
