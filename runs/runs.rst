@@ -94,7 +94,16 @@ Runs
      - 
      - 
      - ``r5_signoff.rst`` (figures in ``doc/integration.rst``)
+   * - r6
+     - fresh clone, make signoff, views, release (PASS)
+     - +0.992
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 847,642
+     - ``r6_release.rst``
 
-WNS and hold of r1 to r5 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+WNS and hold of r1 to r6 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
 database, and ``signoff.csv`` holds the figures that the record check compares, written in run r5.

@@ -15,7 +15,8 @@ trace buffer turned toward the channel mouths, and the packet decoder, ingest an
 ## Targets and results
 
 Figures are from run r5 (`runs/r5_signoff.rst`), the full sign-off and own checks of the layout that commit
-660c1c5 builds; no later commit changes the layout. Run r4 (`runs/r4_kit_library.rst`) explains the move to the
+660c1c5 builds, and the release run r6 (`runs/r6_release.rst`) gave every one of them again from a fresh clone
+of commit 553a7f1, which builds the same layout. Run r4 (`runs/r4_kit_library.rst`) explains the move to the
 kit's Liberty, and run r5d is the drop study.
 
 | Target | Specification | Measured | Run |
@@ -38,10 +39,13 @@ kit's Liberty, and run r5d is the drop study.
 
 ## Status
 
-The block is signed off. Run r5, on the layout that commit 660c1c5 builds, gave
-`SIGNOFF PASS psa: 30 passed; not applicable: frozen, rebuilt, levels, record`, with DRC (the kit's main and extra
-rules) and LVS clean and both planted faults caught, and every step of `make signoff` after it passed. Nothing
-stands in `signoff/pending` or `tb/pending`.
+Release 1.0, from commit 553a7f1, whose layout is the one that commit 660c1c5 first built. Run r6
+(`runs/r6_release.rst`) rebuilt it from a fresh clone with an empty build folder: `make signoff` and
+`make views views-check` ran to the end, and `signoff run signoff/psa.toml --release` gave
+`SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` on the same layout with the locked limits
+compared. Run r5 had signed it off with the kit's extra DRC rules as well. Every figure of the table above came
+out the same in the clone. Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open beyond the
+known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
 
