@@ -232,3 +232,8 @@ Known limits that concern the top
 * The SDCs source the sign-off command's arrival helper (see Clock).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.
+* The abstract closes every block layer over the whole die, with the pins cut out at the edge. Pin access from a
+  top-level router to this abstract has not been tried.
+* The sign-off command's own session can pick another flop near the mean arrival than ``clock_reference.txt``
+  names, since many flops lie within a picosecond of it. The SDC check of the views found the same worst slacks
+  within 0.6 ps either way.

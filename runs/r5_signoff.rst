@@ -162,8 +162,12 @@ as the loop then keeps only about 0.3 ns. The SRAM read path, which binds next a
 clock lead on the banks, which the macros' input hold (+0.18 ns at fast) still allows. The ``buf_1`` that repair
 put before ``res_tdata[38]`` (0.89 ns) would be sized up, although the output ports keep 2 ns.
 
-Not run
--------
+Not run, and caveats
+--------------------
+
+The path report holds only its worst setup and hold figures to the sign-off's. Its output-port group reads 0.07
+to 0.14 ns below the sign-off's own output items (2.311 against 2.455 ns setup on the r3 layout), because the
+router's timer takes the reference pin's clock path with the opposite derate and may pick another reference flop.
 
 DRC density rules were not run, since the sign-off command checks density only when asked. The memories are the
 kit's black boxes in DRC and LVS.
