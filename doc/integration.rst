@@ -48,7 +48,9 @@ obstructions over every drawn shape on Metal1 to Metal5 and TopMetal1. The netli
 apart from fill. Each SDC must read without a warning on the netlist and SPEF and give the sign-off's worst
 slack within 2% (3 ps at least). The models must have every port with its direction and capacitance, a setup
 and a hold arc on every input, a clock-to-output arc on every output with the fast one below the slow one, and
-must agree with flat timing of the block within 10 ps at both corners.
+must agree with flat timing of the block within 10 ps at both corners. A trial top, the block in a die 200 um
+larger on every side with each port wired straight to a top pin on the block's own side, must route to all 215
+pins with no router DRC violation, which shows that the closed abstract leaves every pin reachable.
 
 Each model is written in a session with only its own corner loaded, from the functional constraints without
 the driving cell, so that the fast model carries the fast clock-to-output. The models' clock-to-output arcs
@@ -232,8 +234,6 @@ Known limits that concern the top
 * The SDCs source the sign-off command's arrival helper (see Clock).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.
-* The abstract closes every block layer over the whole die, with the pins cut out at the edge. Pin access from a
-  top-level router to this abstract has not been tried.
 * The sign-off command's own session can pick another flop near the mean arrival than ``clock_reference.txt``
   names, since many flops lie within a picosecond of it. The SDC check of the views found the same worst slacks
   within 0.6 ps either way.

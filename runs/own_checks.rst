@@ -88,6 +88,9 @@ outside the repository, and the commands below repeat them.
    * - one-edge first reset (``+init_reset=1``)
      - an RTL copy whose packet decoder leaves reset only after two edges, from random states
      - the ``stops`` run fails with a one-edge first reset and passes with three edges
+   * - ``scripts/pin_access.tcl`` with ``scripts/pin_access_top.py``
+     - a copy of the LEF with the pin ``evt_tdata[0]`` moved 500 um inside the block, under the obstructions
+     - ``PIN ACCESS FAIL the router stopped: GRT-0116``, exit 1
    * - model tests
      - 15 wrong model values in a copy of the model
      - every targeted test failed

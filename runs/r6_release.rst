@@ -49,3 +49,7 @@ event. No difference needed explaining.
 
 Worst paths are those of run r5 (``r5_signoff.rst``), since the database is the same; the clone's path report
 gave the same worst slacks (+0.992 ns setup, +0.051 ns hold).
+
+After the release, a pin-access check joined ``make views-check``. On the release views it gave::
+
+    PIN ACCESS PASS 215 block pins routed from the top, 0 router DRC violations
