@@ -141,6 +141,13 @@ views-check: $(VIEWS_DIR)/views.done check-liberty check-model $(SIGNOFF_REPORT)
 	python3 scripts/check_netlist.py $(VIEWS_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).def \
 	  > $(VIEWS_CHECK_DIR)/check_netlist.log 2>&1 || status=1; \
 	cat $(VIEWS_CHECK_DIR)/check_netlist.log; \
+	python3 scripts/pin_access_top.py $(VIEWS_DIR)/$(DESIGN).v --block $(DESIGN) \
+	  --out $(VIEWS_CHECK_DIR)/trial_top.v > $(VIEWS_CHECK_DIR)/pin_access.log 2>&1 \
+	  && LEF=$(VIEWS_DIR)/$(DESIGN).lef TOP_NETLIST=$(VIEWS_CHECK_DIR)/trial_top.v \
+	    DRC_REPORT=$(VIEWS_CHECK_DIR)/pin_access_drc.rpt $(VIEW_PNR) scripts/pin_access.tcl \
+	    >> $(VIEWS_CHECK_DIR)/pin_access.log 2>&1; \
+	tail -n 1 $(VIEWS_CHECK_DIR)/pin_access.log; \
+	tail -n 1 $(VIEWS_CHECK_DIR)/pin_access.log | grep -q '^PIN ACCESS PASS' || status=1; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(VIEWS_CHECK_DIR)/sdc_$${mode}_$$corner.log; \
