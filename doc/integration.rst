@@ -30,13 +30,14 @@ database, the kit's Liberty (cells revision 0.1.4 and the SRAM views) and the si
    * - ``psa_slow.spef``, ``psa_typ.spef``, ``psa_fast.spef``
      - parasitics of the three corners, for flat timing of the top with the block's netlist
    * - ``psa_func.sdc``, ``psa_shift.sdc``
-     - the block's constraints in functional and shift mode, as signed off
+     - the block's constraints in functional and shift mode, as signed off, self-contained
    * - ``lane_slack.rpt``
      - worst setup slack of each lane's one-cycle loop at the slow corner
    * - ``insertion_delay.rpt``, ``insertion_delay_fast.rpt``
      - clock arrival at every flop and at the fourteen SRAM clock pins, with the SRAM clock lead
    * - ``clock_reference.txt``
-     - the clock pin that the port budgets count from, at each corner
+     - the flop clock pin that the SDCs' port budgets count from, with its arrival against the mean at each
+       corner
    * - ``scan.txt``
      - scan chains for pattern generation: ports, lengths, flop order, enable and clock gates
    * - ``manifest.txt``
@@ -137,8 +138,12 @@ the 5% derate (``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
 
 The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count from the mean flop arrival
 as the sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and
-0.744 ns at fast. The SDC takes it as the arrival at the flop clock pin nearest that mean, which
-``clock_reference.txt`` names for each corner. The budgets and the 0 ns hold at the neighbours assume that the top aligns
+0.744 ns at fast. The project's SDCs take it, in every session, as the early and late arrival at the flop clock
+pin nearest that mean, which the sign-off command's helper finds. The hand-off SDCs name one pin for every corner
+instead, ``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``: the flop whose early and late arrivals lie nearest
+those of the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
+(``clock_reference.txt``, built by ``scripts/reference_pin.py``). With it the SDC check of the views reads the
+sign-off's worst slacks within 1.1 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that the top aligns
 its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at the block's
 ``clk`` pin, which must be reached about 1.7 ns (slow) ahead of the neighbours' flops, and the neighbours are
 built to the same 2.7 ns cap as the block.
@@ -149,10 +154,10 @@ counts from the ``clk`` pin with the block's own tree inside it. A top clock tre
 the block's pin as a sink with that insertion delay. The models are meant for a propagated clock at the top.
 With an ideal clock the block's tree path is applied as a negative network delay.
 
-The SDCs find their reference pin with the sign-off command's helper ``at_mean_arrival``, which they source
-from the command's installation (``/opt/signoff/sdc.tcl``). A top without it replaces the two lines by
-``set outside [list -clock clk -reference_pin [get_pins NAME]]``, with the pin that ``clock_reference.txt``
-names for the corner being timed.
+The hand-off SDCs are self-contained: ``scripts/handoff_sdc.py`` writes each from the project's SDC of its
+mode, with the shared file read in and the helper's two lines replaced by
+``set outside [list -clock clk -reference_pin [get_pins {NAME}]]``. A top that rebuilds the block's clock tree
+or moves its reference names a flop near the new mean arrival there.
 
 Reset and stream restart
 ------------------------
@@ -231,9 +236,7 @@ Known limits that concern the top
 
 * The SRAMs are the kit's black boxes in the block's DRC and LVS.
 * The models' clock-to-output arcs need the top's cell derate (see Views).
-* The SDCs source the sign-off command's arrival helper (see Clock).
+* The hand-off SDCs name one reference flop for all corners; its early and late arrivals lie up to 2.9 ps
+  from those of the flop that the sign-off's helper picks at each corner (see Clock).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.
-* The sign-off command's own session can pick another flop near the mean arrival than ``clock_reference.txt``
-  names, since many flops lie within a picosecond of it. The SDC check of the views found the same worst slacks
-  within 0.6 ps either way.

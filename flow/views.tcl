@@ -1,10 +1,12 @@
 # Hand-off views of the final layout
 #
-# VIEW selects what one session writes: abstract (LEF, netlist), or a corner
-# (slow, typ, fast) for its Liberty model and its clock reference. Only slow
-# and fast get a model. A timing model is written in a session
-# with only that corner's libraries loaded, because with several corners the
-# fast model takes the slow clock-to-output and hides hold misses at the top.
+# VIEW selects what one session writes: arrivals (the clock arrival at every
+# flop at the corner CORNER, from which scripts/reference_pin.py picks the pin
+# that the hand-off SDCs count their port budgets from), abstract (LEF,
+# netlist), or slow or fast for that corner's Liberty model. A timing model is
+# written in a session with only that corner's libraries loaded, because with
+# several corners the fast model takes the slow clock-to-output and hides hold
+# misses at the top.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,7 +30,56 @@ set corner_files {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-if {$view eq "abstract"} {
+proc load_corner_libraries {corner} {
+  global cell_lib_dir sram_dir sram_master corner_files
+  lassign [dict get $corner_files $corner] cell_lib sram_corner
+  read_liberty $cell_lib_dir/$cell_lib.lib
+  read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
+}
+
+# The project's SDCs find their reference pin with the sign-off command's
+# clock-arrival helper, in every session anew: the flop clock pin whose
+# arrival, midway between early and late, lies nearest the mean. The hand-off
+# SDCs name one pin instead, so that they read without the helper. A session
+# of one corner, with the functional SDC as the sign-off reads it, lists the
+# early and late arrival at every flop clock pin and the helper's pick.
+if {$view eq "arrivals"} {
+  set corner [env_or CORNER slow]
+  load_corner_libraries $corner
+  read_db $final_dir/$design.odb
+  read_spef $views_dir/${design}_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc [env_or HELPER_SDC $views_dir/logs/${design}_func_helper.sdc]
+  set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+  # Read again, as in the sign-off, so that the loads that the SDC sets after
+  # its arrival query count in what follows.
+  read_spef $views_dir/${design}_$corner.spef
+  set arrival [at_mean_arrival clk]
+  set index [lsearch -exact $arrival -reference_pin]
+  if {$index < 0} {
+    error "no reference pin: the clock tree gave no arrivals"
+  }
+  set helper [get_full_name [lindex $arrival [expr {$index + 1}]]]
+  set stream [open $views_dir/logs/arrivals_$corner.txt w]
+  puts $stream "# corner $corner, clock arrivals in ns: pin, early rising, late rising"
+  puts $stream "helper $helper"
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    puts $stream [format "%s %.6f %.6f" [get_full_name $pin] $early $late]
+    incr count
+  }
+  close $stream
+  puts "arrivals at $count flop clock pins, helper's pick $helper"
+} elseif {$view eq "abstract"} {
   read_db $final_dir/$design.odb
 
   # The top routes over the block on TopMetal2 alone, so every layer that the
@@ -46,10 +97,8 @@ if {$view eq "abstract"} {
     }
   }
   write_verilog -remove_cells $fill_masters $views_dir/$design.v
-} elseif {[dict exists $corner_files $view]} {
-  lassign [dict get $corner_files $view] cell_lib sram_corner
-  read_liberty $cell_lib_dir/$cell_lib.lib
-  read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
+} elseif {$view in {slow fast}} {
+  load_corner_libraries $view
   read_db $final_dir/$design.odb
   read_spef $views_dir/${design}_$view.spef
 
@@ -60,21 +109,8 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $views_dir/${design}_model.sdc
   set_propagated_clock [all_clocks]
-  if {$view ne "typ"} {
-    write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
-  }
+  write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 
-  # The port budgets count from the flop clock pin nearest the mean arrival at
-  # the corner being timed, as the SDC's helper finds it in a session of one
-  # corner. The pin is recorded for a top that times the block without it.
-  set arrival [at_mean_arrival clk]
-  set index [lsearch -exact $arrival -reference_pin]
-  if {$index < 0} {
-    error "no reference pin: the clock tree gave no arrivals"
-  }
-  set stream [open $views_dir/logs/reference_$view.txt w]
-  puts $stream [format "%-5s %s" $view [get_full_name [lindex $arrival [expr {$index + 1}]]]]
-  close $stream
 } else {
-  error "VIEW must be abstract, slow, typ or fast, not $view"
+  error "VIEW must be arrivals, abstract, slow or fast, not $view"
 }

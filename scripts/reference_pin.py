@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Pick the one flop clock pin that the hand-off SDCs count their port budgets from.
+
+The project's SDCs ask the sign-off command's helper, in each session, for the
+flop clock pin whose arrival (midway between early and late) lies nearest the
+mean; the sign-off's slacks count from that pin's early and late arrival at
+each corner. Two pins with the same midway arrival can differ in their early
+and late arrivals by several ps, so the hand-off pin is the one whose early and
+late arrivals lie nearest the helper's pick at every corner at once.
+
+Input: one file a corner from flow/views.tcl (VIEW=arrivals), with a line
+'helper PIN' and a line 'PIN EARLY LATE' for each flop clock pin. Output: the
+pin on the first line of --pin-file, and a table of the arrivals for
+clock_reference.txt. The script fails when a file is missing or unreadable,
+when the corners list different pins, or when the best pin lies more than
+--limit-ns from the helper's pick at some corner. The default limit, 3 ps,
+is the floor of the SDC check of the views (scripts/check_view_sdc.tcl); the
+helper's own pick varies by as much, since it weighs only the midway arrival
+and many flops lie within a picosecond of the mean.
+
+    reference_pin.py --corner slow FILE --corner typ FILE --corner fast FILE \
+        --pin-file PIN.txt --table clock_reference.txt [--limit-ns 0.003]
+"""
+
+import argparse
+import sys
+
+
+def read_arrivals(path):
+    """({pin: (early, late)}, helper pin) of one corner's file."""
+    arrivals = {}
+    helper = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "helper" and len(words) == 2:
+                helper = words[1]
+                continue
+            if len(words) != 3:
+                raise ValueError(f"{path}:{number}: unreadable line {line.strip()!r}")
+            try:
+                early, late = float(words[1]), float(words[2])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unreadable arrival {line.strip()!r}") from None
+            if words[0] in arrivals:
+                raise ValueError(f"{path}:{number}: pin {words[0]} listed twice")
+            arrivals[words[0]] = (early, late)
+    if helper is None:
+        raise ValueError(f"{path}: no helper line")
+    if helper not in arrivals:
+        raise ValueError(f"{path}: the helper's pick {helper} has no arrival")
+    if not arrivals:
+        raise ValueError(f"{path}: no arrivals")
+    return arrivals, helper
+
+
+def pick(corners):
+    """(pin, distance) nearest every corner's helper pick in early and late arrival.
+
+    corners: [(name, arrivals, helper)]. Ties go to the first pin in name order.
+    """
+    pins = set(corners[0][1])
+    for name, arrivals, _ in corners[1:]:
+        if set(arrivals) != pins:
+            raise ValueError(f"corner {name} lists other flop clock pins than corner {corners[0][0]}")
+    best = None
+    for pin in sorted(pins):
+        distance = 0.0
+        for _, arrivals, helper in corners:
+            early, late = arrivals[pin]
+            target_early, target_late = arrivals[helper]
+            distance = max(distance, abs(early - target_early), abs(late - target_late))
+        if best is None or distance < best[1]:
+            best = (pin, distance)
+    return best
+
+
+def table(corners, pin, distance):
+    lines = [
+        "reference pin of the hand-off SDCs, whose port budgets count from its clock arrival:",
+        f"  {pin}",
+        "the flop clock pin whose early and late arrival lie nearest, at every corner, those of the pin that the",
+        "sign-off's helper takes (nearest the mean arrival); arrivals in ns after the clk port with its driving",
+        "cell and the 5% derate, rising edge, each in a session of one corner:",
+        f"{'corner':6} {'mean':>7} {'early':>7} {'late':>7} {'helper early':>12} {'late':>7} {'diff':>7}  helper's pick",
+    ]
+    for name, arrivals, helper in corners:
+        mids = [(early + late) / 2 for early, late in arrivals.values()]
+        mean = sum(mids) / len(mids)
+        early, late = arrivals[pin]
+        target_early, target_late = arrivals[helper]
+        diff = max(abs(early - target_early), abs(late - target_late))
+        lines.append(f"{name:6} {mean:7.4f} {early:7.4f} {late:7.4f} {target_early:12.4f} {target_late:7.4f} "
+                     f"{diff:7.4f}  {helper}")
+    lines.append(f"largest difference {distance * 1000:.2f} ps over {len(corners[0][1])} flop clock pins")
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "FILE"), required=True)
+    parser.add_argument("--pin-file", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--limit-ns", type=float, default=0.003)
+    args = parser.parse_args(argv)
+    try:
+        corners = [(name, *read_arrivals(path)) for name, path in args.corner]
+        pin, distance = pick(corners)
+    except (OSError, ValueError) as error:
+        print(f"REFERENCE PIN FAIL {error}")
+        return 1
+    lines = table(corners, pin, distance)
+    with open(args.table, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    if distance > args.limit_ns:
+        print(f"REFERENCE PIN FAIL {pin} lies {distance * 1000:.2f} ps from the helper's pick at some corner, "
+              f"limit {args.limit_ns * 1000:.2f} ps")
+        return 1
+    with open(args.pin_file, "w") as stream:
+        stream.write(pin + "\n")
+    print(f"REFERENCE PIN PASS {pin}, within {distance * 1000:.2f} ps of the helper's pick at "
+          f"{len(corners)} corners")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
