@@ -79,7 +79,7 @@ SIGNOFF_SPEF_typ := $(PARASITICS_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast := $(PARASITICS_DIR)/fast_1p32V_m40C.spef
 VIEW_INPUTS := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
                $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_typ) $(SIGNOFF_SPEF_fast)
-VIEW_SCRIPTS := flow/views.tcl scripts/inline_sdc.py scripts/insertion_delay.tcl scripts/lane_slack.tcl \
+VIEW_SCRIPTS := flow/views.tcl scripts/inline_sdc.py scripts/handoff_sdc.py scripts/reference_pin.py scripts/insertion_delay.tcl scripts/lane_slack.tcl \
                 scripts/load_layout.tcl scripts/scan_chains.py scripts/scan_description.py scripts/manifest.py
 
 $(PARASITICS_DIR)/%.spef:
@@ -102,21 +102,30 @@ LIST_ARRIVALS = printf '\nclock arrival at each flop in ns (late rising edge)\n'
 
 $(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
-	python3 scripts/inline_sdc.py $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	python3 scripts/inline_sdc.py $(SHIFT_SDC) > $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_DIR)/$(DESIGN)_model.sdc
+	python3 scripts/inline_sdc.py $(FUNC_SDC) > $(VIEWS_DIR)/logs/$(DESIGN)_func_helper.sdc
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	cp $(SIGNOFF_SPEF_slow) $(VIEWS_DIR)/$(DESIGN)_slow.spef
 	cp $(SIGNOFF_SPEF_typ) $(VIEWS_DIR)/$(DESIGN)_typ.spef
 	cp $(SIGNOFF_SPEF_fast) $(VIEWS_DIR)/$(DESIGN)_fast.spef
-	for view in abstract slow typ fast; do \
+	for corner in slow typ fast; do \
+	  FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=arrivals CORNER=$$corner LAYOUT_THREADS=$(VIEW_THREADS) \
+	    $(LAYPNR) $(LAYPNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/arrivals_$$corner.log 2>&1 \
+	    || { tail -n 5 $(VIEWS_DIR)/logs/arrivals_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/reference_pin.py --corner slow $(VIEWS_DIR)/logs/arrivals_slow.txt \
+	  --corner typ $(VIEWS_DIR)/logs/arrivals_typ.txt --corner fast $(VIEWS_DIR)/logs/arrivals_fast.txt \
+	  --pin-file $(VIEWS_DIR)/logs/reference_pin.txt --table $(VIEWS_DIR)/clock_reference.txt
+	python3 scripts/handoff_sdc.py $(FUNC_SDC) --reference-pin @$(VIEWS_DIR)/logs/reference_pin.txt \
+	  > $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	python3 scripts/handoff_sdc.py $(SHIFT_SDC) --reference-pin @$(VIEWS_DIR)/logs/reference_pin.txt \
+	  > $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	python3 scripts/handoff_sdc.py $(FUNC_SDC) --reference-pin @$(VIEWS_DIR)/logs/reference_pin.txt \
+	  --no-driving-cell > $(VIEWS_DIR)/$(DESIGN)_model.sdc
+	for view in abstract slow fast; do \
 	  FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view LAYOUT_THREADS=$(VIEW_THREADS) \
 	    $(LAYPNR) $(LAYPNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/$$view.log 2>&1 \
 	    || { tail -n 5 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
 	done
-	{ echo "corner, clock pin nearest the mean flop clock arrival, which the port budgets count from"; \
-	  cat $(VIEWS_DIR)/logs/reference_slow.txt $(VIEWS_DIR)/logs/reference_typ.txt \
-	    $(VIEWS_DIR)/logs/reference_fast.txt; } > $(VIEWS_DIR)/clock_reference.txt
 	@$(call view_report,insertion_delay,INSERTION,ARRIVALS=$(CLOCK_ARRIVALS),$(LIST_ARRIVALS))
 	@$(call view_report,lane_slack,LANE SLACK,,)
 	@DATABASE=$(FINAL_DIR)/$(DESIGN).odb SPEF=$(VIEWS_DIR)/$(DESIGN)_fast.spef CORNER=fast SDC=$(FUNC_SDC) \
