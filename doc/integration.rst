@@ -227,6 +227,15 @@ at up to 25 MHz on ``clk``. Every clock gate (``sg13g2_slgcp_1``, eighteen of th
 the top's pattern generation. The scan shift is simulated through every chain on the final netlist
 (``make scan-sim``).
 
+Both modes hold ``scan_en`` by case analysis, so the sign-off does not time the enable itself. ``make
+scan-enable`` (``scripts/scan_enable.tcl``) times it as an input in shift mode, with the mode's budget of 16 ns
+after the reference clock arrival, to all 7,707 test enables (7,689 scan flops and the eighteen clock gates). In
+run r7 it reached them 0.31 to 7.18 ns after the port at slow, with a setup slack of +15.92 ns, and 0.10 to
+2.17 ns after it at fast, with a hold slack of +0.070 ns for a change at the clock edge. The enable is therefore
+a one-cycle signal at the 40 ns test clock: the top may change it in the cycle before the first shift or capture
+edge, but not at the functional clock, where its 7.2 ns of spread does not fit. Launch-on-shift or at-speed
+capture is not supported.
+
 The memories' BIST ports are tied inactive inside the block, and their ``A_DLY`` and ``B_DLY`` pins high as the
 memory's datasheet asks. Memory test belongs to the top, which has no access to the memories through the
 block's pins, and the memories are not on the scan chains.
