@@ -17,9 +17,9 @@ SCAN_MODELS := $(KIT_CELLS_VERILOG)/sg13g2_udp.v $(KIT_CELLS_VERILOG)/sg13g2_std
 # The netlist starts from X, and the kit's models run without their timing.
 SCAN_SIM ?= poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 4
 
-.PHONY: checks insertion-delay lane-slack check-tm2 scan-sim
+.PHONY: checks insertion-delay lane-slack check-tm2 scan-sim scan-enable
 
-checks: insertion-delay lane-slack check-tm2 scan-sim
+checks: insertion-delay lane-slack check-tm2 scan-sim scan-enable
 
 # Each check keeps its whole log and shows its table and verdict; a missing input fails it.
 insertion-delay:
@@ -56,6 +56,22 @@ scan-sim:
 	  -f $(CHECKS_DIR)/scan/lengths.f > $(CHECKS_DIR)/scan/scan_sim.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/scan/scan_sim.log; \
 	  grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan_sim.log && [ $$status -eq 0 ]
+
+# scan_en timed as a signal in shift mode: setup at slow, hold at fast, each in a session of its own
+CHECK_SPEF_FAST ?= build/signoff/psa/parasitics/fast_1p32V_m40C.spef
+scan-enable:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(CHECK_SPEF) || echo $(CHECK_SPEF_FAST)); \
+	  DATABASE=$(CHECK_DATABASE) SPEF=$$spef CORNER=$$corner \
+	    $(CHECK_PNR) -threads 4 scripts/scan_enable.tcl > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[INFO\|^read \|^generated-by' $(CHECKS_DIR)/scan_enable_$$corner.log \
+	    | sed -n '/^test clock/,/^Startpoint/p' | sed '$$d'; \
+	  tail -n 1 $(CHECKS_DIR)/scan_enable_$$corner.log; \
+	  tail -n 1 $(CHECKS_DIR)/scan_enable_$$corner.log | grep -q '^SCAN ENABLE PASS' || status=1; \
+	done; \
+	exit $$status
 
 # Worst paths by group for the run records. Each mode and corner gets its own
 # router session, setup at slow and hold at fast, held to the sign-off's figure.
