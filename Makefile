@@ -39,7 +39,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: finish
 
@@ -107,11 +107,23 @@ equiv-final: $(FINISH_DB)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# The kit's antenna deck in a stricter form (a net counts as protected only where a diode joins it), and the
+# kit's density table of the unfilled block, on the final GDS with KLayout
+DECK_DIR ?= build/checks/decks
+antenna-strict: $(BUILD)/6_final/$(DESIGN).gds
+	python3 scripts/klayout_decks.py antenna $< --top $(DESIGN) --work $(DECK_DIR)/antenna
+
+density-report: $(BUILD)/6_final/$(DESIGN).gds
+	@mkdir -p $(DECK_DIR)/density
+	python3 scripts/klayout_decks.py density $< --top $(DESIGN) --work $(DECK_DIR)/density \
+	  > $(DECK_DIR)/density/density.rpt; status=$$?; cat $(DECK_DIR)/density/density.rpt; exit $$status
+
 # The sign-off command, then the equivalence of the final netlist, the hand-off views and the project's own
 # checks of what the command does not measure. The views and the own timing checks read the command's SPEF.
 signoff: $(FINISH_DB)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) equiv-final views views-check checks xcheck sim-lanes check-floorplan path-report
+	$(MAKE) equiv-final views views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \
+	  density-report
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early

@@ -169,3 +169,26 @@ Closure and hand-off
      - moderate
      - ``make signoff`` proves the routed netlist (clock tree, hold buffers, stitched scan) with ``scan_en`` low.
      - ``make equiv-final``, run r5
+   * - C8
+     - The hand-off SDCs sourced the sign-off command's clock-arrival helper from its installation, which a top
+       does not have. A first replacement by the flop nearest the mean by midway arrival alone missed the
+       sign-off's fast hold slack by 4.2 ps, since its early arrival lay 4 ps before that of the helper's pick.
+     - moderate
+     - The hand-off SDCs name one flop whose early and late arrivals lie within 2.9 ps of the helper's pick at
+       all three corners.
+     - ``make views`` (``scripts/reference_pin.py``), ``make views-check`` (each SDC against the sign-off's
+       worst slack), run r7
+   * - C9
+     - Both modes hold ``scan_en`` by case analysis, so nothing timed the enable itself, a net of 7,707 test
+       enables with 7.2 ns of delay at slow.
+     - moderate
+     - No change to the design: it meets a one-cycle path at the 40 ns test clock, and the integration notes
+       say that the enable is not a functional-speed signal.
+     - ``make scan-enable``, run r7
+   * - C10
+     - The kit's antenna deck counts a net as protected by any diode that a higher metal joins, so the block's
+       own antennas were judged against relaxed limits.
+     - minor
+     - None needed: a stricter copy of the deck, in which only a diode on the net protects it, finds no marker
+       in the block.
+     - ``make antenna-strict``, run r7

@@ -218,6 +218,48 @@ over the block on TopMetal2 only. TopMetal2 is free over the whole block. Lines 
 kit's TM2.bR spacing among themselves (5 um where one is wider than 5 um and they run side by side for over
 50 um); the block draws nothing on TopMetal2.
 
+Fill and antennas
+-----------------
+
+The block draws no fill: no Activ, poly or metal fill shapes, only its filler cells. The kit's density deck on
+the final GDS (``make density-report``, run r7) reads, over the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's bounds
+   * - Activ
+     - 33.23%
+     - 35% to 55%
+   * - GatPoly
+     - 23.24%
+     - at least 15%
+   * - Metal1
+     - 25.76%
+     - 35% to 60%
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - 16.33% / 18.93% / 19.01% / 9.66%
+     - 35% to 60%
+   * - TopMetal1
+     - 19.57%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+Every layer but GatPoly is below its minimum, over the die and in windows (60 markers), so the top's fill must
+cover the block. It runs on the merged GDS, because the abstract closes Metal1 to TopMetal1 over the whole die.
+The block's SPEF and models carry no fill capacitance: the top's flat timing after fill, or a margin for it, is
+the top's. The block leaves +0.99 ns of setup and +0.051 ns of hold at sign-off.
+
+The block's GDS passes the kit's antenna deck in the sign-off, and also a stricter form of it, in which a net
+counts as protected only where a diode joins it (``make antenna-strict``, ``scripts/klayout_decks.py``): no
+marker in run r7. The abstract gives each input its gate area (``ANTENNAGATEAREA``; all but ``bas_tlast``, which
+no cell reads) and each output its diffusion area (``ANTENNADIFFAREA``), with the block's partial metal areas, so that the top's antenna repair
+sees the block's side of every net that crosses its edge.
+
 Test
 ----
 

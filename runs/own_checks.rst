@@ -94,3 +94,20 @@ outside the repository, and the commands below repeat them.
    * - model tests
      - 15 wrong model values in a copy of the model
      - every targeted test failed
+   * - ``scripts/handoff_sdc.py``
+     - ``constraints/psa_common.sdc``, which has no helper lines to replace
+     - ``expected one helper source and one helper call ... found 0 and 0``, exit 1
+   * - ``scripts/reference_pin.py``
+     - the views' three arrival lists with a limit of 2 ps; the typical list cut to its first 200 lines; the
+       fast list with the helper's pick renamed
+     - ``REFERENCE PIN FAIL ... lies 2.87 ps from the helper's pick at some corner, limit 2.00 ps``; ``the
+       helper's pick ... has no arrival`` twice; exit 1 each
+   * - ``scripts/klayout_decks.py antenna`` (``make antenna-strict``)
+     - the GDS of ``tests/cases/antenna/make_bad_gds.py`` (one inverter with 120 um2 of Metal1 on its input); a
+       kit deck copy with one of the three edited lines changed; no GDS
+     - ``Ant.b_Metal1: 2 markers`` and the same on every metal above, ``ANTENNA STRICT FAIL 14 markers``; ``the
+       kit's antenna deck no longer has the line for: each ratio sees the diodes of its net``; ``no GDS``
+   * - ``scripts/scan_enable.tcl`` (``make scan-enable``)
+     - ``PERIOD_NS=10`` (a 10 ns test clock with a 4 ns budget for ``scan_en``); no SPEF
+     - ``fault: setup slack -0.287 ns at u_reduce.node_count[0][3][5]$_DFF_P_/SCE``, ``SCAN ENABLE FAIL``; ``no
+       SPEF``
