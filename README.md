@@ -75,12 +75,17 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   block with `scan_en` low.
 * The reset sweep's window (185 cycles) follows the specification's bound on the reduction latency, and the
   sweep runs without stalls.
-* The DRC deck's density rules are not run (the sign-off command checks density only when asked), and the SRAMs
-  are checked at their boundary as the kit's black boxes.
+* The DRC deck's density rules are not part of the sign-off (the command checks density only when asked, after
+  fill). The block draws no fill; `make density-report` gives the kit's density table, in which every layer but
+  GatPoly lies below its minimum, for the top's fill (`doc/integration.rst`, Fill and antennas). The SRAMs are
+  checked at their boundary as the kit's black boxes.
 * The static drop assumes that the top feeds the block where its TopMetal2 straps cross the block's TopMetal1
   straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
-* The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and the hand-off SDCs source the
-  sign-off command's clock-arrival helper; `doc/integration.rst` says what the top does about each.
+* The Liberty models' clock-to-output arcs carry no on-chip-variation derate; `doc/integration.rst` says what
+  the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
+  arrivals lie up to 2.9 ps from those of the flop that the sign-off command's helper picks at each corner.
+* `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`); its 7,707 test
+  enables lie up to 7.2 ns behind the port at slow, so it is no functional-speed signal.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
 * Technology and cell LEF, RC rules and the cell GDS come from the flow's platform folder; only the timing
@@ -99,8 +104,8 @@ the floorplan and scan check, and ends with a line counting the passed and faile
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, proves the final netlist
 equal to the RTL, builds and checks the hand-off views, and runs the project's own checks (insertion delay, lane
-loop slack, TopMetal2, scan shift, the four-state X check, LANES = 4 and 7, floorplan and scan targets) and the
-path report. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC,
+loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
+targets, the stricter antenna deck) with the path report and the density table. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC,
 lane-slack and insertion-delay reports, scan description, manifest) into `build/psa/views/` and checks them
 against the layout and the sign-off; `doc/integration.rst` describes them.
 
