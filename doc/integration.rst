@@ -25,12 +25,16 @@ database, the kit's Liberty (cells revision 0.1.4 and the SRAM views) and the si
      - abstract for placement and routing at the top; pins, supply pins and obstructions
    * - ``psa_slow.lib``, ``psa_fast.lib``
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, functional mode
+   * - ``psa_shift_slow.lib``, ``psa_shift_fast.lib``
+     - timing models of the shift mode, with ``scan_en`` timed, at the same corners
    * - ``psa.v``
      - netlist with scan, clock tree and hold buffers, without fill cells, for the top's LVS and gate-level runs
    * - ``psa_slow.spef``, ``psa_typ.spef``, ``psa_fast.spef``
      - parasitics of the three corners, for flat timing of the top with the block's netlist
    * - ``psa_func.sdc``, ``psa_shift.sdc``
      - the block's constraints in functional and shift mode, as signed off, self-contained
+   * - ``psa_model.sdc``, ``psa_shift_model.sdc``
+     - the constraints that the models were written from: no driving cell, and ``scan_en`` free in the shift one
    * - ``lane_slack.rpt``
      - worst setup slack of each lane's one-cycle loop at the slow corner
    * - ``insertion_delay.rpt``, ``insertion_delay_fast.rpt``
@@ -56,9 +60,15 @@ pins with no router DRC violation, which shows that the closed abstract leaves e
 Each model is written in a session with only its own corner loaded, from the functional constraints without
 the driving cell, so that the fast model carries the fast clock-to-output. The models' clock-to-output arcs
 carry no on-chip-variation derate, while their setup and hold arcs include it. The top must therefore derate the
-block's cells by 5% early and late, as it derates its own, or its outputs are 5% optimistic. The shift mode has
-no model, because its 40 ns period leaves every port over 18 ns of slack. ``scan_en`` is held low in the models
-and has no arc, and ``bas_tlast`` is not read by any cell.
+block's cells by 5% early and late, as it derates its own, or its outputs are 5% optimistic. ``scan_en`` is held
+low in the functional models and has no arc there, and ``bas_tlast`` is not read by any cell.
+
+The shift-mode models ``psa_shift_slow.lib`` and ``psa_shift_fast.lib`` are written in the same way from the
+shift constraints, without the case analysis on ``scan_en``, so that the top can time the enable from them: its
+setup arc at slow is 6.07 ns and its hold arc 1.21 ns for the smallest input slew, both against the ``clk`` pin.
+Their other arcs match the functional models', since the clock gates pass the clock either way. ``make
+views-check`` holds them to the same checks as the functional models, against flat timing with the SDC that
+they were written from (``psa_shift_model.sdc``).
 
 Pins
 ----

@@ -3,10 +3,10 @@
 # VIEW selects what one session writes: arrivals (the clock arrival at every
 # flop at the corner CORNER, from which scripts/reference_pin.py picks the pin
 # that the hand-off SDCs count their port budgets from), abstract (LEF,
-# netlist), or slow or fast for that corner's Liberty model. A timing model is
-# written in a session with only that corner's libraries loaded, because with
-# several corners the fast model takes the slow clock-to-output and hides hold
-# misses at the top.
+# netlist), or slow, fast, shift_slow or shift_fast for a Liberty model. A
+# timing model is written in a session with only that corner's libraries
+# loaded, because with several corners the fast model takes the slow
+# clock-to-output and hides hold misses at the top.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -97,20 +97,26 @@ if {$view eq "arrivals"} {
     }
   }
   write_verilog -remove_cells $fill_masters $views_dir/$design.v
-} elseif {$view in {slow fast}} {
-  load_corner_libraries $view
+} elseif {$view in {slow fast shift_slow shift_fast}} {
+  # slow and fast: functional mode, scan_en held low. shift_slow and
+  # shift_fast: shift mode with scan_en timed as a signal, so that the top
+  # can time the enable from the model; their other arcs are those of the
+  # functional models, the clock gates passing the clock either way.
+  set corner [lindex [split $view _] end]
+  set sdc_name [expr {[string match shift_* $view] ? "${design}_shift_model" : "${design}_model"}]
+  load_corner_libraries $corner
   read_db $final_dir/$design.odb
-  read_spef $views_dir/${design}_$view.spef
+  read_spef $views_dir/${design}_$corner.spef
 
   # The model's SDC is the functional one without its driving cells, which
   # would add the port driver's delay to every arc of the model. It is read
   # after the parasitics, because its port budgets count from the clock
   # arrival of the built tree.
   set ::clock_tree_built 1
-  read_sdc $views_dir/${design}_model.sdc
+  read_sdc $views_dir/$sdc_name.sdc
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 
 } else {
-  error "VIEW must be arrivals, abstract, slow or fast, not $view"
+  error "VIEW must be arrivals, abstract, slow, fast, shift_slow or shift_fast, not $view"
 }

@@ -95,8 +95,10 @@ outside the repository, and the commands below repeat them.
      - 15 wrong model values in a copy of the model
      - every targeted test failed
    * - ``scripts/handoff_sdc.py``
-     - ``constraints/psa_common.sdc``, which has no helper lines to replace
-     - ``expected one helper source and one helper call ... found 0 and 0``, exit 1
+     - ``constraints/psa_common.sdc``, which has no helper lines to replace; the shift SDC with
+       ``--free-port scan_in``, which no case analysis holds
+     - ``expected one helper source and one helper call ... found 0 and 0``; ``expected one case analysis on
+       scan_in ... found 0``; exit 1 each
    * - ``scripts/reference_pin.py``
      - the views' three arrival lists with a limit of 2 ps; the typical list cut to its first 200 lines; the
        fast list with the helper's pick renamed
