@@ -121,7 +121,9 @@ $(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
 	  > $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 	python3 scripts/handoff_sdc.py $(FUNC_SDC) --reference-pin @$(VIEWS_DIR)/logs/reference_pin.txt \
 	  --no-driving-cell > $(VIEWS_DIR)/$(DESIGN)_model.sdc
-	for view in abstract slow fast; do \
+	python3 scripts/handoff_sdc.py $(SHIFT_SDC) --reference-pin @$(VIEWS_DIR)/logs/reference_pin.txt \
+	  --no-driving-cell --free-port scan_en > $(VIEWS_DIR)/$(DESIGN)_shift_model.sdc
+	for view in abstract slow fast shift_slow shift_fast; do \
 	  FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view LAYOUT_THREADS=$(VIEW_THREADS) \
 	    $(LAYPNR) $(LAYPNR_FLAGS) flow/views.tcl > $(VIEWS_DIR)/logs/$$view.log 2>&1 \
 	    || { tail -n 5 $(VIEWS_DIR)/logs/$$view.log; exit 1; }; \
@@ -141,7 +143,17 @@ $(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
 
 # Checks of the views against the layout and the sign-off, each with its own verdict. All run, and any failure
 # fails the target. The views come first, since the model checks read them too.
-views-check: $(VIEWS_DIR)/views.done check-liberty check-model $(SIGNOFF_REPORT)
+# The shift-mode models get the same two checks, with the SDC that they were written from.
+SHIFT_MODEL_CHECK = $(MAKE) --no-print-directory -f tools/model_check.mk VIEWS_DIR=$(VIEWS_DIR) \
+  MODEL_SLOW=$(VIEWS_DIR)/$(DESIGN)_shift_slow.lib MODEL_FAST=$(VIEWS_DIR)/$(DESIGN)_shift_fast.lib \
+  MODEL_SDC=$(VIEWS_DIR)/$(DESIGN)_shift_model.sdc MODEL_CHECK_DIR=build/modelcheck/shift
+
+check-shift-model: $(VIEWS_DIR)/views.done
+	@$(SHIFT_MODEL_CHECK) check-liberty check-model
+
+.PHONY: check-shift-model
+
+views-check: $(VIEWS_DIR)/views.done check-liberty check-model check-shift-model $(SIGNOFF_REPORT)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(VIEW_PYTHON) scripts/check_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).def \
