@@ -36,7 +36,7 @@ drop study.
 | scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r7, r5 (layout of 660c1c5), `make checks` |
 | cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r7, r5 |
 | equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r7, r5 (layout of 660c1c5), `make equiv-final` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty, models within 10 ps) | r7, r5 (layout of 660c1c5), `make views views-check` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models within 10 ps) | r7, r5 (layout of 660c1c5), `make views views-check` |
 
 ## Status
 
@@ -87,8 +87,9 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
 * The Liberty models' clock-to-output arcs carry no on-chip-variation derate; `doc/integration.rst` says what
   the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
   arrivals lie up to 2.9 ps from those of the flop that the sign-off command's helper picks at each corner.
-* `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`); its 7,707 test
-  enables lie up to 7.2 ns behind the port at slow, so it is no functional-speed signal.
+* `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`, and the arcs of
+  the shift-mode models); its 7,707 test enables lie up to 7.2 ns behind the port at slow, so it is no
+  functional-speed signal.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
 * Technology and cell LEF, RC rules and the cell GDS come from the flow's platform folder; only the timing
@@ -108,9 +109,10 @@ the floorplan and scan check, and ends with a line counting the passed and faile
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, proves the final netlist
 equal to the RTL, builds and checks the hand-off views, and runs the project's own checks (insertion delay, lane
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
-targets, the stricter antenna deck) with the path report and the density table. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC,
-lane-slack and insertion-delay reports, scan description, manifest) into `build/psa/views/` and checks them
-against the layout and the sign-off; `doc/integration.rst` describes them.
+targets, the stricter antenna deck) with the path report and the density table. `make views views-check` builds the
+views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF, SDC, lane-slack and insertion-delay
+reports, scan description, manifest) into `build/psa/views/` and checks them against the layout and the sign-off;
+`doc/integration.rst` describes them.
 
 ## Tools
 
