@@ -6,7 +6,8 @@ Since run r6, ``make signoff`` writes the hand-off SDCs without the sign-off com
 in shift mode, and runs the stricter antenna deck and the kit's density table on the final GDS. The layout it
 built is byte for byte that of runs r5 and r6 (the final DEF and GDS compared equal), so every figure of the
 layout is unchanged. In the working tree, on the same layout and with the locked limits beside it,
-``signoff run signoff/psa.toml --release`` ran from commit ae3c670.
+``signoff run signoff/psa.toml --release`` ran from commit ae3c670, and again from commit 9dcaa1d after the
+shift-mode models were added (below).
 
 Verdicts of the fresh clone (``make signoff``)::
 
@@ -39,7 +40,7 @@ Verdicts of the fresh clone (``make signoff``)::
     ANTENNA STRICT PASS 0 markers, 31 rules
     DENSITY REPORT DONE 10 layers, 60 markers (the block draws no fill)
 
-Release run in the working tree (commit ae3c670, the same layout)::
+Release runs in the working tree (commits ae3c670 and 9dcaa1d, the same layout; both printed these lines)::
 
     PASS  lock         2 of 2 items passed
     PASS  drc          3 of 3 items passed
@@ -108,6 +109,20 @@ below its minimum over the die, and the windows below their minimum are marked t
 
 The sign-off command leaves density out unless asked, after fill; the integration notes hand the table to the
 top's fill.
+
+Shift-mode models (r7b)
+-----------------------
+
+After the run, the views gained Liberty models of the shift mode with ``scan_en`` timed (commit e3a6a55). The
+fresh clone of run r7 was brought to commit 9dcaa1d and ran ``make views views-check`` on its r7 layout (exit
+0). Beside the verdicts above, unchanged, it printed::
+
+    MANIFEST PASS 36 files, commit 9dcaa1dd4c1b23cf8bb5b92769f6aeda763937ec
+    CHECK-LIBERTY PASS ports=215 inputs=142 with_arcs=140 exempt=1 outputs=73 corner_entries=8176   (shift models)
+    CHECK-MODEL PASS corners=2 compared=1704 tolerance=10ps                                        (shift models)
+
+In the shift models ``scan_en`` has a setup arc of 6.07 ns and a hold arc of 1.21 ns against ``clk`` at slow
+(smallest input slew), and its values lie within 0.7 ps of flat timing at slow and 0.2 ps at fast.
 
 Figures against the README
 --------------------------

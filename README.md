@@ -40,15 +40,16 @@ drop study.
 
 ## Status
 
-Release 1.1, from commit ae3c670, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
-run r6) signed off. Release 1.1 changes the hand-off package, not the layout: the SDCs are self-contained, and
-`make signoff` also times `scan_en`, runs a stricter antenna deck and reports the kit's densities. Run r7
-(`runs/r7_handoff.rst`) rebuilt everything from a fresh clone with an empty build folder: `make signoff` ran to
-the end, with the views and their checks, and the layout came out byte for byte the same. In the working tree,
-`signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt,
-levels` on that layout with the locked limits compared. Run r5 had signed it off with the kit's extra DRC rules
-as well. Every figure of the table above came out the same. Nothing stands in `signoff/pending` or
-`tb/pending`, and nothing is open beyond the known limits below.
+Release 1.1, from commit 9dcaa1d, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
+run r6) signed off. Release 1.1 changes the hand-off package, not the layout: the SDCs are self-contained, the
+views add Liberty models of the shift mode, and `make signoff` also times `scan_en`, runs a stricter antenna deck
+and reports the kit's densities. Run r7 (`runs/r7_handoff.rst`) rebuilt everything from a fresh clone of commit
+4cd77a1 with an empty build folder: `make signoff` ran to the end, with the views and their checks, and the layout
+came out byte for byte the same; the same clone, brought to 9dcaa1d, built and checked the views again. In the
+working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
+applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
+the kit's extra DRC rules as well. Every figure of the table above came out the same. Nothing stands in
+`signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
 
