@@ -34,7 +34,8 @@ database, the kit's Liberty (cells revision 0.1.4 and the SRAM views) and the si
    * - ``psa_func.sdc``, ``psa_shift.sdc``
      - the block's constraints in functional and shift mode, as signed off, self-contained
    * - ``psa_model.sdc``, ``psa_shift_model.sdc``
-     - the constraints that the models were written from: no driving cell, and ``scan_en`` free in the shift one
+     - the constraints that the models were written from, without the driving cell and, in the shift one, with
+       ``scan_en`` free
    * - ``lane_slack.rpt``
      - worst setup slack of each lane's one-cycle loop at the slow corner
    * - ``insertion_delay.rpt``, ``insertion_delay_fast.rpt``
@@ -64,7 +65,7 @@ block's cells by 5% early and late, as it derates its own, or its outputs are 5%
 low in the functional models and has no arc there, and ``bas_tlast`` is not read by any cell.
 
 The shift-mode models ``psa_shift_slow.lib`` and ``psa_shift_fast.lib`` are written in the same way from the
-shift constraints, without the case analysis on ``scan_en``, so that the top can time the enable from them: its
+shift constraints, without the case analysis on ``scan_en``, so that the top can time the enable from them. Its
 setup arc at slow is 6.07 ns and its hold arc 1.21 ns for the smallest input slew, both against the ``clk`` pin.
 Their other arcs match the functional models', since the clock gates pass the clock either way. ``make
 views-check`` holds them to the same checks as the functional models, against flat timing with the SDC that
@@ -150,8 +151,8 @@ The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count
 as the sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and
 0.744 ns at fast. The project's SDCs take it, in every session, as the early and late arrival at the flop clock
 pin nearest that mean, which the sign-off command's helper finds. The hand-off SDCs name one pin for every corner
-instead, ``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``: the flop whose early and late arrivals lie nearest
-those of the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
+instead (``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``). It is the flop whose early and late arrivals lie
+nearest those of the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
 (``clock_reference.txt``, built by ``scripts/reference_pin.py``). With it the SDC check of the views reads the
 sign-off's worst slacks within 1.1 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that the top aligns
 its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at the block's
@@ -164,7 +165,7 @@ counts from the ``clk`` pin with the block's own tree inside it. A top clock tre
 the block's pin as a sink with that insertion delay. The models are meant for a propagated clock at the top.
 With an ideal clock the block's tree path is applied as a negative network delay.
 
-The hand-off SDCs are self-contained: ``scripts/handoff_sdc.py`` writes each from the project's SDC of its
+The hand-off SDCs are self-contained. ``scripts/handoff_sdc.py`` writes each from the project's SDC of its
 mode, with the shared file read in and the helper's two lines replaced by
 ``set outside [list -clock clk -reference_pin [get_pins {NAME}]]``. A top that rebuilds the block's clock tree
 or moves its reference names a flop near the new mean arrival there.
@@ -231,7 +232,7 @@ kit's TM2.bR spacing among themselves (5 um where one is wider than 5 um and the
 Fill and antennas
 -----------------
 
-The block draws no fill: no Activ, poly or metal fill shapes, only its filler cells. The kit's density deck on
+The block draws no Activ, poly or metal fill shapes, only its filler cells. The kit's density deck on
 the final GDS (``make density-report``, run r7) reads, over the die:
 
 .. list-table::
@@ -261,12 +262,12 @@ the final GDS (``make density-report``, run r7) reads, over the die:
 
 Every layer but GatPoly is below its minimum, over the die and in windows (60 markers), so the top's fill must
 cover the block. It runs on the merged GDS, because the abstract closes Metal1 to TopMetal1 over the whole die.
-The block's SPEF and models carry no fill capacitance: the top's flat timing after fill, or a margin for it, is
-the top's. The block leaves +0.99 ns of setup and +0.051 ns of hold at sign-off.
+The block's SPEF and models carry no fill capacitance, so the top times the block after fill flat or keeps a
+margin for it. The block leaves +0.99 ns of setup and +0.051 ns of hold at sign-off.
 
 The block's GDS passes the kit's antenna deck in the sign-off, and also a stricter form of it, in which a net
-counts as protected only where a diode joins it (``make antenna-strict``, ``scripts/klayout_decks.py``): no
-marker in run r7. The abstract gives each input its gate area (``ANTENNAGATEAREA``; all but ``bas_tlast``, which
+counts as protected only where a diode joins it (``make antenna-strict``, ``scripts/klayout_decks.py``), with
+no marker in run r7. The abstract gives each input its gate area (``ANTENNAGATEAREA``, on all but ``bas_tlast``, which
 no cell reads) and each output its diffusion area (``ANTENNADIFFAREA``), with the block's partial metal areas, so that the top's antenna repair
 sees the block's side of every net that crosses its edge.
 
@@ -284,7 +285,7 @@ scan-enable`` (``scripts/scan_enable.tcl``) times it as an input in shift mode, 
 after the reference clock arrival, to all 7,707 test enables (7,689 scan flops and the eighteen clock gates). In
 run r7 it reached them 0.31 to 7.18 ns after the port at slow, with a setup slack of +15.92 ns, and 0.10 to
 2.17 ns after it at fast, with a hold slack of +0.070 ns for a change at the clock edge. The enable is therefore
-a one-cycle signal at the 40 ns test clock: the top may change it in the cycle before the first shift or capture
+a one-cycle signal at the 40 ns test clock. The top may change it in the cycle before the first shift or capture
 edge, but not at the functional clock, where its 7.2 ns of spread does not fit. Launch-on-shift or at-speed
 capture is not supported.
 
@@ -297,7 +298,7 @@ Known limits that concern the top
 
 * The SRAMs are the kit's black boxes in the block's DRC and LVS.
 * The models' clock-to-output arcs need the top's cell derate (see Views).
-* The hand-off SDCs name one reference flop for all corners; its early and late arrivals lie up to 2.9 ps
+* The hand-off SDCs name one reference flop for all corners, whose early and late arrivals lie up to 2.9 ps
   from those of the flop that the sign-off's helper picks at each corner (see Clock).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.

@@ -41,11 +41,11 @@ drop study.
 ## Status
 
 Release 1.1, from commit 9dcaa1d, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
-run r6) signed off. Release 1.1 changes the hand-off package, not the layout: the SDCs are self-contained, the
-views add Liberty models of the shift mode, and `make signoff` also times `scan_en`, runs a stricter antenna deck
+run r6) signed off. Release 1.1 changes the hand-off package and leaves the layout as it was. The SDCs are
+self-contained, the views add Liberty models of the shift mode, and `make signoff` also times `scan_en`, runs a stricter antenna deck
 and reports the kit's densities. Run r7 (`runs/r7_handoff.rst`) rebuilt everything from a fresh clone of commit
 4cd77a1 with an empty build folder: `make signoff` ran to the end, with the views and their checks, and the layout
-came out byte for byte the same; the same clone, brought to 9dcaa1d, built and checked the views again. In the
+came out byte for byte the same. The same clone, brought to 9dcaa1d, built and checked the views again. In the
 working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
 applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
 the kit's extra DRC rules as well. Every figure of the table above came out the same. Nothing stands in
@@ -80,16 +80,16 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
 * The reset sweep's window (185 cycles) follows the specification's bound on the reduction latency, and the
   sweep runs without stalls.
 * The DRC deck's density rules are not part of the sign-off (the command checks density only when asked, after
-  fill). The block draws no fill; `make density-report` gives the kit's density table, in which every layer but
+  fill). The block draws no fill, and `make density-report` gives the kit's density table, in which every layer but
   GatPoly lies below its minimum, for the top's fill (`doc/integration.rst`, Fill and antennas). The SRAMs are
   checked at their boundary as the kit's black boxes.
 * The static drop assumes that the top feeds the block where its TopMetal2 straps cross the block's TopMetal1
   straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
-* The Liberty models' clock-to-output arcs carry no on-chip-variation derate; `doc/integration.rst` says what
-  the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
+* The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and `doc/integration.rst` says
+  what the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
   arrivals lie up to 2.9 ps from those of the flop that the sign-off command's helper picks at each corner.
 * `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`, and the arcs of
-  the shift-mode models); its 7,707 test enables lie up to 7.2 ns behind the port at slow, so it is no
+  the shift-mode models). Its 7,707 test enables lie up to 7.2 ns behind the port at slow, so it is no
   functional-speed signal.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
@@ -112,7 +112,7 @@ equal to the RTL, builds and checks the hand-off views, and runs the project's o
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
 targets, the stricter antenna deck) with the path report and the density table. `make views views-check` builds the
 views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF, SDC, lane-slack and insertion-delay
-reports, scan description, manifest) into `build/psa/views/` and checks them against the layout and the sign-off;
+reports, scan description, manifest) into `build/psa/views/` and checks them against the layout and the sign-off.
 `doc/integration.rst` describes them.
 
 ## Tools
