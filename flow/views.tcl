@@ -1,12 +1,4 @@
 # Hand-off views of the final layout
-#
-# VIEW selects what one session writes: arrivals (the clock arrival at every
-# flop at the corner CORNER, from which scripts/reference_pin.py picks the pin
-# that the hand-off SDCs count their port budgets from), abstract (LEF,
-# netlist), or slow, fast, shift_slow or shift_fast for a Liberty model. A
-# timing model is written in a session with only that corner's libraries
-# loaded, because with several corners the fast model takes the slow
-# clock-to-output and hides hold misses at the top.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,6 +10,7 @@ proc env_or {name default} {
 set design psa
 set final_dir [env_or FINAL_DIR build/psa/6_final]
 set views_dir [env_or VIEWS_DIR build/psa/views]
+# one view a session: arrivals, abstract, slow, fast, shift_slow or shift_fast
 set view [env_or VIEW abstract]
 set_thread_count [env_or LAYOUT_THREADS 4]
 
@@ -37,12 +30,10 @@ proc load_corner_libraries {corner} {
   read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 }
 
-# The project's SDCs find their reference pin with the sign-off command's
-# clock-arrival helper, in every session anew: the flop clock pin whose
-# arrival, midway between early and late, lies nearest the mean. The hand-off
-# SDCs name one pin instead, so that they read without the helper. A session
-# of one corner, with the functional SDC as the sign-off reads it, lists the
-# early and late arrival at every flop clock pin and the helper's pick.
+# The hand-off SDCs name one reference flop instead of calling the sign-off
+# command's clock-arrival helper. This session lists every flop's early and
+# late clock arrival at one corner, with the functional SDC as the sign-off
+# reads it, and the helper's own pick, for scripts/reference_pin.py.
 if {$view eq "arrivals"} {
   set corner [env_or CORNER slow]
   load_corner_libraries $corner
@@ -98,10 +89,10 @@ if {$view eq "arrivals"} {
   }
   write_verilog -remove_cells $fill_masters $views_dir/$design.v
 } elseif {$view in {slow fast shift_slow shift_fast}} {
-  # slow and fast: functional mode, scan_en held low. shift_slow and
-  # shift_fast: shift mode with scan_en timed as a signal, so that the top
-  # can time the enable from the model; their other arcs are those of the
-  # functional models, the clock gates passing the clock either way.
+  # A model is written with only its own corner loaded, because with several
+  # corners the fast model takes the slow clock-to-output and hides hold
+  # misses at the top. The shift models leave scan_en free, so that the top
+  # can time the enable from them.
   set corner [lindex [split $view _] end]
   set sdc_name [expr {[string match shift_* $view] ? "${design}_shift_model" : "${design}_model"}]
   load_corner_libraries $corner

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Write a hand-off SDC: a mode's constraints with the shared file read in and
-the clock-arrival helper replaced by one named reference pin.
-
-The project's SDCs source the sign-off command's helper and ask it, in every
-session, for the flop clock pin nearest the mean clock arrival. A top that
-times the block has no such helper, so the hand-off copy names the pin that
-the views' reference session chose (flow/views.tcl, VIEW=reference). The
-script fails unless it replaces exactly one helper source and one helper call,
-and unless nothing of the helper is left.
-
-    handoff_sdc.py constraints/psa_func.sdc --reference-pin PIN [--no-driving-cell] [--free-port NAME]
-
---free-port leaves out the case analysis on one port, which must then be held
-by exactly one set_case_analysis line; the shift-mode models are written so,
-with scan_en timed as a signal.
-"""
+"""Hand-off SDC: a mode's constraints with the clock-arrival helper replaced by one named pin."""
 
 import argparse
 import re
@@ -22,6 +7,8 @@ import sys
 
 from inline_sdc import inline
 
+# A top has no sign-off helper, so the pin that scripts/reference_pin.py picked is named instead. Exactly one
+# source and one call are replaced, and nothing of the helper may be left.
 HELPER_SOURCE = re.compile(r"\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 HELPER_CALL = re.compile(r"(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DRIVING_CELL = re.compile(r"\s*set_driving_cell\b")
@@ -69,7 +56,7 @@ def handoff(path, pin, keep_driving_cell=True, free_port=None):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc")
     parser.add_argument("--reference-pin", required=True,
                         help="pin name, or @FILE to read it from the first line of FILE")

@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Run the kit's KLayout antenna deck in a stricter form, or its density deck, on a GDS.
-
-antenna: the kit's antenna deck counts a net as protected when any diode of
-over 0.16 um2 joins it, even a driver's diffusion that only a higher metal
-reaches, and then judges it against the relaxed limits. This check writes a
-copy of the deck into the work folder in which a net counts as protected only
-when a diode joins it (its ratios then read 0), and every other net is judged
-against the limits without protection. It passes only with no marker. The
-edits are three substitutions in the kit's deck, and the check fails when one
-of them no longer matches, so that a new release of the deck is not judged by
-a copy that lost an edit.
-
-density: the kit's density deck, which reports the density of each layer over
-the whole die and in windows. It judges fill, which the block does not draw,
-so it gives a table and no verdict on the block; it fails only when the deck
-does not run or its output cannot be read.
-
-    klayout_decks.py antenna GDS --top psa --work DIR [--threads N]
-    klayout_decks.py density GDS --top psa --work DIR [--threads N]
-
-The work folder gets the deck copy, KLayout's log and the marker database
-(.lyrdb). Markers are counted by rule from the database.
-"""
+"""Run the kit's antenna deck in a stricter form, or its density deck, on a GDS."""
 
 import argparse
 import collections
@@ -34,7 +12,9 @@ import xml.etree.ElementTree as ET
 
 DECKS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 
-# (pattern, replacement, what it does): each must match at least once in the kit's deck.
+# The kit's deck counts a net as protected when any diode joins it, even a driver's diffusion that only a
+# higher metal reaches. In our copy only a diode on the net itself protects it. Each edit must still match,
+# so that a new release of the deck is not run without one.
 STRICT_EDITS = [
     (re.compile(re.escape("put('has_diode', area(d) > 0.16 ? 1 : 0)")), "put('has_diode', 0)",
      "no net is judged against the protected limits"),
@@ -91,11 +71,12 @@ def run_deck(deck, gds, top, work, threads, name):
     return report, log
 
 
+# The block draws no fill, so the density deck gives a table and no verdict on it.
 DENSITY_LINE = re.compile(r":\s+(\w+)\s+Density %\s*=\s*([0-9.]+)%\s*\[(.*)\]")
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("deck", choices=["antenna", "density"])
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)

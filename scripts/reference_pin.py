@@ -1,26 +1,5 @@
 #!/usr/bin/env python3
-"""Pick the one flop clock pin that the hand-off SDCs count their port budgets from.
-
-The project's SDCs ask the sign-off command's helper, in each session, for the
-flop clock pin whose arrival (midway between early and late) lies nearest the
-mean; the sign-off's slacks count from that pin's early and late arrival at
-each corner. Two pins with the same midway arrival can differ in their early
-and late arrivals by several ps, so the hand-off pin is the one whose early and
-late arrivals lie nearest the helper's pick at every corner at once.
-
-Input: one file a corner from flow/views.tcl (VIEW=arrivals), with a line
-'helper PIN' and a line 'PIN EARLY LATE' for each flop clock pin. Output: the
-pin on the first line of --pin-file, and a table of the arrivals for
-clock_reference.txt. The script fails when a file is missing or unreadable,
-when the corners list different pins, or when the best pin lies more than
---limit-ns from the helper's pick at some corner. The default limit, 3 ps,
-is the floor of the SDC check of the views (scripts/check_view_sdc.tcl); the
-helper's own pick varies by as much, since it weighs only the midway arrival
-and many flops lie within a picosecond of the mean.
-
-    reference_pin.py --corner slow FILE --corner typ FILE --corner fast FILE \
-        --pin-file PIN.txt --table clock_reference.txt [--limit-ns 0.003]
-"""
+"""Pick the flop clock pin that the hand-off SDCs count their port budgets from."""
 
 import argparse
 import sys
@@ -56,11 +35,10 @@ def read_arrivals(path):
     return arrivals, helper
 
 
+# The helper weighs only the midway arrival, and two flops with the same midway arrival can differ by several ps
+# in their early and late arrival, which the hold and setup slacks of the ports follow. So both are matched.
 def pick(corners):
-    """(pin, distance) nearest every corner's helper pick in early and late arrival.
-
-    corners: [(name, arrivals, helper)]. Ties go to the first pin in name order.
-    """
+    """(pin, distance) nearest every corner's helper pick; ties go to the first pin by name."""
     pins = set(corners[0][1])
     for name, arrivals, _ in corners[1:]:
         if set(arrivals) != pins:
@@ -99,10 +77,12 @@ def table(corners, pin, distance):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "FILE"), required=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", nargs=2, action="append", metavar=("NAME", "FILE"), required=True,
+                        help="a corner's arrival list from flow/views.tcl (VIEW=arrivals)")
     parser.add_argument("--pin-file", required=True)
     parser.add_argument("--table", required=True)
+    # the floor of the views' SDC check, and about the spread of the helper's own pick
     parser.add_argument("--limit-ns", type=float, default=0.003)
     args = parser.parse_args(argv)
     try:

@@ -1,14 +1,4 @@
-# Timing of scan_en itself in shift mode, at one corner
-#
-# Both modes hold scan_en by case analysis, so neither the sign-off nor the
-# other checks time the enable as a signal. Here the shift constraints are read
-# without that case analysis, and scan_en is timed as an input with the shift
-# mode's own budget (40% of the test clock) to every scan flop's test enable
-# and every clock gate's test enable: setup at the slow corner, hold at the
-# fast one. The check fails when a path misses, when a scan cell's test enable
-# is not reached from scan_en, or when no path is found.
-#
-#   DATABASE=... SPEF=... CORNER=slow|fast [SDC=...] [PERIOD_NS=...] laypnr scripts/scan_enable.tcl
+# scan_en timed as a signal in shift mode, at one corner
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -63,10 +53,11 @@ if {$period_ns ne ""} {
   set_input_delay -clock [get_full_name $clock] -max $budget $port
   set_input_delay -clock [get_full_name $clock] -min 0.0 $port
 }
+# Both modes hold scan_en by case analysis, so this is the only place where the enable is timed.
 unset_case_analysis $port
 set period [get_property [lindex [all_clocks] 0] period]
 
-# Every scan cell's test enable: the scan flops' SCE and the clock gates' SCE.
+# test enables of the scan flops and clock gates
 set test_enables {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
