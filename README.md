@@ -48,7 +48,7 @@ and reports the kit's densities. Run r7 (`runs/r7_handoff.rst`) rebuilt everythi
 came out byte for byte the same. The same clone, brought to 9dcaa1d, built and checked the views again. In the
 working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
 applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
-the kit's extra DRC rules as well. Every figure of the table above came out the same. Nothing stands in
+the kit's extra DRC rules as well. Every figure of the table above came out the same. Later commits change comments and documents only. Nothing stands in
 `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
