@@ -162,7 +162,8 @@ Closure and hand-off
      - moderate
      - No change to the models. The integration notes ask the top to derate the block's cells by 5% as it
        derates its own.
-     - ``make check-model`` compares against flat timing with that derate applied
+     - ``make check-model`` compares against flat timing with that derate applied, and ``make check-model-top``
+       times a trial top that holds the model with the derate set as the top sets it (run r7)
    * - C7
      - Only the placed netlist was proved equal to the RTL, and the sign-off's own check leaves 306 of 25,237
        compare points to random cycles.

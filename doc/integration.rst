@@ -54,7 +54,10 @@ obstructions over every drawn shape on Metal1 to Metal5 and TopMetal1. The netli
 apart from fill. Each SDC must read without a warning on the netlist and SPEF and give the sign-off's worst
 slack within 2% (3 ps at least). The models must have every port with its direction and capacitance, a setup
 and a hold arc on every input, a clock-to-output arc on every output with the fast one below the slow one, and
-must agree with flat timing of the block within 10 ps at both corners. A trial top, the block in a die 200 um
+must agree with flat timing of the block within 10 ps at both corners. A trial top that holds the model, timed
+by the router's timer with the top's 5% derate on the block, must give the same flat timing within 10 ps too
+(``make check-model-top``). It did within 2.3 ps in both modes, which shows that a timer reads the models as the
+check does and that the derate below is the one that the top needs. A trial top, the block in a die 200 um
 larger on every side with each port wired straight to a top pin on the block's own side, must route to all 215
 pins with no router DRC violation, which shows that the closed abstract leaves every pin reachable.
 

@@ -113,3 +113,7 @@ outside the repository, and the commands below repeat them.
      - ``PERIOD_NS=10`` (a 10 ns test clock with a 4 ns budget for ``scan_en``); no SPEF
      - ``fault: setup slack -0.287 ns at u_reduce.node_count[0][3][5]$_DFF_P_/SCE``, ``SCAN ENABLE FAIL``; ``no
        SPEF``
+   * - ``make check-model-top`` (``scripts/validate_model.tcl`` on a trial top, ``validate_model.py compare-top``)
+     - the trial top's SDC without the top's 5% derate; the same SDC without output delays
+     - ``largest difference -170.4 ps (res_tdata[38] late_rise)`` and ``CHECK-MODEL-TOP FAIL``; 584 faults, one
+       for each clock-to-output value that the top left untimed

@@ -264,6 +264,52 @@ def compare(args):
     return 0
 
 
+# A top that holds the model, timed by the router's timer, against the block's flat timing. Both files have
+# the flat timing's format, and the top derates the model's delays as the integration notes ask.
+def compare_results(args):
+    faults = []
+    compared = 0
+    for corner, top_path, flat_path in args.corner:
+        try:
+            top = read_flat(top_path)
+            flat = read_flat(flat_path)
+        except (LibertyError, OSError, ValueError) as error:
+            faults.append(f"{corner}: {error}")
+            continue
+        worst = None
+        for key in sorted(set(top) | set(flat)):
+            port, kind = key
+            if key not in top or key not in flat:
+                faults.append(f"{corner}: {port} {kind}: only in {'the top' if key in top else 'flat timing'}")
+                continue
+            if top[key] is None or flat[key] is None:
+                if top[key] is not flat[key]:
+                    faults.append(f"{corner}: {port} {kind}: top {top[key]}, flat {flat[key]}")
+                continue
+            difference = top[key] - flat[key]
+            compared += 1
+            if worst is None or abs(difference) > abs(worst[0]):
+                worst = (difference, port, kind)
+            if abs(difference) > args.tolerance:
+                faults.append(f"{corner}: {port} {kind}: top {top[key]:.4f}, flat {flat[key]:.4f} ns, "
+                              f"difference {difference * 1000:+.1f} ps")
+        if worst is None:
+            faults.append(f"{corner}: nothing compared")
+        else:
+            print(f"corner {corner}: top {top_path} against flat {flat_path}, largest difference "
+                  f"{worst[0] * 1000:+.1f} ps ({worst[1]} {worst[2]})")
+    summary = f"corners={len(args.corner)} compared={compared} tolerance={args.tolerance * 1000:.0f}ps"
+    if faults:
+        for fault in faults[:args.list]:
+            print(f"fault: {fault}")
+        if len(faults) > args.list:
+            print(f"... {len(faults) - args.list} more faults")
+        print(f"CHECK-MODEL-TOP FAIL {summary} faults={len(faults)}")
+        return 1
+    print(f"CHECK-MODEL-TOP PASS {summary}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Operating point for the model check, and the model against flat timing")
     parser.add_argument("--top", default="psa")
@@ -290,7 +336,14 @@ def main():
     check.add_argument("--tolerance", type=float, default=0.010, help="largest difference, ns")
     check.add_argument("--list", type=int, default=40, help="faults to print")
 
+    top = commands.add_parser("compare-top", help="a top holding the model against flat timing")
+    top.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "TOP", "FLAT"))
+    top.add_argument("--tolerance", type=float, default=0.010, help="largest difference, ns")
+    top.add_argument("--list", type=int, default=40, help="faults to print")
+
     args = parser.parse_args()
+    if args.command == "compare-top":
+        return compare_results(args)
     if args.command == "point":
         try:
             return write_point(args)

@@ -18,7 +18,12 @@ proc give_up {reason} {
   puts "flat timing failed: $reason"
   exit 1
 }
-foreach {label path} [list design $design_file SDC $sdc SPEF $spef "operating point" $point_file] {
+# SPEF=none times a top that holds the block's model, which has no wires.
+set files [list design $design_file SDC $sdc "operating point" $point_file]
+if {$spef ne "none"} {
+  lappend files SPEF $spef
+}
+foreach {label path} $files {
   if {$path eq "" || ![file exists $path]} {
     give_up "no $label file ($path)"
   }
@@ -50,7 +55,9 @@ if {[file extension $design_file] eq ".odb"} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+if {$spef ne "none"} {
+  read_spef $spef
+}
 
 # Operating point
 # Port slews and loads come from the same file that the model is looked up
