@@ -149,11 +149,11 @@ SHIFT_MODEL_CHECK = $(MAKE) --no-print-directory -f tools/model_check.mk VIEWS_D
   MODEL_SDC=$(VIEWS_DIR)/$(DESIGN)_shift_model.sdc MODEL_CHECK_DIR=build/modelcheck/shift
 
 check-shift-model: $(VIEWS_DIR)/views.done
-	@$(SHIFT_MODEL_CHECK) check-liberty check-model
+	@$(SHIFT_MODEL_CHECK) check-liberty check-model check-model-top
 
 .PHONY: check-shift-model
 
-views-check: $(VIEWS_DIR)/views.done check-liberty check-model check-shift-model $(SIGNOFF_REPORT)
+views-check: $(VIEWS_DIR)/views.done check-liberty check-model check-model-top check-shift-model $(SIGNOFF_REPORT)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(VIEW_PYTHON) scripts/check_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).def \

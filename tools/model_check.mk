@@ -61,3 +61,27 @@ check-model:
 	  > $(MODEL_CHECK_DIR)/check_model.rpt 2>&1; \
 	  status=$$?; grep -E '^(tolerance|corner|operating point|clock slew|worst|fault|error|\.\.\.|CHECK-MODEL)' $(MODEL_CHECK_DIR)/check_model.rpt; \
 	  tail -n 1 $(MODEL_CHECK_DIR)/check_model.rpt | grep -q '^CHECK-MODEL PASS' && [ $$status -eq 0 ]
+
+# A trial top that holds the model, timed by the router's timer with the top's derate, against the same flat
+# timing. It reads the operating points and flat timing that check-model wrote.
+MODEL_TOP_SDC ?= tests/cases/model_top/trial_top.sdc
+top_timing = CORNER=$(1) TOP=trial_top DESIGN_FILE=$(MODEL_CHECK_DIR)/trial_top.v \
+    LIBERTY="$(MODEL_CELLS_$(2)) $(MODEL_$(2))" SDC=$(MODEL_TOP_SDC) SPEF=none \
+    POINT=$(MODEL_CHECK_DIR)/$(1)/point.txt RESULTS=$(MODEL_CHECK_DIR)/$(1)/top.txt THREADS=$(MODEL_THREADS) \
+    $(MODEL_PNR) scripts/validate_model.tcl > $(MODEL_CHECK_DIR)/$(1)/top.log 2>&1 \
+  || { tail -n 3 $(MODEL_CHECK_DIR)/$(1)/top.log; rm -f $(MODEL_CHECK_DIR)/$(1)/top.txt; }
+
+.PHONY: check-model-top
+
+check-model-top: check-model
+	@python3 scripts/pin_access_top.py $(MODEL_NETLIST) --block $(MODEL_TOP) --out $(MODEL_CHECK_DIR)/trial_top.v \
+	  > $(MODEL_CHECK_DIR)/trial_top.log 2>&1 || cat $(MODEL_CHECK_DIR)/trial_top.log
+	@rm -f $(MODEL_CHECK_DIR)/slow/top.txt $(MODEL_CHECK_DIR)/fast/top.txt
+	@$(call top_timing,slow,SLOW)
+	@$(call top_timing,fast,FAST)
+	@python3 scripts/validate_model.py --top $(MODEL_TOP) compare-top \
+	  --corner slow $(MODEL_CHECK_DIR)/slow/top.txt $(MODEL_CHECK_DIR)/slow/flat.txt \
+	  --corner fast $(MODEL_CHECK_DIR)/fast/top.txt $(MODEL_CHECK_DIR)/fast/flat.txt \
+	  > $(MODEL_CHECK_DIR)/check_model_top.rpt 2>&1; \
+	  status=$$?; cat $(MODEL_CHECK_DIR)/check_model_top.rpt; \
+	  tail -n 1 $(MODEL_CHECK_DIR)/check_model_top.rpt | grep -q '^CHECK-MODEL-TOP PASS' && [ $$status -eq 0 ]
