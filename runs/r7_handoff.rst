@@ -124,6 +124,21 @@ fresh clone of run r7 was brought to commit 9dcaa1d and ran ``make views views-c
 In the shift models ``scan_en`` has a setup arc of 6.07 ns and a hold arc of 1.21 ns against ``clk`` at slow
 (smallest input slew), and its values lie within 0.7 ps of flat timing at slow and 0.2 ps at fast.
 
+Model in a trial top (r7c)
+--------------------------
+
+Then ``make views-check`` gained a trial top that holds the Liberty model, timed by the router's timer with the
+5% derate that the integration notes ask the top to set on the block (commit ed10eea). The same clone, brought to
+commit 4184476, ran ``make views views-check`` again (exit 0)::
+
+    MANIFEST PASS 36 files, commit 41844769c21ff36e160e30b31af2a0c26f684be5
+    CHECK-MODEL-TOP PASS corners=2 compared=1696 tolerance=10ps        (functional models)
+    CHECK-MODEL-TOP PASS corners=2 compared=1704 tolerance=10ps        (shift models)
+
+The largest difference from the block's flat timing was -2.3 ps at slow (``res_tdata[60]``, early rise) and
+-1.0 ps at fast, the same as the model check's own reading of the tables. Without the derate the top reads
+``res_tdata[38]`` 170 ps early at slow.
+
 Figures against the README
 --------------------------
 

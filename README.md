@@ -36,7 +36,7 @@ drop study.
 | scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r7, r5 (layout of 660c1c5), `make checks` |
 | cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r7, r5 |
 | equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r7, r5 (layout of 660c1c5), `make equiv-final` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models within 10 ps) | r7, r5 (layout of 660c1c5), `make views views-check` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models and a trial top within 10 ps of flat timing) | r7, r5 (layout of 660c1c5), `make views views-check` |
 
 ## Status
 
@@ -48,7 +48,8 @@ and reports the kit's densities. Run r7 (`runs/r7_handoff.rst`) rebuilt everythi
 came out byte for byte the same. The same clone, brought to 9dcaa1d, built and checked the views again. In the
 working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
 applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
-the kit's extra DRC rules as well. Every figure of the table above came out the same. Later commits change comments and documents only. Nothing stands in
+the kit's extra DRC rules as well. Every figure of the table above came out the same. Later commits add the trial-top model check to
+`make views-check` (run r7c) and change comments and documents. Nothing stands in
 `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
