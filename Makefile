@@ -39,7 +39,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: finish
 
@@ -118,12 +118,19 @@ density-report: $(BUILD)/6_final/$(DESIGN).gds
 	python3 scripts/klayout_decks.py density $< --top $(DESIGN) --work $(DECK_DIR)/density \
 	  > $(DECK_DIR)/density/density.rpt; status=$$?; cat $(DECK_DIR)/density/density.rpt; exit $$status
 
+# The supply grid's DC current density, bounded from the sign-off's drop analysis
+EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_IR_DIR ?= build/signoff/$(DESIGN)/ir
+em-bound:
+	python3 scripts/em_bound.py --lef $(EM_LEF) --net VDD $(EM_IR_DIR)/VDD.current.csv \
+	  --net VSS $(EM_IR_DIR)/VSS.current.csv
+
 # The sign-off command, then the equivalence of the final netlist, the hand-off views and the project's own
 # checks of what the command does not measure. The views and the own timing checks read the command's SPEF.
 signoff: $(FINISH_DB)
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) equiv-final views views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \
-	  density-report
+	  density-report em-bound
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early

@@ -224,6 +224,13 @@ two levels' drops add, so the top keeps its own drop within what the table leave
 assumes the 100 um pitch (``signoff/psa_power.toml``). With another pitch, ``scripts/power_sources.py
 --top-layer-pitch`` writes new feed points for the block's sign-off.
 
+The grid's DC current density is bounded from the same analysis (``make em-bound``, ``scripts/em_bound.py``,
+run r7). Each layer's largest segment current is held against the technology LEF's limit at the layer's
+minimum width, and each via's against the limit of a single cut, so the bound is pessimistic. The worst is a
+Metal1 rail at 0.053 mA against 0.16 mA (33%), then the stacked vias at 0.085 mA against 0.4 mA (21%). The
+currents are those of the workload at the typical corner. At 1.32 V they rise by about a fifth, which still
+leaves every layer under half of its bound.
+
 Keep-outs and routing over the block
 ------------------------------------
 

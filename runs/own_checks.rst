@@ -117,3 +117,7 @@ outside the repository, and the commands below repeat them.
      - the trial top's SDC without the top's 5% derate; the same SDC without output delays
      - ``largest difference -170.4 ps (res_tdata[38] late_rise)`` and ``CHECK-MODEL-TOP FAIL``; 584 faults, one
        for each clock-to-output value that the top left untimed
+   * - ``scripts/em_bound.py`` (``make em-bound``)
+     - a copy of the VDD current list with one Metal1 segment at 0.532 mA; no current list
+     - ``fault: VDD Metal1: 0.5320 mA against 0.160 mA``, ``EM BOUND FAIL 1 faults``; ``EM BOUND FAIL ... No such
+       file``

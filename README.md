@@ -111,10 +111,10 @@ the floorplan and scan check, and ends with a line counting the passed and faile
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, proves the final netlist
 equal to the RTL, builds and checks the hand-off views, and runs the project's own checks (insertion delay, lane
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
-targets, the stricter antenna deck) with the path report and the density table. `make views views-check` builds the
-views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF, SDC, lane-slack and insertion-delay
-reports, scan description, manifest) into `build/psa/views/` and checks them against the layout and the sign-off.
-`doc/integration.rst` describes them.
+targets, the stricter antenna deck, the supply grid's current density bound) with the path report and the density
+table. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF,
+SDC, lane-slack and insertion-delay reports, scan description, manifest) into `build/psa/views/` and checks them
+against the layout and the sign-off. `doc/integration.rst` describes them.
 
 ## Tools
 
