@@ -193,3 +193,10 @@ Closure and hand-off
      - None needed: a stricter copy of the deck, in which only a diode on the net protects it, finds no marker
        in the block.
      - ``make antenna-strict``, run r7
+   * - C11
+     - The sign-off checks the grid's static drop but not its current density, so nothing bounded
+       electromigration of the rails and vias.
+     - minor
+     - None needed: the largest currents stay under a third of the technology LEF's limits at the narrowest width
+       and a single cut.
+     - ``make em-bound``, run r7

@@ -139,6 +139,23 @@ The largest difference from the block's flat timing was -2.3 ps at slow (``res_t
 -1.0 ps at fast, the same as the model check's own reading of the tables. Without the derate the top reads
 ``res_tdata[38]`` 170 ps early at slow.
 
+Supply current density (r7d)
+----------------------------
+
+``make em-bound`` joined ``make signoff`` after the run (commit 4e30c1c). In the same clone it read the r7
+sign-off's current lists::
+
+    net  layer                  largest mA  bound mA   share
+    VDD  Metal1-Metal2              0.0853     0.400   21.3%
+    VDD  Metal5-TopMetal1           0.0853     1.400    6.1%
+    VDD  Metal1                     0.0532     0.160   33.3%
+    VDD  Metal4                     0.0536     0.400   13.4%
+    VSS  Metal4                     0.0734     0.400   18.3%
+    VDD  TopMetal1                  0.1536    24.600    0.6%
+    EM BOUND PASS worst 33.3% of the bound (VDD Metal1)
+
+The bound takes each layer at its minimum width and each via as one cut, so the real densities are lower.
+
 Figures against the README
 --------------------------
 

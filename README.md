@@ -49,7 +49,8 @@ came out byte for byte the same. The same clone, brought to 9dcaa1d, built and c
 working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
 applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
 the kit's extra DRC rules as well. Every figure of the table above came out the same. Later commits add the trial-top model check to
-`make views-check` (run r7c) and change comments and documents. Nothing stands in
+`make views-check` (run r7c) and the current density bound to `make signoff` (run r7d), and change comments and
+documents. Nothing stands in
 `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
