@@ -113,7 +113,16 @@ Runs
      - 0
      - 847,642
      - ``r7_handoff.rst``
+   * - r8
+     - fresh clone of release 1.1, make signoff to the end, release (PASS), same layout
+     - +0.992
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 847,642
+     - ``r8_release.rst``
 
-WNS and hold of r1 to r7 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+WNS and hold of r1 to r8 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
 database, and ``signoff.csv`` holds the figures that the record check compares, written in run r5.

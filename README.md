@@ -14,44 +14,43 @@ trace buffer turned toward the channel mouths, and the packet decoder, ingest an
 
 ## Targets and results
 
-Figures are from run r7 (`runs/r7_handoff.rst`), a fresh clone of commit 4cd77a1 that ran `make signoff` to
-the end, and from run r5 (`runs/r5_signoff.rst`), the full sign-off with the kit's extra DRC rules. Both, and the
-release run r6 before them, judged the layout that commit 660c1c5 first built, byte for byte the same, and gave
-the same figures. Run r4 (`runs/r4_kit_library.rst`) explains the move to the kit's Liberty, and run r5d is the
-drop study.
+Figures are from run r8 (`runs/r8_release.rst`), a fresh clone of commit 5aeec40 that ran `make signoff` to the
+end, and from run r5 (`runs/r5_signoff.rst`), the full sign-off with the kit's extra DRC rules. Both, and the runs
+r6 and r7 between them, judged the layout that commit 660c1c5 first built, byte for byte the same, and gave the
+same figures. Run r4 (`runs/r4_kit_library.rst`) explains the move to the kit's Liberty, and run r5d is the drop
+study.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.992 ns (func), +20.61 ns (shift) | r7, r5 (layout of 660c1c5) |
-| hold, fast corner | >= 0 | +0.051 ns (both modes) | r7, r5 (layout of 660c1c5) |
-| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | r7, r5 (layout of 660c1c5) |
-| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | r7, r5 (layout of 660c1c5), `make checks` |
-| SRAM clock lead over driving flops | about 0.8 ns (plan) | 0.71 to 1.32 ns | r7, r5 (layout of 660c1c5), `make views` |
-| every lane's loop slack | >= 0 | +1.035 ns worst lane (lane 3) | r7, r5 (layout of 660c1c5), `make checks` |
-| port budgets | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC from the mean clock arrival, checked by sign-off | r7, r5 (layout of 660c1c5) |
-| starting utilization | 53% | 52.95%, outline fixed at the freeze | r7, r5 (layout of 660c1c5) (`make check-floorplan`) |
-| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | r7, r5 (layout of 660c1c5) |
-| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | r7, r5 and r5d (layout of 660c1c5) |
-| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | r7, r5, bench run `workload` |
-| scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r7, r5 (layout of 660c1c5), `make checks` |
-| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r7, r5 |
-| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r7, r5 (layout of 660c1c5), `make equiv-final` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models and a trial top within 10 ps of flat timing) | r7, r5 (layout of 660c1c5), `make views views-check` |
+| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.992 ns (func), +20.61 ns (shift) | r8, r5 (layout of 660c1c5) |
+| hold, fast corner | >= 0 | +0.051 ns (both modes) | r8, r5 (layout of 660c1c5) |
+| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | r8, r5 (layout of 660c1c5) |
+| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | r8, r5 (layout of 660c1c5), `make checks` |
+| SRAM clock lead over driving flops | about 0.8 ns (plan) | 0.71 to 1.32 ns | r8, r5 (layout of 660c1c5), `make views` |
+| every lane's loop slack | >= 0 | +1.035 ns worst lane (lane 3) | r8, r5 (layout of 660c1c5), `make checks` |
+| port budgets | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC from the mean clock arrival, checked by sign-off | r8, r5 (layout of 660c1c5) |
+| starting utilization | 53% | 52.95%, outline fixed at the freeze | r8, r5 (layout of 660c1c5) (`make check-floorplan`) |
+| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | r8, r5 (layout of 660c1c5) |
+| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | r8, r5 and r5d (layout of 660c1c5) |
+| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | r8, r5, bench run `workload` |
+| scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r8, r5 (layout of 660c1c5), `make checks` |
+| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r8, r5 |
+| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r8, r5 (layout of 660c1c5), `make equiv-final` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models and a trial top within 10 ps of flat timing) | r8, r5 (layout of 660c1c5), `make views views-check` |
 
 ## Status
 
-Release 1.1, from commit 9dcaa1d, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
+Release 1.1, from commit 5aeec40, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
 run r6) signed off. Release 1.1 changes the hand-off package and leaves the layout as it was. The SDCs are
-self-contained, the views add Liberty models of the shift mode, and `make signoff` also times `scan_en`, runs a stricter antenna deck
-and reports the kit's densities. Run r7 (`runs/r7_handoff.rst`) rebuilt everything from a fresh clone of commit
-4cd77a1 with an empty build folder: `make signoff` ran to the end, with the views and their checks, and the layout
-came out byte for byte the same. The same clone, brought to 9dcaa1d, built and checked the views again. In the
-working tree at 9dcaa1d, `signoff run signoff/psa.toml --release` gave `SIGNOFF PASS psa: 31 passed; not
-applicable: frozen, rebuilt, levels` on that layout with the locked limits compared. Run r5 had signed it off with
-the kit's extra DRC rules as well. Every figure of the table above came out the same. Later commits add the trial-top model check to
-`make views-check` (run r7c) and the current density bound to `make signoff` (run r7d), and change comments and
-documents. Nothing stands in
-`signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
+self-contained, the views add Liberty models of the shift mode and a trial top that times them, and `make signoff`
+also times `scan_en`, runs a stricter antenna deck, bounds the supply grid's current density and reports the kit's
+densities (run r7, `runs/r7_handoff.rst`). Run r8 (`runs/r8_release.rst`) rebuilt everything from a fresh clone of
+5aeec40 with an empty build folder, and `make signoff` ran to the end, with the views and their checks, and the layout
+came out byte for byte the same. In the working tree at that commit, `signoff run signoff/psa.toml --release` gave
+`SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` with the locked limits compared. Run r5 had
+signed the layout off with the kit's extra DRC rules as well. Every figure of the table above came out the same.
+Later commits change documents only. Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open
+beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
 
