@@ -45,12 +45,12 @@ run r6) signed off. Release 1.1 changes the hand-off package and leaves the layo
 self-contained, the views add Liberty models of the shift mode and a trial top that times them, and `make signoff`
 also times `scan_en`, runs a stricter antenna deck, bounds the supply grid's current density and reports the kit's
 densities (run r7, `runs/r7_handoff.rst`). Run r8 (`runs/r8_release.rst`) rebuilt everything from a fresh clone of
-5aeec40 with an empty build folder, and `make signoff` ran to the end, with the views and their checks, and the layout
-came out byte for byte the same. In the working tree at that commit, `signoff run signoff/psa.toml --release` gave
-`SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` with the locked limits compared. Run r5 had
-signed the layout off with the kit's extra DRC rules as well. Every figure of the table above came out the same.
-Later commits change documents only. Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open
-beyond the known limits below.
+5aeec40 with an empty build folder, and `make signoff` ran to the end, with the views and their checks, and the
+layout came out byte for byte the same. In the working tree at that commit, `signoff run signoff/psa.toml
+--release` gave `SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` with the locked limits
+compared. Run r5 had signed the layout off with the kit's extra DRC rules as well. Every figure of the table above
+came out the same. Later commits change documents only. Nothing stands in `signoff/pending` or `tb/pending`, and
+nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
 
