@@ -150,17 +150,17 @@ the 5% derate (``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
      - 0.713 to 1.321
      - 0.305 to 0.584
 
-The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count from the mean flop arrival
-as the sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and
-0.744 ns at fast. The project's SDCs take it, in every session, as the early and late arrival at the flop clock
-pin nearest that mean, which the sign-off command's helper finds. The hand-off SDCs name one pin for every corner
-instead (``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``). It is the flop whose early and late arrivals lie
-nearest those of the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
+The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count from the mean flop arrival as the
+sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and 0.744 ns at
+fast. The project's SDCs take it, in every session, as the early and late arrival at the flop clock pin nearest
+that mean, which the sign-off command's helper finds. The hand-off SDCs name one pin for every corner instead
+(``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``). It is the flop whose early and late arrivals lie nearest those of
+the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
 (``clock_reference.txt``, built by ``scripts/reference_pin.py``). With it the SDC check of the views reads the
-sign-off's worst slacks within 1.1 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that the top aligns
-its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at the block's
-``clk`` pin, which must be reached about 1.7 ns (slow) ahead of the neighbours' flops, and the neighbours are
-built to the same 2.7 ns cap as the block.
+sign-off's worst slacks within 1.1 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that
+the top aligns its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at
+the block's ``clk`` pin, which must be reached about 1.7 ns (slow) ahead of the neighbours' flops, and the
+neighbours are built to the same 2.7 ns cap as the block.
 
 The Liberty models carry the latency as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of
 ``clk`` (1.74 and 0.38 ns at slow for the smallest input slew), and every setup, hold and clock-to-output arc
