@@ -55,3 +55,35 @@ Every figure of the README's table came out as in runs r5 to r7: setup +0.992 ns
 hold +0.051 ns, worst lane loop +1.035 ns (lane 3), insertion 1.931 ns to flops, static drop 0.084%, power
 72.1 mW, 38,846 cells after synthesis, 6,000 cycles per event. The density table and the antenna, scan enable and
 current density figures are those of ``r7_handoff.rst``. Nothing differed from the README.
+
+Worst paths
+-----------
+
+From the fresh clone's ``make path-report`` (one session per mode and corner, the sign-off's SPEF; slack in ns).
+Its worst setup and hold figures equal the sign-off's within 0.6 ps. Every path and figure below is the one of run
+r5 (``r5_signoff.rst``, Worst paths, with the largest stage delays), as the layout is the same.
+
+Setup, func, slow::
+
+    +0.992  u_ingest.sample_index[1]/Q -> u_ingest.product[5][28]/D
+    +1.000  u_ingest.product[2][2]/Q -> u_ingest.crosstalk[31]/D
+    +1.007  u_ingest.sample_index[0]/Q -> u_ingest.product[1][27]/D
+    +1.013  u_ingest.coef_tap[3][3]/Q -> u_ingest.product[3][27]/D
+    +1.035  g_lane[3].u_lane.square_first/Q -> g_lane[3].u_lane.sum[19]/D
+
+Setup, shift, slow::
+
+    +20.609 to +20.642  res_tready -> u_result.res_tdata[14], queue_count[1], res_tdata[2], [18], [13]
+
+Hold, fast, the same five in both modes::
+
+    +0.051  bas_tdata[7] -> u_basis_input.pin_data[7]/D
+    +0.052  evt_tdata[15] -> u_event_input.pin_data[15]/D
+    +0.054  bas_tdata[4] -> u_basis_input.pin_data[4]/D
+    +0.059  bas_tdata[24] -> u_basis_input.pin_data[24]/D
+    +0.059  u_ingest.g_coef_beat[4].word[0][6]/Q -> u_ingest.g_coef_beat[7].word[3][6]/SCD
+
+Worst of each group, func (setup slow / hold fast): lane loop +1.035 / +0.069, SRAM read data +1.385 / +1.663,
+SRAM inputs +4.988 / +0.181, input ports +1.642 / +0.051, output ports +2.400 / +0.126, clock-gate enables
++3.039 / +0.399. At a clock 10% faster (7.575 ns, port delays scaled) the setup figures become +0.278, +0.628,
++4.231, +1.185, +1.978 and +2.282; what would change next at that clock is written in ``r5_signoff.rst``.
