@@ -23,7 +23,8 @@ remove_fillers
 # and extracts again, and a round that makes timing worse is taken back.
 # Extraction here is nominal at both corners, where sign-off takes 12 %
 # less capacitance at the fast one, so hold keeps a margin of 0.03 ns.
-set hold_margin 0.03
+# ECO_HOLD_MARGIN sets another, for a trial of the stage.
+set hold_margin [env_or ECO_HOLD_MARGIN 0.03]
 repair_on_routed_wires $hold_margin $rules
 
 # scan paths in shift mode
