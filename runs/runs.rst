@@ -122,7 +122,16 @@ Runs
      - 0
      - 847,642
      - ``r8_release.rst``
+   * - r9
+     - ECO stage tried on the r5 layout, then every layout check of the sign-off on its result (no release)
+     - +0.994
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 853,790
+     - ``r9_eco_trial.rst``
 
-WNS and hold of r1 to r8 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+WNS and hold of r1 to r9 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
 database, and ``signoff.csv`` holds the figures that the record check compares, written in run r5.

@@ -97,7 +97,10 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
 * Technology and cell LEF, RC rules and the cell GDS come from the flow's platform folder; only the timing
   libraries are the kit's release (`doc/plan.rst`, Libraries). The cell LEF differs from the kit's in its bus
   bit characters alone.
-* The ECO stage (`make eco`) exists for late fixes, but the signed-off layout needed none.
+* The signed-off layout needed no ECO. The ECO stage (`make eco`) was tried on it in run r9
+  (`runs/r9_eco_trial.rst`). With its own margin it found nothing to repair, and with a hold margin raised to
+  0.08 ns it added 838 hold buffers, routed without a violation and passed every layout check of the sign-off.
+  That result is not the release.
 
 ## Test command
 
