@@ -87,3 +87,10 @@ Worst of each group, func (setup slow / hold fast): lane loop +1.035 / +0.069, S
 SRAM inputs +4.988 / +0.181, input ports +1.642 / +0.051, output ports +2.400 / +0.126, clock-gate enables
 +3.039 / +0.399. At a clock 10% faster (7.575 ns, port delays scaled) the setup figures become +0.278, +0.628,
 +4.231, +1.185, +1.978 and +2.282; what would change next at that clock is written in ``r5_signoff.rst``.
+
+Release run repeated
+--------------------
+
+After run r9, ``signoff run signoff/psa.toml --release`` ran again in the working tree at commit 93ed041, on the
+same layout, with the locked limits beside it, in 640 s. It printed the verdict lines above, ending in
+``SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels``, and the same figures.

@@ -45,7 +45,8 @@ The other 18 checks passed as well. The goals check failed only because the run 
 measures the throughput goal. The other two goals passed, the locked die area among them. The ECO's netlist was also proved
 equal to the RTL on its own (``make equiv EQUIV_NETLIST=build/psa/7_eco/psa.v``): ``EQUIVALENT (exit 0)`` with
 ``scan_en`` held low. The rtl check left 307 of 25,237 compare points to random cycles, one more than in
-runs r5 to r8, while the equivalence job ran beside it.
+runs r5 to r8, while the equivalence job ran beside it. The release run that followed, alone on the machine,
+again left 306.
 
 .. list-table::
    :header-rows: 1
