@@ -92,5 +92,5 @@ Release run repeated
 --------------------
 
 After run r9, ``signoff run signoff/psa.toml --release`` ran again in the working tree at commit 93ed041, on the
-same layout, with the locked limits beside it, in 640 s. It printed the verdict lines above, ending in
+same layout, with the locked limits beside it, in about 640 s. It printed the verdict lines above, ending in
 ``SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels``, and the same figures.
