@@ -369,6 +369,10 @@ pins a capacitance range instead of one value. Timing takes the top of the range
 early ones, so every stage sees a heavier load for setup and a lighter one for hold. On the r2 layout this cost
 about 0.3 ns on the lane loop (lane 1 from +0.745 to +0.459 ns with the same SPEF, stage delays 1 to 2% slower
 all along the path), 0.30 ns of setup overall and 26 ps of hold at the fast corner. Layout and repair now work
-against the same ranges. Cell and technology LEF, RC and the GDS still come from the platform folder; the cell
-LEF differs from the kit's in no pin or size.
+against the same ranges. Cell and technology LEF, RC and the GDS still come from the platform folder. The cell
+GDS is the kit's file byte for byte, and the cell LEF differs from the kit's in no pin or size. The platform's
+technology LEF adds a wire extension on Metal2, routes TopMetal1 on a 2.28 um pitch where the kit gives 3.28 um,
+lacks the kit's wide-metal spacing table on TopMetal2 and generates TopVia1 and TopVia2 arrays with other
+enclosures. Signals stay on Metal1 to Metal5 and the block draws nothing on TopMetal2, so only the grid's TopVia1
+arrays meet these differences, and the kit's DRC deck passes them.
 

@@ -94,9 +94,11 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   functional-speed signal.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
-* Technology and cell LEF, RC rules and the cell GDS come from the flow's platform folder; only the timing
-  libraries are the kit's release (`doc/plan.rst`, Libraries). The cell LEF differs from the kit's in its bus
-  bit characters alone.
+* The technology and cell LEF and the RC rules come from the flow's platform folder, and only the timing
+  libraries from the kit's release (`doc/plan.rst`, Libraries). The cell GDS is the same file in both, and the
+  cell LEF differs in its bus bit characters alone. The technology LEF differs in a wire extension on Metal2, the
+  TopMetal1 track pitch, a wide-metal spacing table on TopMetal2 and the enclosures of the generated TopVia1 and
+  TopVia2 arrays. No signal uses TopMetal1 or TopMetal2, and the kit's DRC deck passes the layout.
 * The signed-off layout needed no ECO. The ECO stage (`make eco`) was tried on it in run r9
   (`runs/r9_eco_trial.rst`). With its own margin it found nothing to repair, and with a hold margin raised to
   0.08 ns it added 838 hold buffers, routed without a violation and passed every layout check of the sign-off.
