@@ -49,7 +49,7 @@ densities (run r7, `runs/r7_handoff.rst`). Run r8 (`runs/r8_release.rst`) rebuil
 layout came out byte for byte the same. In the working tree at that commit, `signoff run signoff/psa.toml
 --release` gave `SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` with the locked limits
 compared. Run r5 had signed the layout off with the kit's extra DRC rules as well. Every figure of the table above
-came out the same. Later commits change documents only. Nothing stands in `signoff/pending` or `tb/pending`, and
+came out the same. Later commits change documents, and the ECO stage, which the release layout does not pass through. Nothing stands in `signoff/pending` or `tb/pending`, and
 nothing is open beyond the known limits below.
 
 The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
