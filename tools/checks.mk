@@ -1,11 +1,11 @@
 # Project checks beside the sign-off command, run by laypnr, poppy and KLayout's Python
 
-CHECKS_DIR ?= build/checks
-FINAL_DIR ?= build/psa/6_final
+CHECKS_DIR ?= $(BUILD)/checks
+FINAL_DIR ?= $(BUILD)/6_final
 CHECK_DATABASE ?= $(FINAL_DIR)/psa.odb
 CHECK_GDS ?= $(FINAL_DIR)/psa.gds
 CHECK_NETLIST ?= $(FINAL_DIR)/psa.v
-CHECK_SPEF ?= build/signoff/psa/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 CHECK_PNR ?= laypnr -exit -no_splash
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -26,7 +26,7 @@ insertion-delay:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(CHECK_DATABASE) || { echo "INSERTION FAIL no database $(CHECK_DATABASE)"; exit 1; }
 	@test -f $(CHECK_SPEF) || { echo "INSERTION FAIL no SPEF $(CHECK_SPEF)"; exit 1; }
-	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow ARRIVALS=$(CHECKS_DIR)/clock_arrivals.txt \
+	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow SDC=$(FUNC_SDC) ARRIVALS=$(CHECKS_DIR)/clock_arrivals.txt \
 	  $(CHECK_PNR) scripts/insertion_delay.tcl > $(CHECKS_DIR)/insertion_delay.log 2>&1; \
 	  status=$$?; sed -n '/^database /,$$p' $(CHECKS_DIR)/insertion_delay.log; \
 	  tail -n 1 $(CHECKS_DIR)/insertion_delay.log | grep -q '^INSERTION PASS' && [ $$status -eq 0 ]
@@ -35,7 +35,7 @@ lane-slack:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(CHECK_DATABASE) || { echo "LANE SLACK FAIL no database $(CHECK_DATABASE)"; exit 1; }
 	@test -f $(CHECK_SPEF) || { echo "LANE SLACK FAIL no SPEF $(CHECK_SPEF)"; exit 1; }
-	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow SDC=constraints/psa_func.sdc \
+	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CORNER=slow SDC=$(FUNC_SDC) \
 	  $(CHECK_PNR) scripts/lane_slack.tcl > $(CHECKS_DIR)/lane_slack.log 2>&1; \
 	  status=$$?; sed -n '/^database /,$$p' $(CHECKS_DIR)/lane_slack.log; \
 	  tail -n 1 $(CHECKS_DIR)/lane_slack.log | grep -q '^LANE SLACK PASS' && [ $$status -eq 0 ]
@@ -58,7 +58,7 @@ scan-sim:
 	  grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan_sim.log && [ $$status -eq 0 ]
 
 # scan_en timed as a signal in shift mode: setup at slow, hold at fast, each in a session of its own
-CHECK_SPEF_FAST ?= build/signoff/psa/parasitics/fast_1p32V_m40C.spef
+CHECK_SPEF_FAST ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 scan-enable:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
@@ -76,9 +76,9 @@ scan-enable:
 # Worst paths by group for the run records. Each mode and corner gets its own
 # router session, setup at slow and hold at fast, held to the sign-off's figure.
 PATHS_DIR ?= $(CHECKS_DIR)/paths
-PATHS_DATABASE ?= build/psa/6_final/psa.odb
-PATHS_PARASITICS ?= build/signoff/psa/parasitics
-PATHS_REPORT ?= build/signoff/psa/report.json
+PATHS_DATABASE ?= $(FINAL_DIR)/psa.odb
+PATHS_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+PATHS_REPORT ?= $(SIGNOFF_DIR)/report.json
 PATHS_THREADS ?= 4
 
 .PHONY: path-report

@@ -1,8 +1,10 @@
 # Liberty model checks of the hand-off views, flat timing by the router (laypnr)
 
 # Alone: make -f tools/model_check.mk check-liberty check-model VIEWS_DIR=...
-VIEWS_DIR ?= build/psa/views
-MODEL_CHECK_DIR ?= build/modelcheck
+GRADE ?= 120
+BUILD ?= build/psa-$(GRADE)
+VIEWS_DIR ?= $(BUILD)/views
+MODEL_CHECK_DIR ?= $(BUILD)/modelcheck
 MODEL_TOP ?= psa
 MODEL_SLOW ?= $(VIEWS_DIR)/$(MODEL_TOP)_slow.lib
 MODEL_FAST ?= $(VIEWS_DIR)/$(MODEL_TOP)_fast.lib

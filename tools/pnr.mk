@@ -8,9 +8,10 @@ OPENROAD ?= openroad
 # psa.v, its log and reports/ into a folder of its own under $(BUILD). The
 # defaults let this file run alone (make -f tools/pnr.mk place).
 DESIGN ?= psa
-BUILD ?= build/$(DESIGN)
+GRADE ?= 120
+BUILD ?= build/$(DESIGN)-$(GRADE)
 SYNTH_NETLIST ?= $(BUILD)/1_synth/$(DESIGN).v
-FUNC_SDC ?= constraints/psa_func.sdc
+FUNC_SDC ?= constraints/psa_func_120.sdc
 FLOORPLAN_DB ?= $(BUILD)/2_1_floorplan/$(DESIGN).odb
 PDN_DB ?= $(BUILD)/2_2_pdn/$(DESIGN).odb
 PLACE_DB ?= $(BUILD)/3_place/$(DESIGN).odb
