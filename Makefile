@@ -1,7 +1,17 @@
 # PSA engine build: synth, floorplan, place, cts, route and finish, then the checks
 
 DESIGN := psa
-BUILD := build/$(DESIGN)
+
+# Speed grade: 120 MHz (the default) or 140 MHz, chosen by GRADE alone (make GRADE=140 ..., and
+# signoff run ... -D grade=140). Each grade has its own functional SDC, build folder and sign-off name
+# (psa-GRADE), and the same RTL, flow, shift-mode SDC and limits.
+GRADE ?= 120
+GRADES := 120 140
+ifneq ($(words $(filter $(GRADE),$(GRADES))),1)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+export GRADE
+BUILD := build/$(DESIGN)-$(GRADE)
 STAMPS := $(BUILD)/stamps
 STAMP := python3 scripts/stamp.py
 
@@ -11,11 +21,15 @@ else
 RTL := $(wildcard rtl/*.sv)
 endif
 
-FUNC_SDC := constraints/psa_func.sdc
+FUNC_SDC := constraints/psa_func_$(GRADE).sdc
 SHIFT_SDC := constraints/psa_shift.sdc
-SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/psa_common.sdc
+SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/psa_func_body.sdc constraints/psa_common.sdc
 
+# The sign-off configuration takes the grade as a variable and names its run psa-GRADE.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_NAME := $(DESIGN)-$(GRADE)
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D grade=$(GRADE)
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 
 # Stage databases
 SYNTH_DIR := $(BUILD)/1_synth
@@ -105,7 +119,7 @@ equiv-final: $(FINISH_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_final
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF) --early $(EARLY_INPUT)
 
 # The kit's antenna deck in a stricter form (a net counts as protected only where a diode joins it), and the
 # kit's density table of the unfilled block, on the final GDS with KLayout
@@ -120,16 +134,18 @@ density-report: $(BUILD)/6_final/$(DESIGN).gds
 
 # The supply grid's DC current density, bounded from the sign-off's drop analysis
 EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-EM_IR_DIR ?= build/signoff/$(DESIGN)/ir
+EM_IR_DIR ?= $(SIGNOFF_DIR)/ir
 em-bound:
 	python3 scripts/em_bound.py --lef $(EM_LEF) --net VDD $(EM_IR_DIR)/VDD.current.csv \
 	  --net VSS $(EM_IR_DIR)/VSS.current.csv
 
-# The sign-off command, then the equivalence of the final netlist, the hand-off views and the project's own
-# checks of what the command does not measure. The views and the own timing checks read the command's SPEF.
+# The hand-off views (which the sign-off compares with the committed ones under handoff/), the sign-off
+# command, then the equivalence of the final netlist, the checks of the views and the project's own checks of
+# what the command does not measure. The views and the own timing checks read the sign-off's extraction.
 signoff: $(FINISH_DB)
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) equiv-final views views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \
+	$(MAKE) --no-print-directory views
+	$(SIGNOFF)
+	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \
 	  density-report em-bound
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
@@ -150,7 +166,7 @@ ci-model:
 
 # sources, bench, coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # the placed, stitched netlist against the RTL
 ci-equiv: $(PLACE_DB)

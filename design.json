@@ -43,7 +43,7 @@
   "model": "model/psa_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/psa_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/psa_func_120.sdc", "constraints/psa_func_140.sdc"]},
   "goal": {"figure": "bench_event_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,6 +1,4 @@
-# Functional mode at 120 MHz
-
-create_clock -name clk -period 8.333 [get_ports clk]
+# Functional mode, read by each speed grade's file (constraints/psa_func_GRADE.sdc) after its clock
 
 # Every clock gate follows its unit enable in functional mode, so scan_en stays low.
 set_case_analysis 0 [get_ports scan_en]

@@ -12,9 +12,9 @@ proc env_or {name default} {
 }
 # Each stage writes psa.odb, psa.def and psa.v into a folder of its own
 # name under the design's build folder, with its reports beside them.
-set build_dir [env_or LAYOUT_BUILD build/psa]
+set build_dir [env_or LAYOUT_BUILD build/psa-120]
 set netlist [env_or LAYOUT_NETLIST $build_dir/1_synth/psa.v]
-set sdc_file [env_or LAYOUT_SDC constraints/psa_func.sdc]
+set sdc_file [env_or LAYOUT_SDC constraints/psa_func_120.sdc]
 
 # the router's own commands, behind procedures
 source [env_or LAYOUT_HOOKS tools/hooks/router.tcl]

@@ -8,8 +8,8 @@ proc env_or {name default} {
 }
 
 set design psa
-set final_dir [env_or FINAL_DIR build/psa/6_final]
-set views_dir [env_or VIEWS_DIR build/psa/views]
+set final_dir [env_or FINAL_DIR build/psa-120/6_final]
+set views_dir [env_or VIEWS_DIR build/psa-120/views]
 # one view a session: arrivals, abstract, slow, fast, shift_slow or shift_fast
 set view [env_or VIEW abstract]
 set_thread_count [env_or LAYOUT_THREADS 4]

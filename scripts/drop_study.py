@@ -31,7 +31,7 @@ def variant_config(base_text, power_file, feed_file):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", default="build/psa/6_final",
+    parser.add_argument("--layout", default="build/psa-120/6_final",
                         help="folder of the final stage, with psa.def and psa.gds")
     parser.add_argument("--pitches", type=float, nargs="+", default=[100.0, 200.0, 400.0],
                         help="pitch of the top's TopMetal2 straps of one net, in um")

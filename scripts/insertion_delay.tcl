@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set database [setting DATABASE ""]
 set spef [setting SPEF ""]
 set corner [setting CORNER slow]
-set sdc [setting SDC constraints/psa_func.sdc]
+set sdc [setting SDC constraints/psa_func_120.sdc]
 set cap [setting CAP_NS 2.7]
 set arrival_file [setting ARRIVALS ""]
 

@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-set database [setting DATABASE build/psa/6_final/psa.odb]
-set parasitics [setting PARASITICS build/signoff/psa/parasitics]
-set signoff_report [setting SIGNOFF_REPORT build/signoff/psa/report.json]
+set database [setting DATABASE build/psa-120/6_final/psa.odb]
+set parasitics [setting PARASITICS build/signoff/psa-120/parasitics]
+set signoff_report [setting SIGNOFF_REPORT build/signoff/psa-120/report.json]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set out_dir [setting OUT build/checks/paths]
@@ -57,7 +57,9 @@ if {![dict exists $corners $corner]} {
 }
 lassign [dict get $corners $corner] cell_corner sram_corner delay_type check
 set spef [file join $parasitics $cell_corner.spef]
-set sdc constraints/psa_$mode.sdc
+# The functional SDC is the speed grade's (GRADE, 120 by default); scan shift has one SDC for every grade.
+set grade [setting GRADE 120]
+set sdc [expr {$mode eq "func" ? "constraints/psa_func_$grade.sdc" : "constraints/psa_$mode.sdc"}]
 set figure_key ${check}_slack_${mode}_${cell_corner}_ns
 
 say "[string totitle $check] paths, mode $mode, corner $cell_corner"

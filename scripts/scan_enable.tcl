@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-set database [setting DATABASE build/psa/6_final/psa.odb]
+set database [setting DATABASE build/psa-120/6_final/psa.odb]
 set spef [setting SPEF ""]
 set corner [setting CORNER slow]
 set sdc [setting SDC constraints/psa_shift.sdc]
