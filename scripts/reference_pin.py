@@ -82,8 +82,10 @@ def main(argv=None):
                         help="a corner's arrival list from flow/views.tcl (VIEW=arrivals)")
     parser.add_argument("--pin-file", required=True)
     parser.add_argument("--table", required=True)
-    # the floor of the views' SDC check, and about the spread of the helper's own pick
-    parser.add_argument("--limit-ns", type=float, default=0.003)
+    # About the spread of the helper's own pick over the corners. The views' SDC check stays the binding one: it
+    # holds each hand-off SDC's worst slack to the sign-off's within 2% of that slack, 3 ps at least. At 140 MHz
+    # no single flop lies within 3 ps of the helper's three picks (4.6 ps at best), so the limit is 5 ps.
+    parser.add_argument("--limit-ns", type=float, default=0.005)
     args = parser.parse_args(argv)
     try:
         corners = [(name, *read_arrivals(path)) for name, path in args.corner]
