@@ -29,6 +29,7 @@ layout_report = DATABASE=$(2) SPEF=$(3) CORNER=slow SDC=$(FUNC_SDC) $(LAYPNR) $(
   || echo "$(notdir $(1)) failed on $(2), see $(4)"
 
 ifndef STAMPS
+$(ECO_DB): flow/eco.tcl flow/setup.tcl flow/lib.tcl flow/scan.tcl $(SDC)
 $(CTS_DB): flow/cts.tcl flow/setup.tcl flow/lib.tcl flow/scan.tcl $(SDC)
 $(ROUTE_DB): flow/route.tcl flow/setup.tcl flow/lib.tcl flow/scan.tcl $(SDC)
 $(FINISH_DB): flow/finish.tcl flow/setup.tcl flow/lib.tcl flow/scan.tcl $(SDC)
@@ -62,7 +63,7 @@ $(BUILD)/6_final/$(DESIGN).gds $(BUILD)/6_final/$(DESIGN)_slow.spef $(BUILD)/6_f
 # They read the final stage and the sign-off's parasitics. The inputs are files
 # of FINAL_DIR, so a saved layout (FINAL_DIR=...) is used as it is, while the
 # default folder is the final stage and is rebuilt first when out of date.
-FINAL_DIR ?= $(BUILD)/6_final
+FINAL_DIR ?= $(BUILD)/7_eco
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)-$(GRADE)
 # The views come before the sign-off run, which compares the committed copies with them ([[rebuilt]]), so their
 # parasitics come from a run of the sign-off's extraction alone, on the same layout: the same SPEF as the whole
@@ -223,11 +224,17 @@ handoff: $(VIEWS_DIR)/views.done
 .PHONY: handoff
 
 # Scripted ECO on the final database, for the last violations
-$(ECO_DB): $(FINISH_DB) flow/eco.tcl
+# It is the last stage, whose layout the sign-off judges; where nothing needs repair it writes the final
+# stage's layout unchanged.
+$(ECO_DB): $(FINISH_DB)
 	$(call layout_stage,7_eco,eco)
+	@cat $(BUILD)/7_eco/reports/eco.rpt
+
+$(BUILD)/7_eco/$(DESIGN).gds: $(ECO_DB)
+	@test -f $@
 
 # Quick sign-off of timing, electrical limits and the clock tree
-quick-signoff: $(FINISH_DB)
+quick-signoff: $(ECO_DB)
 	$(SIGNOFF) --only slack,electrical,clocks --out $(QUICK_SIGNOFF_DIR) -j 8
 
 .PHONY: cts route finish views eco quick-signoff
@@ -235,4 +242,4 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 finish: $(FINISH_DB) $(BUILD)/6_final/$(DESIGN).png
 views: $(VIEWS_DIR)/views.done
-eco: $(ECO_DB)
+eco: $(ECO_DB) $(BUILD)/7_eco/$(DESIGN).png

@@ -1,7 +1,7 @@
 # Project checks beside the sign-off command, run by laypnr, poppy and KLayout's Python
 
 CHECKS_DIR ?= $(BUILD)/checks
-FINAL_DIR ?= $(BUILD)/6_final
+FINAL_DIR ?= $(BUILD)/7_eco
 CHECK_DATABASE ?= $(FINAL_DIR)/psa.odb
 CHECK_GDS ?= $(FINAL_DIR)/psa.gds
 CHECK_NETLIST ?= $(FINAL_DIR)/psa.v
