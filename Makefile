@@ -42,6 +42,9 @@ PLACE_DB := $(BUILD)/3_place/$(DESIGN).odb
 CTS_DB := $(BUILD)/4_cts/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/5_route/$(DESIGN).odb
 FINISH_DB := $(BUILD)/6_final/$(DESIGN).odb
+# The ECO stage on the routed database is the last one: its layout is the one signed off.
+ECO_DB := $(BUILD)/7_eco/$(DESIGN).odb
+FINAL_STAGE := 7_eco
 PLACE_NETLIST := $(BUILD)/3_place/$(DESIGN).v
 PLACE_DEF := $(BUILD)/3_place/$(DESIGN).def
 
@@ -55,7 +58,7 @@ EARLY_INPUT ?= $(PLACE_DEF)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
-all: finish
+all: eco
 
 # Recipes of synthesis, layout, equivalence, simulation and the project's own checks
 include tools/tools.mk
@@ -67,6 +70,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 finish: $(FINISH_DB)
+eco: $(ECO_DB)
 
 # Content hashes of each stage's inputs
 # A stage is redone when the content of its inputs changes, not their dates. The hash file of a stage is
@@ -92,6 +96,9 @@ $(STAMPS)/route.hash: $(CTS_DB) FORCE
 $(STAMPS)/finish.hash: $(ROUTE_DB) FORCE
 	@$(STAMP) $@ $(ROUTE_DB) $(SDC) $(LAYOUT_COMMON) flow/finish.tcl
 
+$(STAMPS)/eco.hash: $(FINISH_DB) FORCE
+	@$(STAMP) $@ $(FINISH_DB) $(SDC) $(LAYOUT_COMMON) flow/eco.tcl --text "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)"
+
 FORCE:
 
 # Stages, each redone when its hash file changes
@@ -105,6 +112,7 @@ $(PLACE_DB): $(STAMPS)/place.hash
 $(CTS_DB): $(STAMPS)/cts.hash
 $(ROUTE_DB): $(STAMPS)/route.hash
 $(FINISH_DB): $(STAMPS)/finish.hash
+$(ECO_DB): $(STAMPS)/eco.hash
 $(PLACE_NETLIST) $(PLACE_DEF): $(PLACE_DB) ;
 
 cell-count: $(SYNTH_NETLIST)
@@ -114,8 +122,8 @@ cell-count: $(SYNTH_NETLIST)
 equiv: $(SYNTH_DONE) $(EQUIV_NETLIST)
 
 # the final routed netlist (scan stitched, clock tree, hold buffers and any ECO cells) against the RTL
-FINAL_NETLIST := $(BUILD)/6_final/$(DESIGN).v
-equiv-final: $(FINISH_DB)
+FINAL_NETLIST := $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
+equiv-final: $(ECO_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_final
 
 early: $(EARLY_INPUT)
@@ -124,10 +132,10 @@ early: $(EARLY_INPUT)
 # The kit's antenna deck in a stricter form (a net counts as protected only where a diode joins it), and the
 # kit's density table of the unfilled block, on the final GDS with KLayout
 DECK_DIR ?= build/checks/decks
-antenna-strict: $(BUILD)/6_final/$(DESIGN).gds
+antenna-strict: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 	python3 scripts/klayout_decks.py antenna $< --top $(DESIGN) --work $(DECK_DIR)/antenna
 
-density-report: $(BUILD)/6_final/$(DESIGN).gds
+density-report: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 	@mkdir -p $(DECK_DIR)/density
 	python3 scripts/klayout_decks.py density $< --top $(DESIGN) --work $(DECK_DIR)/density \
 	  > $(DECK_DIR)/density/density.rpt; status=$$?; cat $(DECK_DIR)/density/density.rpt; exit $$status
@@ -142,7 +150,7 @@ em-bound:
 # The hand-off views (which the sign-off compares with the committed ones under handoff/), the sign-off
 # command, then the equivalence of the final netlist, the checks of the views and the project's own checks of
 # what the command does not measure. The views and the own timing checks read the sign-off's extraction.
-signoff: $(FINISH_DB)
+signoff: $(ECO_DB)
 	$(MAKE) --no-print-directory views
 	$(SIGNOFF)
 	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \

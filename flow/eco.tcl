@@ -31,6 +31,22 @@ repair_on_routed_wires $hold_margin $rules
 read_sdc_strict constraints/psa_shift.sdc
 set_propagated_clock [all_clocks]
 repair_on_routed_wires $hold_margin $rules -skip_design
+
+# scan_en as a signal in shift mode. Both modes' SDCs hold it by case analysis, so no repair above sees its
+# paths, while make scan-enable times it against the 40 ns test clock with its port's 0 ns hold. A scan flop
+# next to the port, clocked late in the tree, can then miss hold at the fast corner.
+# Only the paths that scan_en starts are repaired here: in this session alone, the hold side of every path from
+# a register, a memory or another input is cut, since the rounds above repaired those with scan_en held.
+unset_case_analysis [get_ports scan_en]
+set other_starts [concat [all_registers] [get_cells -filter "ref_name == $sram_master"]]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend other_starts $port
+  }
+}
+set_false_path -hold -from $other_starts
+repair_on_routed_wires $hold_margin $rules -skip_design
+unset_path_exceptions -hold -from $other_starts
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 

@@ -11,7 +11,7 @@ name = "psa-$grade"
 # signoff run ... -D layout=FOLDER judges a saved copy of the final stage
 [vars]
 grade = "120"
-layout = "build/psa-$grade/6_final"
+layout = "build/psa-$grade/7_eco"
 synth = "build/psa-$grade/1_synth/psa.v"
 
 [files]
