@@ -164,9 +164,7 @@ $(VIEWS_DIR)/views.done: $(VIEW_INPUTS) $(VIEW_SCRIPTS) $(SDC)
 	sed -i '1s|^# generated-by: .*$$|$(LEF_HEADER)|' $(VIEWS_DIR)/$(DESIGN).lef
 	for lib in $(HANDOFF_LIBS); do \
 	  sed -i '1s|^/\* generated-by: .* \*/$$|$(LIB_HEADER)|' $(VIEWS_DIR)/$$lib; done
-	@for view in $(HANDOFF_VIEWS); do \
-	  head -n 1 $(VIEWS_DIR)/$$view | grep -q 'make views GRADE=$(GRADE)' \
-	    || { echo "VIEWS FAIL $$view has no project header"; exit 1; }; done
+	@$(MAKE) --no-print-directory check-view-headers
 	python3 scripts/manifest.py $(VIEWS_DIR) --skip views.done
 	touch $@
 
@@ -214,6 +212,15 @@ $(SIGNOFF_REPORT):
 	@echo "VIEWS CHECK FAIL no sign-off report $@, run the sign-off first"; exit 1
 
 .PHONY: views-check
+
+# Each view that a top reads starts with the project's header of this grade.
+check-view-headers:
+	@for view in $(HANDOFF_VIEWS); do \
+	  head -n 1 $(VIEWS_DIR)/$$view | grep -q 'make views GRADE=$(GRADE)' \
+	    || { echo "VIEWS FAIL $$view has no project header of the $(GRADE) MHz grade"; exit 1; }; done; \
+	echo "VIEW HEADERS PASS $(words $(HANDOFF_VIEWS)) views of the $(GRADE) MHz grade"
+
+.PHONY: check-view-headers
 
 # Copy of the views that a top reads into the committed folder, after a release run has built them
 handoff: $(VIEWS_DIR)/views.done
