@@ -99,7 +99,7 @@ outside the repository, and the commands below repeat them.
        ``--free-port scan_in``, which no case analysis holds
      - ``expected one helper source and one helper call ... found 0 and 0``; ``expected one case analysis on
        scan_in ... found 0``; exit 1 each
-   * - ``scripts/reference_pin.py``
+   * - ``scripts/reference_pin.py`` (limit 3 ps when this failure run was made, 5 ps since the 140 MHz grade)
      - the views' three arrival lists with a limit of 2 ps; the typical list cut to its first 200 lines; the
        fast list with the helper's pick renamed
      - ``REFERENCE PIN FAIL ... lies 2.87 ps from the helper's pick at some corner, limit 2.00 ps``; ``the
@@ -121,3 +121,11 @@ outside the repository, and the commands below repeat them.
      - a copy of the VDD current list with one Metal1 segment at 0.532 mA; no current list
      - ``fault: VDD Metal1: 0.5320 mA against 0.160 mA``, ``EM BOUND FAIL 1 faults``; ``EM BOUND FAIL ... No such
        file``
+   * - ``make check-view-headers`` (each view that a top reads starts with the grade's project header)
+     - the 120 MHz views checked as the 140 MHz grade (``GRADE=140 VIEWS_DIR=build/psa-120/views``); views
+       written before the header existed
+     - ``VIEWS FAIL psa.lef has no project header of the 140 MHz grade``; ``VIEWS FAIL psa.lef has no project
+       header of the 120 MHz grade``; exit 2 each
+   * - the views' extraction run (``signoff run ... --only parasitics``, its verdict read by ``make views``)
+     - a layout folder whose DEF is cut after 20,000 lines (``FINAL_DIR=build/bad_layout``)
+     - ``ERROR parasitics ... Incomplete def file``, then ``VIEWS FAIL the extraction run failed``; exit 2
