@@ -131,7 +131,7 @@ early: $(EARLY_INPUT)
 
 # The kit's antenna deck in a stricter form (a net counts as protected only where a diode joins it), and the
 # kit's density table of the unfilled block, on the final GDS with KLayout
-DECK_DIR ?= build/checks/decks
+DECK_DIR ?= $(BUILD)/checks/decks
 antenna-strict: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 	python3 scripts/klayout_decks.py antenna $< --top $(DESIGN) --work $(DECK_DIR)/antenna
 

@@ -10,9 +10,13 @@ another run is named.
 Views
 -----
 
-``make signoff`` builds the views into ``build/psa/views/`` after the sign-off run, from the signed-off
-database, the kit's Liberty (cells revision 0.1.4 and the SRAM views) and the sign-off's own extraction.
-``make views views-check`` builds and checks them again on their own.
+The block comes in two speed grades of the same RTL and outline, 120 MHz (the default) and 140 MHz, each with its
+own layout and views (Speed grades, below). ``make signoff GRADE=N`` builds the grade's views into
+``build/psa-N/views/`` ahead of the sign-off run, from the final database, the kit's Liberty (cells revision
+0.1.4 and the SRAM views) and the parasitics of a run of the sign-off's extraction alone on the same layout,
+which are those of the whole run. The views that a top reads (LEF, the four Liberty models and the four SDCs)
+are committed under ``handoff/psa-N/`` (``make handoff GRADE=N``), and the sign-off's ``rebuilt`` check holds
+them equal to the ones just built. ``make views views-check GRADE=N`` builds and checks them again on their own.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +177,53 @@ mode, with the shared file read in and the helper's two lines replaced by
 ``set outside [list -clock clk -reference_pin [get_pins {NAME}]]``. A top that rebuilds the block's clock tree
 or moves its reference names a flop near the new mean arrival there.
 
+Speed grades
+------------
+
+The 140 MHz grade (7.143 ns) is the same RTL (frozen at commit 2030d5a), outline, macro placement, pins,
+supply grid and flow as the 120 MHz grade; synthesis, placement, the tree and every repair take the grade's
+period, so the cells and wires differ. Both grades are signed off at the slow corner with 5% OCV and 0.25 ns
+setup uncertainty, and hold with 0.05 ns at fast, in both modes; scan shift stays at 25 MHz. A top picks a grade
+by taking that grade's views from ``handoff/psa-N/`` and ``build/psa-N/views/``; the two are not mixed.
+
+The port budgets are the same absolute times in both grades, from the mean flop clock arrival: 3.3 ns in and
+3.7 ns out on the west ports, 4.5 ns both ways on the basis port. The neighbours' delays do not shrink with this
+block's clock, so at 140 MHz the west inputs leave 3.843 ns of the cycle to the block instead of 5.033 ns.
+Figures of the 140 MHz grade are from ``build/psa-140/views/`` of run r10 (``runs/r10_grade140.rst``); those of
+the 120 MHz grade are the ones above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz (8.333 ns)
+     - 140 MHz (7.143 ns)
+   * - flop clock arrival, slow: min / mean / max (ns)
+     - 1.681 / 1.797 / 1.931
+     - 1.834 / 1.939 / 2.095
+   * - flop clock arrival, fast: min / mean / max (ns)
+     - 0.740 / 0.796 / 0.868
+     - 0.810 / 0.869 / 0.946
+   * - SRAM clock pins, slow: min / max (ns)
+     - 0.521 / 1.004
+     - 0.523 / 1.003
+   * - SRAM lead over the flops that drive them, slow / fast (ns)
+     - 0.713 to 1.321 / 0.305 to 0.584
+     - 0.935 to 1.424 / 0.399 to 0.644
+   * - mean arrival that the budgets count from, slow / typical / fast (ns)
+     - 1.690 / 1.090 / 0.744
+     - 1.825 / 1.183 / 0.813
+   * - reference flop of the hand-off SDCs, and its largest distance from the helper's pick
+     - ``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``, 2.9 ps
+     - ``u_reduce.node_sum[0][0][21]$_DFF_P_/CLK``, 4.6 ps
+   * - ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` at slow, smallest input slew (ns)
+     - 1.74 / 0.38
+     - 1.89 / 0.38
+
+At 140 MHz the insertion cap of 2.7 ns is met with 0.60 ns to spare, and the top reaches the block's ``clk``
+pin about 1.8 ns (slow) ahead of the neighbours' flops. Everything else in this document (pins, reset, supply,
+keep-outs, fill, antennas, scan) is the same in both grades.
+
 Reset and stream restart
 ------------------------
 
@@ -309,6 +360,7 @@ Known limits that concern the top
 * The SRAMs are the kit's black boxes in the block's DRC and LVS.
 * The models' clock-to-output arcs need the top's cell derate (see Views).
 * The hand-off SDCs name one reference flop for all corners, whose early and late arrivals lie up to 2.9 ps
-  from those of the flop that the sign-off's helper picks at each corner (see Clock).
+  (120 MHz) or 4.6 ps (140 MHz) from those of the flop that the sign-off's helper picks at each corner (see
+  Clock and Speed grades).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.

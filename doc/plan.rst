@@ -175,7 +175,8 @@ Clocking and reset
 ------------------
 
 There is one clock, ``clk``, in both modes. The functional mode runs at 8.333 ns and the scan shift mode at 40 ns
-with ``scan_en`` held high. Gated clocks come from ``sg13g2_slgcp_1`` cells on the lanes, ingest and the loader.
+with ``scan_en`` held high. A second speed grade runs the functional mode at 7.143 ns (140 MHz); see Speed
+grades. Gated clocks come from ``sg13g2_slgcp_1`` cells on the lanes, ingest and the loader.
 Their test enable is ``scan_en``, so every gate is transparent in shift.
 
 The tree must reach every flop and all fourteen macro clock pins within 2.7 ns at the slow corner. The macro
@@ -356,6 +357,20 @@ netlist is a die of 2,297.28 x 1,542.24 um (3.543 mm2) with a core of 2,277.12 x
 hold the die area as a goal, and the die, the core, the memory origins and orientations and the pin regions are
 fixed figures in ``flow/floorplan.tcl``, so that neither a new synthesis nor an ECO can move them. From here on an
 RTL change needs a reason from a report, a review or a failing test.
+
+Speed grades
+------------
+
+The block is built and signed off in two grades of the same RTL, outline, macro placement, pins, grid and flow:
+120 MHz (8.333 ns, the default) and 140 MHz (7.143 ns). ``GRADE`` in make and ``grade`` in the sign-off choose
+the grade's functional SDC (``constraints/psa_func_GRADE.sdc``), build folder and sign-off name; synthesis,
+placement, the tree and the repairs take its period. The port budgets are the same absolute times in both,
+because the neighbours' delays do not follow this block's clock. The timing budgets above are those of 120 MHz;
+at 140 MHz the SRAM read path (6.9 ns from the macro's clock pin at slow) is held by the same SRAM clock lead,
+which the tree makes 0.94 to 1.42 ns there. The 140 MHz grade closed on its first layout at the grade's period
+with no RTL change (``runs/r10_grade140.rst``). An RTL change for a grade would have to pass the bench, the
+mutant and coverage checks and the equivalence of both grades' final netlists, and the 120 MHz grade would be
+rebuilt and signed off from the same RTL.
 
 Libraries
 ---------

@@ -131,7 +131,19 @@ Runs
      - 0
      - 853,790
      - ``r9_eco_trial.rst``
+   * - r10
+     - 140 MHz grade: the flow at 7.143 ns, its ECO stage, sign-off ``psa-140`` (PASS); the 120 MHz layout
+       rebuilt byte for byte and signed off as ``psa-120`` (PASS)
+     - +0.372 (140 MHz)
+     - 0
+     - +0.0505
+     - 0
+     - 0
+     - 848,631
+     - ``r10_grade140.rst``
 
 WNS and hold of r1 to r9 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
-database, and ``signoff.csv`` holds the figures that the record check compares, written in run r5.
+database (the 120 MHz layout) and ``layout_140.png`` of the r10 database of the 140 MHz grade (its ECO stage), drawn by
+``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares,
+one set for each grade (``psa-120`` and ``psa-140``), written in run r10.
