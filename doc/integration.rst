@@ -280,7 +280,8 @@ run r7). Each layer's largest segment current is held against the technology LEF
 minimum width, and each via's against the limit of a single cut, so the bound is pessimistic. The worst is a
 Metal1 rail at 0.053 mA against 0.16 mA (33%), then the stacked vias at 0.085 mA against 0.4 mA (21%). The
 currents are those of the workload at the typical corner. At 1.32 V they rise by about a fifth, which still
-leaves every layer under half of its bound.
+leaves every layer under half of its bound. The 140 MHz grade draws more: its worst is a VSS Metal1 rail at
+0.092 mA against 0.16 mA (57.5%, run r11), about 69% at 1.32 V, still under the bound; its vias reach 21%.
 
 Keep-outs and routing over the block
 ------------------------------------

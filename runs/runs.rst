@@ -141,8 +141,18 @@ Runs
      - 0
      - 848,631
      - ``r10_grade140.rst``
+   * - r11
+     - fresh clones of commit 0e23348, make signoff of each grade to the end, release 1.2 (PASS for both),
+       same layouts as r10
+     - +0.992 (120 MHz), +0.372 (140 MHz)
+     - 0
+     - +0.051, +0.0505
+     - 0
+     - 0
+     - 847,642, 848,631
+     - ``r11_release.rst``
 
-WNS and hold of r1 to r9 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+WNS and hold of r1 to r11 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
 database (the 120 MHz layout) and ``layout_140.png`` of the r10 database of the 140 MHz grade (its ECO stage), drawn by
 ``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares,

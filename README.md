@@ -2,57 +2,77 @@
 
 The PSA engine is the position processor of one crystal of an HPGe tracking-array digitizer. For every event of
 six corrected traces it searches a stored grid of basis signals and returns the grid point with the lowest
-chi-square, the chi-square itself and the number of sample pairs evaluated. It is one flat block on IHP SG13G2
-at 120 MHz: about 39,000 cells from synthesis, six search lanes, and seven 512x32 two-port SRAMs (six basis banks
-and a trace buffer). The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan, clocking
-and budgets is [doc/plan.rst](doc/plan.rst), and [doc/integration.rst](doc/integration.rst) is for the chip team.
+chi-square, the chi-square itself and the number of sample pairs evaluated. It is one flat block on IHP SG13G2:
+about 39,000 cells from synthesis, six search lanes, and seven 512x32 two-port SRAMs (six basis banks and a trace
+buffer). It comes in two speed grades of the same RTL and outline, each with its own layout and views: 120 MHz,
+the default, and 140 MHz. The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan,
+clocking and budgets is [doc/plan.rst](doc/plan.rst), and [doc/integration.rst](doc/integration.rst) is for the
+chip team.
 
 ![layout](runs/layout.png)
 
-The picture shows the routed block (2,297 x 1,542 um): six banks in two columns facing their lanes' channels, the
-trace buffer turned toward the channel mouths, and the packet decoder, ingest and result logic in the west.
+The picture shows the routed block of the 120 MHz grade (2,297 x 1,542 um): six banks in two columns facing
+their lanes' channels, the trace buffer turned toward the channel mouths, and the packet decoder, ingest and
+result logic in the west. The 140 MHz grade ([runs/layout_140.png](runs/layout_140.png)) has the same floorplan,
+with its own cells and wires.
+
+## Speed grades
+
+One variable chooses the grade: `make GRADE=140 ...` and `signoff run signoff/psa.toml -D grade=140` (120 is the
+default of `make`, `make ci` and `make signoff`). A grade has its functional SDC (`constraints/psa_func_GRADE.sdc`:
+the grade's clock, then the constraints that both grades share), its build folder `build/psa-GRADE`, its
+sign-off name `psa-GRADE` with its own rows in `runs/signoff.csv`, and its hand-off views under
+`handoff/psa-GRADE/`. Synthesis, placement, the tree and every repair take the grade's period; RTL, outline,
+macros, pins, supply grid, scan and flow are the same.
 
 ## Targets and results
 
-Figures are from run r8 (`runs/r8_release.rst`), a fresh clone of commit 5aeec40 that ran `make signoff` to the
-end, and from run r5 (`runs/r5_signoff.rst`), the full sign-off with the kit's extra DRC rules. Both, and the runs
-r6 and r7 between them, judged the layout that commit 660c1c5 first built, byte for byte the same, and gave the
-same figures. Run r4 (`runs/r4_kit_library.rst`) explains the move to the kit's Liberty, and run r5d is the drop
-study.
+The 120 MHz figures are from run r8 (`runs/r8_release.rst`, a fresh clone of commit 5aeec40 that ran
+`make signoff` to the end) and run r5 (`runs/r5_signoff.rst`, the full sign-off with the kit's extra DRC rules),
+on the layout that commit 660c1c5 first built; run r10 rebuilt that layout byte for byte from the grade
+structure and signed it off as `psa-120` with the same figures. The 140 MHz figures are from run r10
+(`runs/r10_grade140.rst`), on the layout that commit e192b5c first built. Run r11 (`runs/r11_release.rst`) is
+release 1.2, fresh clones of 0e23348 for both grades, with the same figures.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup slack +0.992 ns (func), +20.61 ns (shift) | r8, r5 (layout of 660c1c5) |
-| hold, fast corner | >= 0 | +0.051 ns (both modes) | r8, r5 (layout of 660c1c5) |
-| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | r8, r5 (layout of 660c1c5) |
-| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | r8, r5 (layout of 660c1c5), `make checks` |
-| SRAM clock lead over driving flops | about 0.8 ns (plan) | 0.71 to 1.32 ns | r8, r5 (layout of 660c1c5), `make views` |
-| every lane's loop slack | >= 0 | +1.035 ns worst lane (lane 3) | r8, r5 (layout of 660c1c5), `make checks` |
-| port budgets | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC from the mean clock arrival, checked by sign-off | r8, r5 (layout of 660c1c5) |
-| starting utilization | 53% | 52.95%, outline fixed at the freeze | r8, r5 (layout of 660c1c5) (`make check-floorplan`) |
-| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | r8, r5 (layout of 660c1c5) |
-| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | r8, r5 and r5d (layout of 660c1c5) |
-| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | r8, r5, bench run `workload` |
-| scan | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | r8, r5 (layout of 660c1c5), `make checks` |
-| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | r8, r5 |
-| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | r8, r5 (layout of 660c1c5), `make equiv-final` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built and checked (LEF, netlist, self-contained SDC, Liberty of both modes, models and a trial top within 10 ps of flat timing) | r8, r5 (layout of 660c1c5), `make views views-check` |
+| Target | Specification | 120 MHz (8.333 ns) | 140 MHz (7.143 ns) | Runs |
+|---|---|---|---|---|
+| clock at slow, 1.08 V, 125 C, 5% OCV | the grade's period | setup slack +0.992 ns (func), +20.61 ns (shift) | setup slack +0.372 ns (func), +20.89 ns (shift) | r8, r5, r10, r11 |
+| hold, fast corner | >= 0 | +0.051 ns (both modes) | +0.0505 ns (both modes) | r8, r5, r10, r11 |
+| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | the same | all |
+| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | 2.095 (flops), 1.003 (SRAM clock pins) ns | r8, r10, `make checks` |
+| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.71 to 1.32 ns | 0.94 to 1.42 ns | r8, r10, `make views` |
+| every lane's loop slack (loop registers) | >= 0 | +1.035 ns worst lane (lane 3) | +0.794 ns worst lane (lane 3) | r8, r10, `make checks` |
+| port budgets from the mean clock arrival | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC, checked by sign-off | the same absolute budgets | all |
+| starting utilization | 53% | 52.95%, outline fixed at the freeze | the same outline | r8, r10 (`make check-floorplan`) |
+| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | the same | r8, r10 |
+| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | 0.066% (top straps every 100 um) | r8, r5d, r10 |
+| power, workload at the grade's period | | 72.1 mW | 84.5 mW | r8, r10 |
+| throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | 6,000 | bench run `workload` |
+| scan at 25 MHz | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | the same | r8, r10, `make checks` |
+| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | 38,919 after synthesis, 46,761 placed | r8, r10 |
+| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | EQUIVALENT, exit 0 (scan_en low) | r8, r10, `make equiv-final` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built, checked, committed in `handoff/psa-120/` | built, checked, committed in `handoff/psa-140/` | r10, r11, `make views views-check` |
 
 ## Status
 
-Release 1.1, from commit 5aeec40, on the layout that commit 660c1c5 first built and release 1.0 (commit 553a7f1,
-run r6) signed off. Release 1.1 changes the hand-off package and leaves the layout as it was. The SDCs are
-self-contained, the views add Liberty models of the shift mode and a trial top that times them, and `make signoff`
-also times `scan_en`, runs a stricter antenna deck, bounds the supply grid's current density and reports the kit's
-densities (run r7, `runs/r7_handoff.rst`). Run r8 (`runs/r8_release.rst`) rebuilt everything from a fresh clone of
-5aeec40 with an empty build folder, and `make signoff` ran to the end, with the views and their checks, and the
-layout came out byte for byte the same. In the working tree at that commit, `signoff run signoff/psa.toml
---release` gave `SIGNOFF PASS psa: 31 passed; not applicable: frozen, rebuilt, levels` with the locked limits
-compared. Run r5 had signed the layout off with the kit's extra DRC rules as well. Every figure of the table above
-came out the same. Later commits change documents, and the ECO stage, which the release layout does not pass through. Nothing stands in `signoff/pending` or `tb/pending`, and
-nothing is open beyond the known limits below.
+Release 1.2, from commit 0e23348, signs off both grades. Run r11 (`runs/r11_release.rst`) cloned that
+commit twice with empty build folders, ran `make signoff` and `make signoff GRADE=140` to the end (layout, views,
+sign-off, equivalence of the final netlist, the views' checks and the project's own checks), and then
+`signoff run signoff/psa.toml --release` for each grade in the same clone, with the locked limits compared:
+`SIGNOFF PASS psa-120: 32 passed; not applicable: frozen, levels` and the same for `psa-140`. In the 140 MHz
+clone the first `make signoff` stopped at the sign-off run, whose mutants check could not start its bench
+script ("text file busy") and ran no mutant; called again, `make signoff GRADE=140` ran to the end with the
+same layout (`runs/r11_release.rst`). The 120 MHz layout is the release 1.0 and 1.1 layout, byte for byte; the 140 MHz
+layout is that of run r10. Commits after 0e23348 change documents and the committed views' manifests (now those
+of the release clones) only. The sign-off's `rebuilt` check holds the committed views of both grades equal to
+the ones built. Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits
+below.
 
-The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it.
+Release 1.1 (commit 5aeec40, runs r7 and r8) and 1.0 (commit 553a7f1, run r6) signed off the 120 MHz grade
+alone, on the same layout.
+
+The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it. The 140 MHz grade closed
+at its first attempt without an RTL change (`runs/r10_grade140.rst`).
 
 ## Known limits
 
@@ -88,10 +108,14 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
 * The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and `doc/integration.rst` says
   what the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
-  arrivals lie up to 2.9 ps from those of the flop that the sign-off command's helper picks at each corner.
+  arrivals lie up to 2.9 ps (120 MHz) or 4.6 ps (140 MHz) from those of the flop that the sign-off command's
+  helper picks at each corner. The project's limit on that distance was 3 ps and is 5 ps since the 140 MHz grade,
+  where no flop comes closer; the views' SDC check, which holds each hand-off SDC's slack to the sign-off's within
+  2% (3 ps at least), is unchanged and passes in both grades.
 * `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`, and the arcs of
-  the shift-mode models). Its 7,707 test enables lie up to 7.2 ns behind the port at slow, so it is no
-  functional-speed signal.
+  the shift-mode models). Its 7,707 test enables lie up to 7.2 ns (120 MHz) or 7.6 ns (140 MHz) behind
+  the port at slow, so it is no functional-speed signal. Both modes' SDCs hold it by case analysis, so only the
+  ECO stage's own hold repair and `make scan-enable` time it.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
 * The technology and cell LEF and the RC rules come from the flow's platform folder, and only the timing
@@ -99,10 +123,19 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   cell LEF differs in its bus bit characters alone. The technology LEF differs in a wire extension on Metal2, the
   TopMetal1 track pitch, a wide-metal spacing table on TopMetal2 and the enclosures of the generated TopVia1 and
   TopVia2 arrays. No signal uses TopMetal1 or TopMetal2, and the kit's DRC deck passes the layout.
-* The signed-off layout needed no ECO. The ECO stage (`make eco`) was tried on it in run r9
-  (`runs/r9_eco_trial.rst`). With its own margin it found nothing to repair, and with a hold margin raised to
-  0.08 ns it added 838 hold buffers, routed without a violation and passed every layout check of the sign-off.
-  That result is not the release.
+* The ECO stage (`make eco`) is the last stage of both grades, and its layout is the one signed off. It repairs
+  setup and hold on extracted wires with a 0.03 ns hold margin, and then hold on the paths that `scan_en` starts,
+  which no other repair sees. At 120 MHz it repairs nothing and writes the final stage's layout byte for byte; at
+  140 MHz it adds one delay cell on `scan_en` (`runs/r10_grade140.rst`). Run r9 (`runs/r9_eco_trial.rst`) tried it
+  on the 120 MHz layout with a hold margin raised to 0.08 ns: 838 hold buffers, routed without a violation, every
+  layout check of the sign-off passed. That result is not a release.
+* Once, in run r11, the sign-off command's mutants check could not start the bench script that it had just
+  written ("text file busy", with two sign-off runs side by side on the machine) and failed without running a
+  mutant. The same check passed in the next two runs of that clone and in every run before. It is the command's
+  own error, not the design's; were it to come back, it would stand as a pending row with a 'tool:' reason.
+* The 140 MHz grade has little room above it: at a clock 10% faster (6.494 ns) the SRAM read path would miss by
+  0.273 ns and two lanes by up to 0.058 ns (`runs/r10_grade140.rst`). The SRAM's own clock-to-output at the slow
+  corner is most of that path.
 
 ## Test command
 
@@ -113,13 +146,16 @@ the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 its own checks, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and
 the floorplan and scan check, and ends with a line counting the passed and failed steps.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the full sign-off, proves the final netlist
-equal to the RTL, builds and checks the hand-off views, and runs the project's own checks (insertion delay, lane
+`make signoff` (and `make signoff GRADE=140`) rebuilds everything from a clean checkout to GDS, builds the
+hand-off views, runs the full sign-off (which compares the committed views under `handoff/` with the built ones),
+proves the final netlist equal to the RTL, checks the views, and runs the project's own checks (insertion delay, lane
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
 targets, the stricter antenna deck, the supply grid's current density bound) with the path report and the density
 table. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF,
-SDC, lane-slack and insertion-delay reports, scan description, manifest) into `build/psa/views/` and checks them
-against the layout and the sign-off. `doc/integration.rst` describes them.
+SDC, lane-slack and insertion-delay reports, scan description, manifest) into `build/psa-GRADE/views/` and checks
+them against the layout and the sign-off; their parasitics come from a run of the sign-off's extraction alone on
+the same layout. `make handoff` copies the views that a top reads into `handoff/psa-GRADE/`. `doc/integration.rst`
+describes them.
 
 ## Tools
 
@@ -136,10 +172,11 @@ should be a link to a folder outside the checkout (for example under `/var/cache
 | `tb/` | top-level bench, unit benches, X check and scan shift bench |
 | `model/` | reference model and case generator |
 | `tests/` | the model's tests and the generated cases |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode and speed grade |
 | `flow/` | layout scripts by stage |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, feed points |
 | `tools/` | tool command lines, synthesis script, versions |
 | `doc/` | specification, plan, review table, integration notes |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures of both grades |
+| `handoff/` | the views that a top reads, for each grade (generated, compared by the sign-off) |
