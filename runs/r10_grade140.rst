@@ -146,6 +146,9 @@ for the released layout.
 Worst paths at 140 MHz
 ----------------------
 
+The 120 MHz grade's worst paths are those of runs r5 and r8 (``r8_release.rst``, Worst paths), since its layout
+is the same; its ECO stage changed nothing.
+
 From ``make path-report GRADE=140`` on the ECO stage's layout (one session per mode and corner, the sign-off's
 SPEF); its worst setup slack is the sign-off's within 0.9 ps. Slack in ns; the first stage of each SRAM read path
 is the macro's own clock-to-output at slow (6.91 ns).
