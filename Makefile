@@ -56,7 +56,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound check-spares signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: eco
 
@@ -85,13 +85,13 @@ $(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl
 
 $(STAMPS)/place.hash: $(PDN_DB) FORCE
-	@$(STAMP) $@ $(PDN_DB) $(SDC) $(LAYOUT_COMMON) flow/place.tcl
+	@$(STAMP) $@ $(PDN_DB) $(SDC) $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl scripts/spare_sites.py
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(SDC) $(LAYOUT_COMMON) flow/cts.tcl
 
 $(STAMPS)/route.hash: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(SDC) $(LAYOUT_COMMON) flow/route.tcl
+	@$(STAMP) $@ $(CTS_DB) $(SDC) $(LAYOUT_COMMON) flow/route.tcl flow/spares.tcl
 
 $(STAMPS)/finish.hash: $(ROUTE_DB) FORCE
 	@$(STAMP) $@ $(ROUTE_DB) $(SDC) $(LAYOUT_COMMON) flow/finish.tcl
@@ -140,6 +140,14 @@ density-report: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).gds
 	python3 scripts/klayout_decks.py density $< --top $(DESIGN) --work $(DECK_DIR)/density \
 	  > $(DECK_DIR)/density/density.rpt; status=$$?; cat $(DECK_DIR)/density/density.rpt; exit $$status
 
+# Spare cells of the final layout against the placement, where they were put in: each in place and free
+SPARES_START ?= $(BUILD)/3_place/$(DESIGN).def
+SPARES_LAYOUT ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
+check-spares: $(ECO_DB)
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_spares.py $(SPARES_LAYOUT) --start $(SPARES_START) --table $(BUILD)/checks/spares.txt
+	@tail -n 10 $(BUILD)/checks/spares.txt
+
 # The supply grid's DC current density, bounded from the sign-off's drop analysis
 EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 EM_IR_DIR ?= $(SIGNOFF_DIR)/ir
@@ -153,8 +161,8 @@ em-bound:
 signoff: $(ECO_DB)
 	$(MAKE) --no-print-directory views
 	$(SIGNOFF)
-	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan path-report antenna-strict \
-	  density-report em-bound
+	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan check-spares path-report \
+	  antenna-strict density-report em-bound
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early

@@ -4,6 +4,7 @@ set stage 3_place
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 open_stage 2_2_pdn
 set_dont_use $dont_use_cells
@@ -60,11 +61,21 @@ foreach flop $anchored {
 }
 detailed_placement
 
+# spare cells
+# The clusters go in once the logic has its places, and are legalized with
+# it. Their flops join the scan chains like any other.
+insert_spare_clusters $report_dir/spares.rpt
+detailed_placement
+puts "spares: [hold_spares 0] cells held"
+
 stitch_scan_chains
 set time_global [expr {[clock seconds] - $start}]
 
+# The spare flops' test enables join scan_en at its port, after the placer
+# has built the port's tree, and only -case_ports lets repair buffer a port
+# net that the SDC holds by case analysis.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 set time_repair_design [expr {[clock seconds] - $start - $time_global}]
 

@@ -4,6 +4,7 @@ set stage 5_route
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 set_thread_count [env_or LAYOUT_THREADS 8]
 
 open_stage 4_cts
@@ -13,6 +14,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set start [clock seconds]
+puts "spares: [hold_spares 1] cells held, flops included"
 set time_marks {}
 
 proc mark {name} {
