@@ -392,3 +392,33 @@ in step.
   Both sides then agree on grouping again from the next packet.
 * Neither stream carries a tag, so nothing in flight at a reset can be recovered
   and no stream can be resumed in the middle.
+
+Trial: single-event groups
+--------------------------
+
+A trial variant of the packet decoder (``eco/single_event/psa_packet.sv``)
+adds single-event groups. It serves only to qualify the metal-only ECO stage
+and is not part of any release. The released design ignores the bit below,
+like every reserved header bit. The reference model follows the variant when its
+single-event option is set.
+
+====== ============ ===================================== ===========
+type   packet       added header field                    after reset
+====== ============ ===================================== ===========
+2      grid size    single-event mode [16] (1 on, 0 off)  off
+====== ============ ===================================== ===========
+
+The mode is taken at the same moment as the grid size. The grid-size packet
+first closes any open group, as before, so the mode applies to every group whose
+first event comes after the packet. Reset turns the mode off.
+
+While the mode is on, every event closes its group, as if its group-end flag
+were set, so every group holds exactly one event and takes its own basis pass.
+All other rules of this document are unchanged. The basis fetch block must
+follow the mode as well, because it sends one pass per group.
+
+For example, the stream ``grid(24, mode on) event event event grid(30, mode
+off) event event(flag)`` forms four groups in the trial variant: three of one
+event at G = 24 and one of two events at G = 30. The released design forms two
+groups: the three events at G = 24, which the second grid-size packet closes, and
+the last two at G = 30.

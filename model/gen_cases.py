@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generates tests/cases/NAME/ for the top-level testbench."""
 
+import argparse
 import math
 import os
 import random
@@ -70,8 +71,9 @@ def header_like_tail(packet):
     return result
 
 
-def grid_packet(points, extra=0, reserved=0):
-    return beats([(model.GRID_SIZE << 60) | reserved | (points - 1)] + [0x1234_5678_9ABC_DEF0] * extra)
+def grid_packet(points, extra=0, reserved=0, single_event=False):
+    header = (model.GRID_SIZE << 60) | reserved | (int(single_event) << 16) | (points - 1)
+    return beats([header] + [0x1234_5678_9ABC_DEF0] * extra)
 
 
 def group_end_packet(extra=0):
@@ -229,8 +231,8 @@ def write_part(folder, suffix, stream, run, repeat=1, pause_cycles=0, pause_resu
     write_hex(os.path.join(folder, "meta%s.hex" % suffix), meta, 8)
 
 
-def simulate(name, stream, repeat=1):
-    run = model.run(stream.events, stream.basis * repeat, stream.lanes)
+def simulate(name, stream, repeat=1, single_event=False):
+    run = model.run(stream.events, stream.basis * repeat, stream.lanes, single_event)
     check_run(name, run, stream, repeat)
     return run
 
@@ -680,7 +682,66 @@ def case_random(name, lanes, seed, groups=16):
     report(name, run, lanes)
 
 
+# trial decoder
+
+def trial_group(stream, rng, count, shift, flag_last=False):
+    """Events aimed at random points, and their pass with every point shape moved on by shift places, so that
+    a group that takes another group's pass gives other results."""
+    points = stream.points
+    for e in range(count):
+        traces, gain = plausible_event(rng, points)
+        stream.add(event_packet(traces, gain, flag=(flag_last and e == count - 1)))
+    shapes = plausible_basis(points)
+    stream.add_pass([shapes[(index + shift) % points] for index in range(points)])
+
+
+def case_trial_single_event():
+    """Single-event groups of the trial decoder. The reset in the first part must turn the mode off."""
+    rng = random.Random(1013)
+    name = "trial_single_event"
+    folder = case_folder(name)
+
+    first = Stream()
+    first.grid(24, single_event=True)
+    trial_group(first, rng, 1, 0)
+    run = simulate(name, first, single_event=True)
+    # reset after the grid-size packet, the event header and 9 payload beats
+    write_part(folder, "", first, run, reset=(1, 11, 0))
+
+    second = Stream()
+    trial_group(second, rng, 2, 0, flag_last=True)
+    second.grid(24, single_event=True)
+    for shift in (5, 10, 15):
+        trial_group(second, rng, 1, shift)
+    second.grid(30)
+    trial_group(second, rng, 2, 7, flag_last=True)
+    run_two = simulate(name + " part two", second, single_event=True)
+    assert [(len(g.events), g.points) for g in run_two.groups] == [(2, 24), (1, 24), (1, 24), (1, 24), (2, 30)]
+
+    # The released decoder keeps the three events in one group, takes fewer passes and gives other results.
+    base = model.run(second.events, second.basis, second.lanes)
+    assert [len(g.events) for g in base.groups] == [2, 3, 2]
+    assert base.basis_left == 1440
+    assert base.results != run_two.results
+    write_part(folder, "2", second, run_two)
+    report(name, run, 6, extra=estimate_cycles(run_two, 6))
+
+
+def print_summary():
+    print("%-14s %8s %7s %10s" % ("case", "results", "groups", "cycles"))
+    for name, results, groups, cycles in SUMMARY:
+        print("%-14s %8d %7d %10d" % (name, results, groups, cycles))
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--trial", action="store_true",
+                        help="write only the case of the trial decoder, trial_single_event")
+    if parser.parse_args().trial:
+        case_trial_single_event()
+        print_summary()
+        return
+
     case_workload()
     case_stops()
     case_config()
@@ -693,9 +754,7 @@ def main():
     case_random("random", 6, 1010)
     case_random("lanes4", 4, 1011)
     case_random("lanes7", 7, 1012)
-    print("%-14s %8s %7s %10s" % ("case", "results", "groups", "cycles"))
-    for name, results, groups, cycles in SUMMARY:
-        print("%-14s %8d %7d %10d" % (name, results, groups, cycles))
+    print_summary()
 
 
 if __name__ == "__main__":

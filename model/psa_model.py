@@ -162,12 +162,14 @@ class Decoded:
     events: list
 
 
-def decode(packets, lanes):
+def decode(packets, lanes, single_event=False):
     matrix = identity_matrix()
     points = default_grid(lanes)
     groups = []
     events = []
     open_group = None
+    # Trial decoder only: bit 16 of a grid-size packet turns single-event groups on or off.
+    single_event_mode = False
 
     def close(reason):
         nonlocal open_group
@@ -187,6 +189,8 @@ def decode(packets, lanes):
             open_group.events.append(event)
             if (packet.header >> 16) & 1:
                 close("flag")
+            elif single_event_mode:
+                close("single-event mode")
             elif len(open_group.events) == GROUP_EVENTS:
                 close("fourth event")
         elif kind == MATRIX:
@@ -195,6 +199,8 @@ def decode(packets, lanes):
         elif kind == GRID_SIZE:
             close("grid-size packet")
             points = (packet.header & 0xFFF) + 1
+            if single_event:
+                single_event_mode = bool((packet.header >> 16) & 1)
         elif kind == GROUP_END:
             close("group-end packet")
     return Decoded(groups, open_group, events)
@@ -310,10 +316,10 @@ class Run:
     basis_left: int = 0
 
 
-def run(event_beats, basis_beats, lanes=6):
+def run(event_beats, basis_beats, lanes=6, single_event=False):
     """Results of an event stream against a basis stream, both as (tdata, tlast) lists."""
     packets, _ = split_packets(event_beats)
-    decoded = decode(packets, lanes)
+    decoded = decode(packets, lanes, single_event)
     for event in decoded.events:
         event.corrected = ingest(event.matrix, event.raw, event.gain)
         event.words = trace_words(event.corrected)

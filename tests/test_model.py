@@ -153,3 +153,57 @@ def test_grouping_rules():
     assert [(len(g.events), g.points) for g in decoded.groups] == [(2, 24), (2, 24), (4, 48), (1, 48)]
     assert [g.closed_by for g in decoded.groups] == ["flag", "grid-size packet", "fourth event", "matrix packet"]
     assert len(decoded.open_group.events) == 1
+
+
+# trial decoder: single-event groups
+
+def event_beats(flag=False):
+    return [((int(flag) << 16) | 0x1000, False)] + [(0, False)] * 29 + [(0, True)]
+
+
+def grid_beats(points, single_event=False):
+    return [((2 << 60) | (int(single_event) << 16) | (points - 1), True)]
+
+
+def trial_decode(stream, single_event):
+    packets, _ = model.split_packets(stream)
+    return model.decode(packets, 6, single_event=single_event)
+
+
+def test_single_event_bit_ignored_by_default():
+    stream = grid_beats(24, single_event=True) + event_beats() * 3 + [(3 << 60, True)]
+    decoded = trial_decode(stream, single_event=False)
+    assert [(len(g.events), g.points) for g in decoded.groups] == [(3, 24)]
+    assert decoded.open_group is None
+
+
+def test_single_event_closes_every_group():
+    stream = event_beats()
+    stream += grid_beats(24, single_event=True) + event_beats() * 3
+    stream += grid_beats(30) + event_beats() + event_beats(flag=True)
+    decoded = trial_decode(stream, single_event=True)
+    assert [(len(g.events), g.points) for g in decoded.groups] == [(1, 24), (1, 24), (1, 24), (1, 24), (2, 30)]
+    assert [g.closed_by for g in decoded.groups] == ["grid-size packet"] + ["single-event mode"] * 3 + ["flag"]
+    assert decoded.open_group is None
+
+
+def test_single_event_off_after_reset():
+    stream = event_beats() * 4 + event_beats() + event_beats(flag=True)
+    decoded = trial_decode(stream, single_event=True)
+    assert [len(g.events) for g in decoded.groups] == [4, 2]
+    assert [g.closed_by for g in decoded.groups] == ["fourth event", "flag"]
+
+
+def test_single_event_option_in_a_run():
+    # LANES = 4 and G = 1: one chunk of 480 beats per group
+    lanes = 4
+    stream = grid_beats(1, single_event=True) + event_beats() * 2 + [(3 << 60, True)]
+    basis = [(0, False)] * 959 + [(0, True)]
+    trial = model.run(stream, basis, lanes, single_event=True)
+    assert [len(g.events) for g in trial.groups] == [1, 1]
+    assert trial.basis_left == 0
+    assert len(trial.results) == 2
+
+    base = model.run(stream, basis, lanes)
+    assert [len(g.events) for g in base.groups] == [2]
+    assert base.basis_left == 480
