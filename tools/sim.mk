@@ -1,4 +1,4 @@
-# Simulation: top-level testbench in Verilator and Poppy, lane-count builds, four-state X check
+# Simulation: top-level testbench in Verilator and Poppy, lane-count builds, four-state X check, trial decoder
 
 SIM_BUILD ?= build/tb
 SIM_RTL ?= rtl
@@ -50,7 +50,7 @@ define run_bench
 	exit $$status
 endef
 
-.PHONY: sim sim-build sim-run sim-4state sim-lanes xcheck
+.PHONY: sim sim-build sim-run sim-4state sim-lanes sim-trial sim-trial-base xcheck
 sim-build: $(SIM_BUILD)/obj/Vpsa_tb
 
 sim-run: $(SIM_BUILD)/obj/Vpsa_tb
@@ -64,6 +64,41 @@ sim-4state:
 
 sim-lanes:
 	scripts/run_lanes.sh
+
+# Trial decoder with single-event groups
+# The trial RTL is the released RTL with the packet decoder of the metal-only ECO stage in its place. The released
+# decoder ignores bit 16 of a grid-size packet and groups the case's events differently, so sim-trial-base passes
+# only when the bench fails there, on a wrong result or on the watchdog.
+TRIAL_PACKET = eco/single_event/psa_packet.sv
+TRIAL_SOURCES = $(filter-out $(SIM_RTL)/psa_packet.sv,$(SIM_SOURCES)) $(TRIAL_PACKET)
+TRIAL_BUILD ?= $(SIM_BUILD)/trial
+TRIAL_RUN = test=trial_single_event
+
+$(TRIAL_BUILD)/obj/Vpsa_tb: $(TRIAL_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
+	mkdir -p $(TRIAL_BUILD)/obj
+	$(VERILATOR_BENCH) -Mdir $(TRIAL_BUILD)/obj $(SIM_MODELS) $(TRIAL_SOURCES) $(BENCH_SOURCES) \
+	  > $(TRIAL_BUILD)/build.log 2>&1 || { tail -40 $(TRIAL_BUILD)/build.log; exit 1; }
+
+sim-trial: SIM_RUNS = $(TRIAL_RUN)
+sim-trial: $(TRIAL_BUILD)/obj/Vpsa_tb
+	$(call run_bench,$(TRIAL_BUILD)/obj/Vpsa_tb,$(TRIAL_BUILD))
+
+sim-trial-base: $(SIM_BUILD)/obj/Vpsa_tb
+	@mkdir -p $(SIM_BUILD)/trial_base; \
+	log=$(SIM_BUILD)/trial_base/$$(echo "$(TRIAL_RUN)" | tr '=,' '-_').log; \
+	args=$$(echo "+$(TRIAL_RUN)" | sed 's/,/ +/g'); \
+	start=$$(date +%s%N); \
+	$(SIM_BUILD)/obj/Vpsa_tb $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	if grep -v '^- ' $$log | tail -n 1 | grep -q "^BENCH FAIL" && \
+	   grep -q -e "^BENCH FAIL cycle [0-9]*: result " -e "^BENCH FAIL cycle [0-9]*: watchdog" $$log; then \
+	  printf "PASS  %-40s %6s s  the released RTL fails the trial case, as expected: %s\n" "$(TRIAL_RUN)" "$$seconds" \
+	    "$$(grep -m 1 'BENCH FAIL' $$log)"; \
+	else \
+	  printf "FAIL  %-40s %6s s  the released RTL does not fail the trial case as expected, see %s\n" "$(TRIAL_RUN)" \
+	    "$$seconds" "$$log"; \
+	  exit 1; \
+	fi
 
 # Four-state run from an all-X start
 XCHECK_RTL ?= rtl
