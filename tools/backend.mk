@@ -250,3 +250,16 @@ route: $(ROUTE_DB)
 finish: $(FINISH_DB) $(BUILD)/6_final/$(DESIGN).png
 views: $(VIEWS_DIR)/views.done
 eco: $(ECO_DB) $(BUILD)/7_eco/$(DESIGN).png
+
+# Metal-only ECO on the spare cells of a final layout, into a build folder of its own
+METAL_ECO_BUILD ?= $(BUILD)-eco
+METAL_ECO_BASE ?= $(BUILD)/7_eco/$(DESIGN).odb
+METAL_ECO_FILE ?= eco/single_event/change.eco
+
+metal-eco: $(METAL_ECO_BASE)
+	mkdir -p $(METAL_ECO_BUILD)/8_metal_eco
+	LAYOUT_BUILD=$(METAL_ECO_BUILD) BASE_DATABASE=$(METAL_ECO_BASE) ECO_FILE=$(METAL_ECO_FILE) \
+	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(METAL_ECO_BUILD)/8_metal_eco/8_metal_eco.log flow/metal_eco.tcl
+	@cat $(METAL_ECO_BUILD)/8_metal_eco/reports/metal_eco.rpt
+
+.PHONY: metal-eco
