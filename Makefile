@@ -56,7 +56,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound check-spares signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound check-spares trial trial-checks signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
 
 all: eco
 
@@ -163,6 +163,38 @@ signoff: $(ECO_DB)
 	$(SIGNOFF)
 	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan check-spares path-report \
 	  antenna-strict density-report em-bound
+
+# Metal-only ECO trial
+# The trial decoder (eco/single_event) goes into the 120 MHz base on its spare cells, in metal alone. Its RTL is
+# the released RTL with that decoder in place of rtl/psa_packet.sv, synthesized by the same script for the
+# equivalence check, and its layout is judged against the base by its own sign-off configuration.
+TRIAL := single_event
+TRIAL_BUILD := build/$(DESIGN)-120-$(TRIAL)
+TRIAL_RTL := $(patsubst rtl/psa_packet.sv,eco/$(TRIAL)/psa_packet.sv,$(RTL))
+TRIAL_BASE := build/$(DESIGN)-120/$(FINAL_STAGE)
+TRIAL_LAYOUT := $(TRIAL_BUILD)/8_metal_eco
+TRIAL_SIGNOFF := signoff run signoff/$(DESIGN)_$(TRIAL).toml
+
+trial:
+	$(MAKE) --no-print-directory eco GRADE=120
+	$(MAKE) --no-print-directory synth GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)"
+	$(MAKE) --no-print-directory metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \
+	  METAL_ECO_BASE=$(TRIAL_BASE)/$(DESIGN).odb METAL_ECO_FILE=eco/$(TRIAL)/change.eco
+	$(MAKE) --no-print-directory trial-checks
+	$(TRIAL_SIGNOFF)
+
+# the trial's own checks: masks below Metal1, spares, equivalence with the trial RTL, and its bench case
+trial-checks:
+	@status=0; \
+	$(or $(PYTHON_EXE),python3) scripts/check_base_layers.py $(TRIAL_BASE)/$(DESIGN).gds $(TRIAL_LAYOUT)/$(DESIGN).gds \
+	  --top $(DESIGN) > $(TRIAL_BUILD)/base_layers.txt 2>&1 || status=1; \
+	tail -n 1 $(TRIAL_BUILD)/base_layers.txt; \
+	python3 scripts/check_spares.py $(TRIAL_LAYOUT)/$(DESIGN).def --start build/$(DESIGN)-120/3_place/$(DESIGN).def \
+	  --used $$(cat $(TRIAL_LAYOUT)/reports/spares_used.txt) --table $(TRIAL_BUILD)/spares.txt || status=1; \
+	$(MAKE) --no-print-directory equiv GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)" \
+	  EQUIV_NETLIST=$(TRIAL_LAYOUT)/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory sim-trial sim-trial-base || status=1; \
+	exit $$status
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early

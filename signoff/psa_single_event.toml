@@ -1,0 +1,29 @@
+# Sign-off of the metal-only ECO trial: the trial decoder of eco/single_event put into the 120 MHz base
+# layout on its spare cells (make trial). The trial is not a release.
+include = ["signoff/psa.limits.toml", "signoff/psa_power.toml", "signoff/psa_grade_120.toml",
+           "signoff/psa_block.toml"]
+design = "eco/single_event/design.json"
+patience = 2
+name = "psa-120-single_event"
+
+[vars]
+grade = "120"
+
+# the trial RTL synthesized by the same script, and the layout of the ECO stage
+[files]
+synth = "build/psa-120-single_event/1_synth/psa.v"
+def = "build/psa-120-single_event/8_metal_eco/psa.def"
+gds = "build/psa-120-single_event/8_metal_eco/psa.gds"
+
+# The base is the 120 MHz grade's final layout, and only metal may differ from it.
+[frozen]
+start = "build/psa-120/7_eco/psa.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "a metal-only ECO on the spare cells of the base: cells, places, pins and outline stay, and only the wires and vias of Metal1 to Metal5 change"
+
+# the trial's own case beside the twelve runs of the released bench
+[[extra_bench]]
+top = "psa_tb"
+files = ["tb/psa_tb.sv"]
+plusargs = ["+test=trial_single_event"]
