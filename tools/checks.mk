@@ -105,3 +105,21 @@ path-report:
 	  [ $$verdict = PASS ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Worst paths through the nets of a metal-only ECO, setup at slow and hold at fast, each corner in a session of its
+# own, on the parasitics of the variant's sign-off
+ECO_PATHS_LAYOUT ?= build/psa-120-single_event/8_metal_eco
+ECO_PATHS_PARASITICS ?= build/signoff/psa-120-single_event/parasitics
+eco-paths:
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(ECO_PATHS_LAYOUT)/reports/eco_paths_$$corner.log; \
+	  DATABASE=$(ECO_PATHS_LAYOUT)/psa.odb PARASITICS=$(ECO_PATHS_PARASITICS) CORNER=$$corner SDC=$(FUNC_SDC) \
+	    SPARES_USED=$(ECO_PATHS_LAYOUT)/reports/spares_used.txt $(CHECK_PNR) scripts/eco_paths.tcl > $$log 2>&1 \
+	    || status=1; \
+	  sed -n '/^Endpoint  /,/^$$/p' $$log; tail -n 1 $$log; \
+	  tail -n 1 $$log | grep -q '^ECO PATHS .* PASS' || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: eco-paths
