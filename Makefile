@@ -182,6 +182,8 @@ trial:
 	  METAL_ECO_BASE=$(TRIAL_BASE)/$(DESIGN).odb METAL_ECO_FILE=eco/$(TRIAL)/change.eco
 	$(MAKE) --no-print-directory trial-checks
 	$(TRIAL_SIGNOFF)
+	$(MAKE) --no-print-directory eco-paths GRADE=120 ECO_PATHS_LAYOUT=$(TRIAL_LAYOUT) \
+	  ECO_PATHS_PARASITICS=build/signoff/$(DESIGN)-120-$(TRIAL)/parasitics
 
 # the trial's own checks: masks below Metal1, spares, equivalence with the trial RTL, and its bench case
 trial-checks:
