@@ -15,12 +15,13 @@ synth = "build/psa-120-single_event/1_synth/psa.v"
 def = "build/psa-120-single_event/8_metal_eco/psa.def"
 gds = "build/psa-120-single_event/8_metal_eco/psa.gds"
 
-# The base is the 120 MHz grade's final layout, and only metal may differ from it.
+# The base is the 120 MHz grade's final layout, and only Metal1 to Metal5 and the vias between them may differ
+# from it. `layers` names the layers whose wires, vias and fill are held, so it lists every layer above Metal5.
 [frozen]
 start = "build/psa-120/7_eco/psa.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only ECO on the spare cells of the base: cells, places, pins and outline stay, and only the wires and vias of Metal1 to Metal5 change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO on the spare cells of the base: cells, places, pins and outline stay, the supply layers above Metal5 stay, and only the wires and vias of Metal1 to Metal5 change"
 
 # the trial's own case beside the twelve runs of the released bench
 [[extra_bench]]
