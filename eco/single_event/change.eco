@@ -7,11 +7,15 @@
 # Nets named eco_* are new. A flop's Q keeps its scan-chain net, which the name
 # given for Q then stands for.
 
+# state[0] is at the fanout limit of 8, so its scan-chain load moves behind a buffer that also feeds the change
+gate buf   state0_copy     A=u_packet.state[0] X=eco_state0
+cut u_ingest.chain[374]$_DFF_P_ SCD eco_state0
+
 # mode load: state DECODE, the grid-size type alone, no open group
 gate nor2  state_low       A=u_packet.state[1] B=u_packet.state[2] Y=eco_state_low
 gate nor2  other_types     A=u_packet.is_event B=u_packet.is_matrix Y=eco_other_types_clear
 gate nand2 decode_n        A=eco_state_low B=eco_other_types_clear Y=eco_decode_n
-gate nand2 grid_n          A=u_packet.state[0] B=u_packet.is_grid Y=eco_grid_n
+gate nand2 grid_n          A=eco_state0 B=u_packet.is_grid Y=eco_grid_n
 gate nor2  decode_grid     A=eco_decode_n B=eco_grid_n Y=eco_decode_grid
 gate inv   decode_grid_n   A=eco_decode_grid Y=eco_decode_grid_n
 gate nor2  mode_load       A=eco_decode_grid_n B=u_packet.group_open Y=eco_mode_load
