@@ -277,11 +277,12 @@ assumes the 100 um pitch (``signoff/psa_power.toml``). With another pitch, ``scr
 
 The grid's DC current density is bounded from the same analysis (``make em-bound``, ``scripts/em_bound.py``,
 run r7). Each layer's largest segment current is held against the technology LEF's limit at the layer's
-minimum width, and each via's against the limit of a single cut, so the bound is pessimistic. The worst is a
-Metal1 rail at 0.053 mA against 0.16 mA (33%), then the stacked vias at 0.085 mA against 0.4 mA (21%). The
-currents are those of the workload at the typical corner. At 1.32 V they rise by about a fifth, which still
-leaves every layer under half of its bound. The 140 MHz grade draws more: its worst is a VSS Metal1 rail at
-0.092 mA against 0.16 mA (57.5%, run r11), about 69% at 1.32 V, still under the bound; its vias reach 21%.
+minimum width, and each via's against the limit of a single cut, so the bound is pessimistic. With the spare
+cells (run r12) the worst is a Metal1 rail at 0.106 mA against 0.16 mA (66.5%) at 120 MHz and 0.152 mA (94.7%)
+at 140 MHz, then the stacked vias at 0.116 mA against 0.4 mA (29%) at 120 MHz. Both rails end in the gap between
+the bank columns beside large clock buffers. The rails are 0.44 um wide, where the bound takes 0.16 um, so they
+carry 24% and 34% of their own limit. The currents are those of the workload at the typical corner. At 1.32 V
+they rise by about a fifth, to about 41% of the rail's limit at 140 MHz.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -354,6 +355,28 @@ capture is not supported.
 The memories' BIST ports are tied inactive inside the block, and their ``A_DLY`` and ``B_DLY`` pins high as the
 memory's datasheet asks. Memory test belongs to the top, which has no access to the memories through the
 block's pins, and the memories are not on the scan chains.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.3 both grades carry 40 clusters of spare cells in their base layers (``doc/plan.rst``, Spare
+cells): 680 spares and 200 tie cells, 12,048 um2. Their inputs sit on tie cells of their own cluster, their logic
+outputs are open, and their 80 flops are clocked by the tree and stitched into the scan chains with D tied low.
+They are part of the hand-off netlist and GDS, the views of release 1.3 were built with them, and the top needs
+no setting for them. A tool that lists unloaded outputs or
+registers that feed only the scan chain will list the spares, by their names ``spare_REGION_N_CELL_K``.
+
+A late logic fix after the base masks are made goes through the metal-only ECO stage (``flow/metal_eco.tcl``,
+``make metal-eco``). The fix is written as a short ECO file: each new gate as a spare kind with its pins' nets,
+and each existing pin that moves to a new net as a cut. The stage reads the released database, takes the nearest
+free spare of each kind, rewires the spares and the cut pins, removes the wires of the touched nets alone and
+routes them again on Metal1 to Metal5, with metal bridges as the only antenna cure. It stops if any cell was
+added, removed, moved or resized, and writes the variant's database, DEF, netlist and GDS into a build folder of
+its own. The variant is then judged as a new layout: its netlist against the changed RTL resynthesized, its
+layout against the base with the sign-off's ``[frozen]`` check (base layers, pins, pin order and outline), its
+masks below Metal1 against the base GDS (``scripts/check_base_layers.py``), and the usual timing, DRC, LVS and
+antenna checks. ``eco/single_event`` holds the trial change that qualified the stage (run r13). A fix that needs
+more spares than a region holds, or a spare beyond the reach of its timing, needs a base respin.
 
 Known limits that concern the top
 ---------------------------------

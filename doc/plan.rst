@@ -349,6 +349,84 @@ beside the root and a chain of ``buf_16`` every 550 um to each memory, so that t
 them by 0.71 to 1.32 ns at the slow corner (run r5). Hold repair pads the rest with delay cells. Run c1 records how this was
 chosen.
 
+Spare cells
+-----------
+
+Both grades carry 40 clusters of spare cells in their base layers, so that a late logic fix can be made in metal
+alone. Each cluster holds the kinds that such fixes need, all of them cells that the flow already uses, and the
+tie cells of its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs and outputs
+   * - ``nand2_1``, ``nor2_1``
+     - 3 each
+     - inputs on ``tielo``, output open
+   * - ``inv_1``, ``inv_4``
+     - 2 and 1
+     - input on ``tielo``, output open
+   * - ``buf_1``, ``buf_4``
+     - 1 each
+     - input on ``tielo``, output open
+   * - ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``
+     - 1 each
+     - inputs on ``tielo``, output open
+   * - ``sdfrbpq_1``
+     - 2
+     - D on ``tielo``, ``RESET_B`` on ``tiehi``, clock from the root clock net, scan pins in a chain
+   * - ``tielo``, ``tiehi``
+     - 4 and 1
+     - at most eight loads each, all within the cluster
+
+A cluster takes 264.9 um2 of spares and 36.3 um2 of ties, 301.2 um2 in all, and the 40 clusters take 12,048 um2,
+1.42% of the 847,642 um2 of placed cells of run r8 (1.25% without the ties).
+
+The spare flops are clocked and tested like every other flop. They hang on the root clock net before the tree is
+built, so the tree balances them, and they are stitched into the scan chains, so a used spare flop is scan-tested
+at no extra cost. Their test enables join ``scan_en``. The 80 flops add 1% to the tree's 7,689 sinks and one chain
+position in a hundred. With them, their ties and the layout around them, the workload's power at 120 MHz went from
+72.07 to 72.74 mW (run r12). ``RESET_B`` is tied high as on
+every flop of the design, whose resets are synchronous.
+
+The clusters go in after the first legalization of the placed logic, before any repair. Every logic cell belongs
+to a region by its unit: the lanes each to their own, the loader with the basis input to the loader, and all
+others (decoder, ingest, sequencer, reduction, result) to the west region. Each region gets clusters in
+proportion to its cell area, one at least, and their sites are the centres of a weighted k-means over the
+region's cells (``scripts/spare_sites.py``). Each cluster is laid out in two rows at its site and legalized with
+the logic around it. From then on the spares and their ties are ``FIRM`` and ``dont_touch``, the flops from
+routing on because the tree builder does not take a ``dont_touch`` sink, so no repair, tree step or ECO round
+can move, size or use them. ``make check-spares`` compares every spare of the final layout with the placed
+database and fails on one that moved or is no longer free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters (120 / 140 MHz)
+     - Spacing to the nearest cluster (mean)
+     - Farthest logic cell from any cluster
+   * - west
+     - 24 / 24
+     - 192 / 184 um
+     - 412 / 395 um
+   * - lane channels
+     - 13 / 13 (two or three a lane)
+     - 189 / 184 um
+     - 236 / 219 um
+   * - loader
+     - 3 / 3
+     - 247 / 195 um
+     - 418 / 407 um
+
+The figures come from the final layouts of run r12. The farthest cells lie at the edges of the logic (the basis
+input near the north pins, buffers at the die's east edge). The trial fix of run r13 took spares up to 144 um from
+the pins they join and kept 5.1 ns of setup slack through the changed logic. The starting utilization of 52.95%
+counts the synthesized cells alone. The spares add 0.35% of the core, so the placed utilization is 54.4% at 120 MHz
+(54.0% without them).
+
 RTL freeze
 ----------
 

@@ -129,3 +129,19 @@ outside the repository, and the commands below repeat them.
    * - the views' extraction run (``signoff run ... --only parasitics``, its verdict read by ``make views``)
      - a layout folder whose DEF is cut after 20,000 lines (``FINAL_DIR=build/bad_layout``)
      - ``ERROR parasitics ... Incomplete def file``, then ``VIEWS FAIL the extraction run failed``; exit 2
+   * - ``scripts/check_spares.py`` (``make check-spares``)
+     - ``moved.def`` and ``touched.def`` from ``tests/cases/spares/make_bad_def.py`` on the 120 MHz final DEF: a
+       spare NAND moved one site east; a spare inverter's input put on ``u_packet.state[0]``
+     - ``fault: spare_lane0_0_nand2_1_0 moved from ... 969120 ... to ... 969600 ...`` and ``SPARES FAIL 1
+       faults``; ``fault: spare_lane0_0_inv_1_0: A is on u_packet.state\[0\]`` and ``SPARES FAIL``; exit 1 each
+   * - ``scripts/check_base_layers.py`` (``make trial-checks``)
+     - a copy of the 120 MHz GDS with one Cont square added in a NAND2 and Metal1 to Metal5 and via edits
+       (``tests/cases/base_layers/make_bad_gds.py``); the same copy with the metal edits alone
+     - ``Cont.drawing 6/0: 1 XOR polygons within (1147.64,1152.68;1147.8,1152.84)`` and ``BASE LAYERS FAIL 1 of 9
+       layers differ``, exit 1; the metal-only copy passed, as it must
+   * - ``scripts/eco_paths.tcl`` (``make eco-paths``)
+     - the trial layout timed with a copy of the functional SDC at a 3 ns clock
+     - ``fault: worst path through the change misses by 0.188 ns``, ``ECO PATHS slow FAIL``, exit 1
+   * - ``make sim-trial-base`` (passes only when the released RTL fails the trial case)
+     - the trial RTL's bench binary in place of the released one
+     - ``FAIL ... the released RTL does not fail the trial case as expected``, exit 1
