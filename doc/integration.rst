@@ -72,8 +72,9 @@ block's cells by 5% early and late, as it derates its own, or its outputs are 5%
 low in the functional models and has no arc there, and ``bas_tlast`` is not read by any cell.
 
 The shift-mode models ``psa_shift_slow.lib`` and ``psa_shift_fast.lib`` are written in the same way from the
-shift constraints, without the case analysis on ``scan_en``, so that the top can time the enable from them. Its
-setup arc at slow is 6.07 ns and its hold arc 1.21 ns for the smallest input slew, both against the ``clk`` pin.
+shift constraints, without the case analysis on ``scan_en``, so that the top can time the enable from them. In
+run r12 its setup arc at slow is 5.93 ns and its hold arc 1.24 ns for the smallest input slew, both against the
+``clk`` pin (7.45 ns and 1.22 ns at 140 MHz).
 Their other arcs match the functional models', since the clock gates pass the clock either way. ``make
 views-check`` holds them to the same checks as the functional models, against flat timing with the SDC that
 they were written from (``psa_shift_model.sdc``).
@@ -136,7 +137,7 @@ Clock
 The block has one clock input, ``clk``, and no asynchronous domain. Its tree has a ``sg13g2_buf_16`` root at the
 pin and reaches every flop and all fourteen SRAM clock pins. The SRAM clock pins run ahead of the flops that
 drive them, by design, to meet the memories' input hold. Arrivals after the ``clk`` pin, late rising edge with
-the 5% derate (``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
+the 5% derate, in run r12 (``runs/r12_spares.rst``, ``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -144,30 +145,30 @@ the 5% derate (``insertion_delay.rpt`` and ``insertion_delay_fast.rpt``):
    * - Sinks
      - Slow: min / mean / max (ns)
      - Fast: min / mean / max (ns)
-   * - 7,689 flops
-     - 1.681 / 1.797 / 1.931
-     - 0.740 / 0.796 / 0.868
+   * - 7,769 flops (80 of them spare)
+     - 1.724 / 1.809 / 1.958
+     - 0.779 / 0.835 / 0.957
    * - 14 SRAM clock pins
-     - 0.521 / 0.770 / 1.004
-     - 0.235 / 0.353 / 0.464
+     - 0.537 / 0.791 / 1.012
+     - 0.241 / 0.361 / 0.462
    * - SRAM lead over the flops that drive them
-     - 0.713 to 1.321
-     - 0.305 to 0.584
+     - 0.773 to 1.332
+     - 0.364 to 0.613
 
-The insertion cap of 2.7 ns is met with 0.77 ns to spare. The port budgets count from the mean flop arrival as the
-sign-off takes it, halfway between early and late arrival: 1.690 ns at slow, 1.090 ns at typical and 0.744 ns at
+The insertion cap of 2.7 ns is met with 0.74 ns to spare. The port budgets count from the mean flop arrival as the
+sign-off takes it, halfway between early and late arrival: 1.701 ns at slow, 1.119 ns at typical and 0.780 ns at
 fast. The project's SDCs take it, in every session, as the early and late arrival at the flop clock pin nearest
 that mean, which the sign-off command's helper finds. The hand-off SDCs name one pin for every corner instead
-(``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``). It is the flop whose early and late arrivals lie nearest those of
-the helper's pick at all three corners, within 2.0 ps at slow, 2.9 ps at typical and 1.1 ps at fast
+(``g_lane[5].u_lane.round_best[19]$_DFFE_PP_/CLK``). It is the flop whose early and late arrivals lie nearest
+those of the helper's pick at all three corners, within 1.7 ps at slow, 2.9 ps at typical and 2.7 ps at fast
 (``clock_reference.txt``, built by ``scripts/reference_pin.py``). With it the SDC check of the views reads the
-sign-off's worst slacks within 1.1 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that
+sign-off's worst slacks within 1.5 ps in both modes. The budgets and the 0 ns hold at the neighbours assume that
 the top aligns its clock at the neighbours' flops with that mean arrival. The top therefore balances its tree at
 the block's ``clk`` pin, which must be reached about 1.7 ns (slow) ahead of the neighbours' flops, and the
 neighbours are built to the same 2.7 ns cap as the block.
 
 The Liberty models carry the latency as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of
-``clk`` (1.74 and 0.38 ns at slow for the smallest input slew), and every setup, hold and clock-to-output arc
+``clk`` (1.75 and 0.38 ns at slow for the smallest input slew), and every setup, hold and clock-to-output arc
 counts from the ``clk`` pin with the block's own tree inside it. A top clock tree that reads the models takes
 the block's pin as a sink with that insertion delay. The models are meant for a propagated clock at the top.
 With an ideal clock the block's tree path is applied as a negative network delay.
@@ -189,8 +190,8 @@ by taking that grade's views from ``handoff/psa-N/`` and ``build/psa-N/views/``;
 The port budgets are the same absolute times in both grades, from the mean flop clock arrival: 3.3 ns in and
 3.7 ns out on the west ports, 4.5 ns both ways on the basis port. The neighbours' delays do not shrink with this
 block's clock, so at 140 MHz the west inputs leave 3.843 ns of the cycle to the block instead of 5.033 ns.
-Figures of the 140 MHz grade are from ``build/psa-140/views/`` of run r10 (``runs/r10_grade140.rst``); those of
-the 120 MHz grade are the ones above.
+Figures of the 140 MHz grade are from ``build/psa-140/views/`` of run r12 (``runs/r12_spares.rst``), and those
+of the 120 MHz grade are the ones above.
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +200,29 @@ the 120 MHz grade are the ones above.
      - 120 MHz (8.333 ns)
      - 140 MHz (7.143 ns)
    * - flop clock arrival, slow: min / mean / max (ns)
-     - 1.681 / 1.797 / 1.931
-     - 1.834 / 1.939 / 2.095
+     - 1.724 / 1.809 / 1.958
+     - 1.667 / 1.786 / 1.968
    * - flop clock arrival, fast: min / mean / max (ns)
-     - 0.740 / 0.796 / 0.868
-     - 0.810 / 0.869 / 0.946
+     - 0.779 / 0.835 / 0.957
+     - 0.733 / 0.792 / 0.931
    * - SRAM clock pins, slow: min / max (ns)
-     - 0.521 / 1.004
-     - 0.523 / 1.003
+     - 0.537 / 1.012
+     - 0.513 / 0.971
    * - SRAM lead over the flops that drive them, slow / fast (ns)
-     - 0.713 to 1.321 / 0.305 to 0.584
-     - 0.935 to 1.424 / 0.399 to 0.644
+     - 0.773 to 1.332 / 0.364 to 0.613
+     - 0.816 to 1.301 / 0.327 to 0.581
    * - mean arrival that the budgets count from, slow / typical / fast (ns)
-     - 1.690 / 1.090 / 0.744
-     - 1.825 / 1.183 / 0.813
+     - 1.701 / 1.119 / 0.780
+     - 1.679 / 1.083 / 0.741
    * - reference flop of the hand-off SDCs, and its largest distance from the helper's pick
-     - ``u_basis_input.entry[1][16]$_DFFE_PP_/CLK``, 2.9 ps
-     - ``u_reduce.node_sum[0][0][21]$_DFF_P_/CLK``, 4.6 ps
+     - ``g_lane[5].u_lane.round_best[19]$_DFFE_PP_/CLK``, 2.9 ps
+     - ``u_ingest.g_coef_beat[6].word[1][1]$_SDFF_PP0_/CLK``, 5.5 ps
    * - ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` at slow, smallest input slew (ns)
-     - 1.74 / 0.38
-     - 1.89 / 0.38
+     - 1.75 / 0.38
+     - 1.78 / 0.38
 
-At 140 MHz the insertion cap of 2.7 ns is met with 0.60 ns to spare, and the top reaches the block's ``clk``
-pin about 1.8 ns (slow) ahead of the neighbours' flops. Everything else in this document (pins, reset, supply,
+At 140 MHz the insertion cap of 2.7 ns is met with 0.73 ns to spare, and the top reaches the block's ``clk``
+pin about 1.7 ns (slow) ahead of the neighbours' flops. Everything else in this document (pins, reset, supply,
 keep-outs, fill, antennas, scan) is the same in both grades.
 
 Reset and stream restart
@@ -326,7 +327,8 @@ the final GDS (``make density-report``, run r7) reads, over the die:
 Every layer but GatPoly is below its minimum, over the die and in windows (60 markers), so the top's fill must
 cover the block. It runs on the merged GDS, because the abstract closes Metal1 to TopMetal1 over the whole die.
 The block's SPEF and models carry no fill capacitance, so the top times the block after fill flat or keeps a
-margin for it. The block leaves +0.99 ns of setup and +0.051 ns of hold at sign-off.
+margin for it. In run r12 the block leaves +0.98 ns of setup and +0.040 ns of hold at sign-off, and the
+140 MHz grade +0.24 ns and +0.053 ns.
 
 The block's GDS passes the kit's antenna deck in the sign-off, and also a stricter form of it, in which a net
 counts as protected only where a diode joins it (``make antenna-strict``, ``scripts/klayout_decks.py``), with
@@ -337,20 +339,22 @@ sees the block's side of every net that crosses its edge.
 Test
 ----
 
-Six scan chains of 1,281 and 1,282 flops run from ``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is high,
-at up to 25 MHz on ``clk``. Every clock gate (``sg13g2_slgcp_1``, eighteen of them) has its test enable on
-``scan_en`` and passes the clock while it is high. ``scan.txt`` lists each chain's flops from input to output for
-the top's pattern generation. The scan shift is simulated through every chain on the final netlist
-(``make scan-sim``).
+Six scan chains of 1,294 and 1,295 flops, the spare flops included, run from ``scan_in[k]`` to ``scan_out[k]``
+while ``scan_en`` is high, at up to 25 MHz on ``clk``. Every clock gate (``sg13g2_slgcp_1``, eighteen of them) has
+its test enable on ``scan_en`` and passes the clock while it is high. ``scan.txt`` lists each chain's flops from
+input to output for the top's pattern generation. The scan shift is simulated through every chain on the final
+netlist (``make scan-sim``).
 
 Both modes hold ``scan_en`` by case analysis, so the sign-off does not time the enable itself. ``make
 scan-enable`` (``scripts/scan_enable.tcl``) times it as an input in shift mode, with the mode's budget of 16 ns
-after the reference clock arrival, to all 7,707 test enables (7,689 scan flops and the eighteen clock gates). In
-run r7 it reached them 0.31 to 7.18 ns after the port at slow, with a setup slack of +15.92 ns, and 0.10 to
-2.17 ns after it at fast, with a hold slack of +0.070 ns for a change at the clock edge. The enable is therefore
-a one-cycle signal at the 40 ns test clock. The top may change it in the cycle before the first shift or capture
-edge, but not at the functional clock, where its 7.2 ns of spread does not fit. Launch-on-shift or at-speed
-capture is not supported.
+after the reference clock arrival, to all 7,787 test enables (7,769 scan flops and the eighteen clock gates). In
+run r12 it reached them 0.34 to 7.09 ns after the port at slow, with a setup slack of +15.96 ns, and 0.11 to
+2.11 ns after it at fast, with a hold slack of +0.088 ns for a change at the clock edge. The 140 MHz layout has
+its own enable buffers, which the same run reached 0.22 to 8.63 ns after the port at slow (+14.54 ns of setup)
+and 0.08 to 2.64 ns after it at fast (+0.046 ns of hold). The enable is therefore a one-cycle signal at the 40 ns
+test clock. The top may change it in the cycle before the first shift or capture edge, but not at the functional
+clock, where its 7.1 ns of spread (8.6 ns at 140 MHz) does not fit. Launch-on-shift or at-speed capture is not
+supported.
 
 The memories' BIST ports are tied inactive inside the block, and their ``A_DLY`` and ``B_DLY`` pins high as the
 memory's datasheet asks. Memory test belongs to the top, which has no access to the memories through the
@@ -384,7 +388,7 @@ Known limits that concern the top
 * The SRAMs are the kit's black boxes in the block's DRC and LVS.
 * The models' clock-to-output arcs need the top's cell derate (see Views).
 * The hand-off SDCs name one reference flop for all corners, whose early and late arrivals lie up to 2.9 ps
-  (120 MHz) or 4.6 ps (140 MHz) from those of the flop that the sign-off's helper picks at each corner (see
+  (120 MHz) or 5.5 ps (140 MHz) from those of the flop that the sign-off's helper picks at each corner (see
   Clock and Speed grades).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.

@@ -71,9 +71,9 @@ holds the hand-off SDCs' slack to the sign-off's, passed with 0.3 ps of differen
      - +0.360 (lane 4)
    * - insertion delay, flops / SRAM clock pins (ns)
      - 1.931 / 1.004
-     - 1.958 / 0.957
+     - 1.958 / 1.012
      - 2.095 / 1.003
-     - 1.968 / 0.931
+     - 1.968 / 0.971
    * - static drop
      - 0.084%
      - 0.093%
@@ -124,5 +124,12 @@ Power rose by 0.9% in both grades and the 120 MHz slacks moved by 15 ps or less.
 The spare clusters sit as ``doc/plan.rst`` gives them: 24 in the west region, 13 in the lane channels and 3 in
 the loader's, at 184 to 247 um mean spacing, with the farthest logic cell 236 um (lanes) to 418 um (loader) from
 any cluster.
+
+The SDC checks of the views (``make views-check``) now print ``[WARNING STA-0106] NULL stands for nothing``
+1,000 times and more in each mode and corner, where the logs of release 1.2 had none. They come from the
+parasitic annotation report that the check reads after timing, not from reading the netlist, SPEF or SDC (the
+part of the session in which a warning fails the check), and they are new with the spare cells, whose outputs
+have no net. We did not trace them further, and the check passed with its slacks within 1.5 ps of the
+sign-off's.
 
 Not run here: the sign-off with ``--release``, which run r14 made from fresh clones.

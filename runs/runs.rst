@@ -151,9 +151,37 @@ Runs
      - 0
      - 847,642, 848,631
      - ``r11_release.rst``
+   * - r12
+     - both grades rebuilt from placement with 40 spare-cell clusters, sign-off of each (PASS after the record was
+       renewed)
+     - +0.977 (120 MHz), +0.236 (140 MHz)
+     - 0
+     - +0.040, +0.053
+     - 0
+     - 0
+     - 861,121, 862,016
+     - ``r12_spares.rst``
+   * - r13
+     - metal-only ECO trial on the 120 MHz base (14 spares, metal only), sign-off ``psa-120-single_event`` (PASS)
+     - +0.977
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 861,121
+     - ``r13_metal_eco_trial.rst``
+   * - r14
+     - fresh clones of commit 683a9ee, make signoff of each grade to the end, release 1.3, and make trial
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_release.rst``
 
-WNS and hold of r1 to r11 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
-copy of the cell Liberty, r4 and later the kit's release. The layout picture ``layout.png`` is of the r5
-database (the 120 MHz layout) and ``layout_140.png`` of the r10 database of the 140 MHz grade (its ECO stage), drawn by
-``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares,
-one set for each grade (``psa-120`` and ``psa-140``), written in run r10.
+WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
+copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
+``layout_140.png`` are of the r12 databases with spare cells (their ECO stage), drawn by ``flow/picture.tcl`` with
+``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
+(``psa-120`` and ``psa-140``, renewed in run r12) and one for the trial (``psa-120-single_event``, run r13).
