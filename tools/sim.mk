@@ -71,17 +71,17 @@ sim-lanes:
 # only when the bench fails there, on a wrong result or on the watchdog.
 TRIAL_PACKET = eco/single_event/psa_packet.sv
 TRIAL_SOURCES = $(filter-out $(SIM_RTL)/psa_packet.sv,$(SIM_SOURCES)) $(TRIAL_PACKET)
-TRIAL_BUILD ?= $(SIM_BUILD)/trial
+TRIAL_SIM_BUILD ?= $(SIM_BUILD)/trial
 TRIAL_RUN = test=trial_single_event
 
-$(TRIAL_BUILD)/obj/Vpsa_tb: $(TRIAL_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
-	mkdir -p $(TRIAL_BUILD)/obj
-	$(VERILATOR_BENCH) -Mdir $(TRIAL_BUILD)/obj $(SIM_MODELS) $(TRIAL_SOURCES) $(BENCH_SOURCES) \
-	  > $(TRIAL_BUILD)/build.log 2>&1 || { tail -40 $(TRIAL_BUILD)/build.log; exit 1; }
+$(TRIAL_SIM_BUILD)/obj/Vpsa_tb: $(TRIAL_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
+	mkdir -p $(TRIAL_SIM_BUILD)/obj
+	$(VERILATOR_BENCH) -Mdir $(TRIAL_SIM_BUILD)/obj $(SIM_MODELS) $(TRIAL_SOURCES) $(BENCH_SOURCES) \
+	  > $(TRIAL_SIM_BUILD)/build.log 2>&1 || { tail -40 $(TRIAL_SIM_BUILD)/build.log; exit 1; }
 
 sim-trial: SIM_RUNS = $(TRIAL_RUN)
-sim-trial: $(TRIAL_BUILD)/obj/Vpsa_tb
-	$(call run_bench,$(TRIAL_BUILD)/obj/Vpsa_tb,$(TRIAL_BUILD))
+sim-trial: $(TRIAL_SIM_BUILD)/obj/Vpsa_tb
+	$(call run_bench,$(TRIAL_SIM_BUILD)/obj/Vpsa_tb,$(TRIAL_SIM_BUILD))
 
 sim-trial-base: $(SIM_BUILD)/obj/Vpsa_tb
 	@mkdir -p $(SIM_BUILD)/trial_base; \
