@@ -5,7 +5,7 @@ six corrected traces it searches a stored grid of basis signals and returns the 
 chi-square, the chi-square itself and the number of sample pairs evaluated. It is one flat block on IHP SG13G2:
 about 39,000 cells from synthesis, six search lanes, and seven 512x32 two-port SRAMs (six basis banks and a trace
 buffer). It comes in two speed grades of the same RTL and outline, each with its own layout and views: 120 MHz,
-the default, and 140 MHz. The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan,
+the default, and 140 MHz. Both carry spare cells in their base layers for metal-only fixes. The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan,
 clocking and budgets is [doc/plan.rst](doc/plan.rst), and [doc/integration.rst](doc/integration.rst) is for the
 chip team.
 
@@ -27,52 +27,58 @@ macros, pins, supply grid, scan and flow are the same.
 
 ## Targets and results
 
-The 120 MHz figures are from run r8 (`runs/r8_release.rst`, a fresh clone of commit 5aeec40 that ran
-`make signoff` to the end) and run r5 (`runs/r5_signoff.rst`, the full sign-off with the kit's extra DRC rules),
-on the layout that commit 660c1c5 first built; run r10 rebuilt that layout byte for byte from the grade
-structure and signed it off as `psa-120` with the same figures. The 140 MHz figures are from run r10
-(`runs/r10_grade140.rst`), on the layout that commit e192b5c first built. Run r11 (`runs/r11_release.rst`) is
-release 1.2, fresh clones of 0e23348 for both grades, with the same figures.
+Release 1.3 puts 40 clusters of spare cells into the base of both grades, so that a late fix can be made in
+metal alone (`doc/plan.rst`, Spare cells). The figures are those of run r12 (`runs/r12_spares.rst`, both grades
+rebuilt with the spares and signed off) and run r14 (`runs/r14_release.rst`, release 1.3 from fresh clones, with
+the same layouts and figures).
 
 | Target | Specification | 120 MHz (8.333 ns) | 140 MHz (7.143 ns) | Runs |
 |---|---|---|---|---|
-| clock at slow, 1.08 V, 125 C, 5% OCV | the grade's period | setup slack +0.992 ns (func), +20.61 ns (shift) | setup slack +0.372 ns (func), +20.89 ns (shift) | r8, r5, r10, r11 |
-| hold, fast corner | >= 0 | +0.051 ns (both modes) | +0.0505 ns (both modes) | r8, r5, r10, r11 |
+| clock at slow, 1.08 V, 125 C, 5% OCV | the grade's period | setup slack +0.977 ns (func), +20.52 ns (shift) | setup slack +0.236 ns (func), +21.19 ns (shift) | r12, r14 |
+| hold, fast corner | >= 0 | +0.040 ns (both modes) | +0.053 ns (both modes) | r12, r14 |
 | setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC, checked by sign-off | the same | all |
-| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.931 (flops), 1.004 (SRAM clock pins) ns | 2.095 (flops), 1.003 (SRAM clock pins) ns | r8, r10, `make checks` |
-| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.71 to 1.32 ns | 0.94 to 1.42 ns | r8, r10, `make views` |
-| every lane's loop slack (loop registers) | >= 0 | +1.035 ns worst lane (lane 3) | +0.794 ns worst lane (lane 3) | r8, r10, `make checks` |
+| insertion delay, every flop and SRAM clock pin | <= 2.7 ns at slow | 1.958 (flops), 1.012 (SRAM clock pins) ns | 1.968 (flops), 0.971 (SRAM clock pins) ns | r12, `make checks` |
+| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.77 to 1.33 ns | 0.82 to 1.30 ns | r12, `make views` |
+| every lane's loop slack (loop registers) | >= 0 | +1.042 ns worst lane (lane 4) | +0.360 ns worst lane (lane 4) | r12, `make checks` |
 | port budgets from the mean clock arrival | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC, checked by sign-off | the same absolute budgets | all |
-| starting utilization | 53% | 52.95%, outline fixed at the freeze | the same outline | r8, r10 (`make check-floorplan`) |
-| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | the same | r8, r10 |
-| static IR drop | <= 3% per rail | 0.084% (top straps every 100 um), 0.089% at 400 um | 0.066% (top straps every 100 um) | r8, r5d, r10 |
-| power, workload at the grade's period | | 72.1 mW | 84.5 mW | r8, r10 |
+| starting utilization | 53% | 52.95%, outline fixed at the freeze | 52.97%, the same outline | r12 (`make check-floorplan`) |
+| outline | roughly 3:2 | die 2,297.28 x 1,542.24 um (1.49:1), the locked goal | the same | r12 |
+| static IR drop | <= 3% per rail | 0.093% (top straps every 100 um) | 0.159% (top straps every 100 um) | r12 |
+| power, workload at the grade's period | | 72.74 mW | 85.28 mW | r12 |
 | throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | 6,000 | bench run `workload` |
-| scan at 25 MHz | six chains, full scan | six chains of 1,281 to 1,282 flops, shifted in simulation | the same | r8, r10, `make checks` |
-| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 46,568 placed | 38,919 after synthesis, 46,761 placed | r8, r10 |
-| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | EQUIVALENT, exit 0 (scan_en low) | r8, r10, `make equiv-final` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built, checked, committed in `handoff/psa-120/` | built, checked, committed in `handoff/psa-140/` | r10, r11, `make views views-check` |
+| scan at 25 MHz | six chains, full scan | six chains of 1,294 to 1,295 flops (spare flops included), shifted in simulation | the same | r12, `make checks` |
+| cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 47,804 placed | 38,919 after synthesis, 47,783 placed | r12 |
+| spare cells | metal-only fixes | 40 clusters: 24 west, 13 in the lane channels, 3 loader; 680 spares and 200 ties, 12,048 um2 (1.42% of the cell area) | the same clusters by region, at this grade's own sites | r12, `make check-spares` |
+| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | EQUIVALENT, exit 0 (scan_en low) | r12, `make equiv-final` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built, checked, committed in `handoff/psa-120/` | built, checked, committed in `handoff/psa-140/` | r12, r14, `make views views-check` |
 
 ## Status
 
-Release 1.2, from commit 0e23348, signs off both grades. Run r11 (`runs/r11_release.rst`) cloned that
-commit twice with empty build folders, ran `make signoff` and `make signoff GRADE=140` to the end (layout, views,
-sign-off, equivalence of the final netlist, the views' checks and the project's own checks), and then
-`signoff run signoff/psa.toml --release` for each grade in the same clone, with the locked limits compared:
-`SIGNOFF PASS psa-120: 32 passed; not applicable: frozen, levels` and the same for `psa-140`. In the 140 MHz
-clone the first `make signoff` stopped at the sign-off run, whose mutants check could not start its bench
-script ("text file busy") and ran no mutant; called again, `make signoff GRADE=140` ran to the end with the
-same layout (`runs/r11_release.rst`). The 120 MHz layout is the release 1.0 and 1.1 layout, byte for byte; the 140 MHz
-layout is that of run r10. Commits after 0e23348 change documents and the committed views' manifests (now those
-of the release clones) only. The sign-off's `rebuilt` check holds the committed views of both grades equal to
-the ones built. Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits
-below.
+Release 1.3, from commit 683a9ee, signs off both grades with spare cells in their base layers. Run r14
+(`runs/r14_release.rst`) cloned that commit twice with empty build folders, ran `make signoff` and
+`make signoff GRADE=140` to the end (layout, views, sign-off, equivalence of the final netlist, the views' checks
+and the project's own checks, the spare-cell check among them), and then `signoff run signoff/psa.toml --release`
+for each grade in the same clone, with the locked limits compared: `SIGNOFF PASS psa-120: 32 passed; not
+applicable: frozen, levels` and the same for `psa-140`. Both layouts came out byte for byte those of run r12.
+Commits after 683a9ee change documents, run records and the committed views' manifests (now those of the release
+clones) only. The sign-off's `rebuilt` check holds the committed views of both grades equal to the ones built.
+Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
-Release 1.1 (commit 5aeec40, runs r7 and r8) and 1.0 (commit 553a7f1, run r6) signed off the 120 MHz grade
-alone, on the same layout.
+The metal-only ECO stage was qualified on a trial change, single-event groups in the packet decoder
+(`doc/interface.rst`, Trial: single-event groups), put into the 120 MHz base with `make trial` (run r13,
+`runs/r13_metal_eco_trial.rst`). The trial is not a release. It passed its sign-off in
+the working tree and again from the 120 MHz clone of release 1.3 (run r14): `SIGNOFF PASS psa-120-single_event:
+31 passed; not applicable: rebuilt, levels, faults`. The change took 14 spares (one of them a flop) and no cell
+was added, removed, resized or moved (the sign-off's `[frozen]` check, 32 nets rerouted), every layer below
+Metal1 is identical to the base GDS, the ECO netlist is equivalent to the resynthesized trial RTL, the trial's
+bench case passes on the trial RTL and fails on the released one, and the paths through the change keep
++5.04 ns of setup at slow and +0.216 ns of hold at fast.
 
-The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it. The 140 MHz grade closed
-at its first attempt without an RTL change (`runs/r10_grade140.rst`).
+Release 1.2 (commit 0e23348, run r11) is the last release whose layouts have no spare cells. Releases 1.1
+(commit 5aeec40, runs r7 and r8) and 1.0 (commit 553a7f1, run r6) signed off the 120 MHz grade alone.
+
+The RTL is frozen at commit 2030d5a (`doc/plan.rst`, RTL freeze), and the outline with it. The spare cells came
+in without an RTL change, and the trial's decoder lives beside the RTL in `eco/single_event/`.
 
 ## Known limits
 
@@ -108,13 +114,14 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
 * The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and `doc/integration.rst` says
   what the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
-  arrivals lie up to 2.9 ps (120 MHz) or 4.6 ps (140 MHz) from those of the flop that the sign-off command's
-  helper picks at each corner. The project's limit on that distance was 3 ps and is 5 ps since the 140 MHz grade,
-  where no flop comes closer; the views' SDC check, which holds each hand-off SDC's slack to the sign-off's within
-  2% (3 ps at least), is unchanged and passes in both grades.
+  arrivals lie up to 2.9 ps (120 MHz) or 5.5 ps (140 MHz) from those of the flop that the sign-off command's
+  helper picks at each corner. The project's limit on that distance was 3 ps, 5 ps since the 140 MHz grade and
+  6 ps since the spare cells (run r12), because no flop of the 140 MHz grade comes closer; the views' SDC check,
+  which holds each hand-off SDC's slack to the sign-off's within 2% (3 ps at least), is unchanged and passes in
+  both grades.
 * `scan_en` is timed only as a one-cycle signal at the 40 ns test clock (`make scan-enable`, and the arcs of
-  the shift-mode models). Its 7,707 test enables lie up to 7.2 ns (120 MHz) or 7.6 ns (140 MHz) behind
-  the port at slow, so it is no functional-speed signal. Both modes' SDCs hold it by case analysis, so only the
+  the shift-mode models). Its 7,787 test enables lie up to 7.1 ns (120 MHz) or 8.6 ns (140 MHz) behind
+  the port at slow (run r12), so it is no functional-speed signal. Both modes' SDCs hold it by case analysis, so only the
   ECO stage's own hold repair and `make scan-enable` time it.
 * The trace buffer is turned, so its Metal4 supply columns run parallel to Metal5. TopMetal1 meets them by
   stacked vias instead of the Metal5 straps that the other memories get.
@@ -126,16 +133,33 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
 * The ECO stage (`make eco`) is the last stage of both grades, and its layout is the one signed off. It repairs
   setup and hold on extracted wires with a 0.03 ns hold margin, and then hold on the paths that `scan_en` starts,
   which no other repair sees. At 120 MHz it repairs nothing and writes the final stage's layout byte for byte; at
-  140 MHz it adds one delay cell on `scan_en` (`runs/r10_grade140.rst`). Run r9 (`runs/r9_eco_trial.rst`) tried it
+  140 MHz it adds two hold buffers on `scan_en` (run r12). It never moves, sizes or uses a spare cell. Run r9 (`runs/r9_eco_trial.rst`) tried it
   on the 120 MHz layout with a hold margin raised to 0.08 ns: 838 hold buffers, routed without a violation, every
   layout check of the sign-off passed. That result is not a release.
 * Once, in run r11, the sign-off command's mutants check could not start the bench script that it had just
   written ("text file busy", with two sign-off runs side by side on the machine) and failed without running a
   mutant. The same check passed in the next two runs of that clone and in every run before. It is the command's
   own error, not the design's; were it to come back, it would stand as a pending row with a 'tool:' reason.
-* The 140 MHz grade has little room above it: at a clock 10% faster (6.494 ns) the SRAM read path would miss by
-  0.273 ns and two lanes by up to 0.058 ns (`runs/r10_grade140.rst`). The SRAM's own clock-to-output at the slow
-  corner is most of that path.
+* The 140 MHz grade has little room above it. Its SRAM read path keeps +0.236 ns and its worst lane loop +0.360
+  ns (run r12), 0.14 and 0.43 ns less than without the spare cells; `runs/r12_spares.rst` traces the first to the
+  new clock tree and leaves the causes of the second unseparated. On the layout of run r10, a clock 10% faster
+  (6.494 ns) missed on the SRAM read path by 0.273 ns. The SRAM's own clock-to-output at the slow corner is most
+  of that path.
+* The spare clusters follow the logic, so the farthest logic cells, at the edges of the west region and of the
+  loader's (the basis input near the north pins), lie about 400 um from the nearest cluster (`doc/plan.rst`,
+  Spare cells). A fix there takes longer wires, and a fix that needs more spares of a kind than the nearby
+  clusters hold takes them from farther away. The 120 MHz grade's supply current bound reached 66.5% of the
+  Metal1 limit, at two clock buffers that abut at a rail's end (`runs/r12_spares.rst`).
+
+* The metal-only ECO stage was qualified on one trial change at 120 MHz only (run r13). The packet decoder's unit
+  bench (`tb/psa_packet_tb.sv`) sets header bits at random, bit 16 of grid-size packets among them, and was not
+  run on the trial decoder. The trial's sign-off holds the layers above Metal5 with `[frozen]` `layers`, which
+  names the layers that must stay, so Metal1 to Metal5 and their vias are the layers left free; base layers, pins,
+  pin order and outline are held with `keep`, and `scripts/check_base_layers.py` compares every layer below
+  Metal1 of the two GDS.
+* The views' SDC checks print `[WARNING STA-0106] NULL stands for nothing` over 1,000 times since the spare cells
+  came in, from the parasitic annotation report that the check reads after timing, not from reading the SDC.
+  They were not traced further (`runs/r12_spares.rst`).
 
 ## Test command
 
@@ -150,8 +174,14 @@ the floorplan and scan check, and ends with a line counting the passed and faile
 hand-off views, runs the full sign-off (which compares the committed views under `handoff/` with the built ones),
 proves the final netlist equal to the RTL, checks the views, and runs the project's own checks (insertion delay, lane
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
-targets, the stricter antenna deck, the supply grid's current density bound) with the path report and the density
-table. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF,
+targets, the spare cells, the stricter antenna deck, the supply grid's current density bound) with the path
+report and the density table.
+
+`make trial` runs the qualification of the metal-only ECO stage on the 120 MHz base: it synthesizes the trial RTL,
+runs the ECO stage with `eco/single_event/change.eco`, compares every layer below Metal1 with the base GDS,
+checks the spares, proves the ECO netlist equal to the trial RTL, runs the trial's bench case on the trial RTL
+and on the released one (which must fail it), signs the trial off with `signoff/psa_single_event.toml` and times
+the paths through the change. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF,
 SDC, lane-slack and insertion-delay reports, scan description, manifest) into `build/psa-GRADE/views/` and checks
 them against the layout and the sign-off; their parasitics come from a run of the sign-off's extraction alone on
 the same layout. `make handoff` copies the views that a top reads into `handoff/psa-GRADE/`. `doc/integration.rst`
@@ -173,7 +203,8 @@ should be a link to a folder outside the checkout (for example under `/var/cache
 | `model/` | reference model and case generator |
 | `tests/` | the model's tests and the generated cases |
 | `constraints/` | SDC by mode and speed grade |
-| `flow/` | layout scripts by stage |
+| `flow/` | layout scripts by stage, spare cells and the metal-only ECO stage |
+| `eco/` | the trial change of the metal-only ECO stage: its decoder RTL, design file and ECO file |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, feed points |
 | `tools/` | tool command lines, synthesis script, versions |
