@@ -1,5 +1,5 @@
 Run r14: release 1.3, both grades with spare cells from fresh clones, and the trial
-==================================================================================
+===================================================================================
 
 Release 1.3 is commit 683a9ee. Two fresh clones of it, each with an empty build folder, ran the whole hand-off
 of one grade: ``make signoff`` (120 MHz) and ``make signoff GRADE=140``, from synthesis through the ECO stage,
