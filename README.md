@@ -48,7 +48,7 @@ the same layouts and figures).
 | throughput, G = 600, groups of four | <= 6,000 cycles per event | 6,000 | 6,000 | bench run `workload` |
 | scan at 25 MHz | six chains, full scan | six chains of 1,294 to 1,295 flops (spare flops included), shifted in simulation | the same | r12, `make checks` |
 | cells | about 30,000 (ceiling 60,000) | 38,846 after synthesis, 47,804 placed | 38,919 after synthesis, 47,783 placed | r12 |
-| spare cells | metal-only fixes | 40 clusters: 24 west, 13 in the lane channels, 3 loader; 680 spares and 200 ties, 12,048 um2 (1.42% of the cell area) | the same clusters by region, at this grade's own sites | r12, `make check-spares` |
+| spare cells | metal-only fixes | 40 clusters: 24 west, 13 in the lane channels, 3 loader; 680 spares and 200 ties, 12,048 um2 (1.42% of the 847,642 um2 of cells without them) | the same clusters by region, at this grade's own sites | r12, `make check-spares` |
 | equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | EQUIVALENT, exit 0 (scan_en low) | r12, `make equiv-final` |
 | hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built, checked, committed in `handoff/psa-120/` | built, checked, committed in `handoff/psa-140/` | r12, r14, `make views views-check` |
 
@@ -60,8 +60,8 @@ Release 1.3, from commit 683a9ee, signs off both grades with spare cells in thei
 and the project's own checks, the spare-cell check among them), and then `signoff run signoff/psa.toml --release`
 for each grade in the same clone, with the locked limits compared: `SIGNOFF PASS psa-120: 32 passed; not
 applicable: frozen, levels` and the same for `psa-140`. Both layouts came out byte for byte those of run r12.
-Commits after 683a9ee change documents, run records and the committed views' manifests (now those of the release
-clones) only. The sign-off's `rebuilt` check holds the committed views of both grades equal to the ones built.
+Commits after 683a9ee change documents, run records, the committed views' manifests (now those of the release
+clones) and the name of the trial bench's build folder in `tools/sim.mk` only. The sign-off's `rebuilt` check holds the committed views of both grades equal to the ones built.
 Nothing stands in `signoff/pending` or `tb/pending`, and nothing is open beyond the known limits below.
 
 The metal-only ECO stage was qualified on a trial change, single-event groups in the packet decoder
