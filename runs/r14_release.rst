@@ -32,7 +32,7 @@ ones each clone built (the sign-off's ``rebuilt`` check, 9 of 9 in each grade), 
 ``handoff/psa-GRADE/manifest.txt`` is now the manifest of each clone's views, at commit 683a9ee.
 
 CI from a third fresh clone (commit e2afbfb, which changed documents and tools' notes only), with an empty
-``HOME``: ``ci: 6 passed, 0 failed`` in 132 s.
+``HOME``: ``ci: 6 passed, 0 failed`` in 132 s, and again from a clone of commit 9108ba7 in 131 s.
 
 Verdicts
 --------
