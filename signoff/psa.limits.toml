@@ -2,11 +2,13 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the estimate of about 30,000 cells
+# ceiling: twice the estimate of about 30,000 cells, held as the bar itself
+# by a size ratio of 1
 cells = 60000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"

@@ -1,0 +1,70 @@
+# PSA engine, seven-lane derivative (eight SRAMs), flat block on IHP SG13G2: the specification's targets
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling: twice the estimate of about 32,000 cells (30,000 for six lanes and a seventh lane), held as the bar itself
+# by a size ratio of 1
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+size_ratio = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, 120 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift, 25 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# basis port: fetch block across the die, both directions
+[[timing.port]]
+name = "bas_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# west edge: event, result, reset and scan ports face the trigger block
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan shift: every port against the 40 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# throughput: 600 grid points, seven lanes, groups of four, steady state:
+# 22 chunks of 28 points at max(240 x 4, 120 x 7) = 960 cycles for four events
+[[goal]]
+figure = "bench_event_cycles"
+max = 5280
+
+# outline, until it is fixed at the derivative's RTL freeze: a roughly 3:2 die at 53% starting
+# utilization with eight macros (1,205,201 um2) and about 826,000 um2 of cells counted at the scan flop's
+# area comes to about 3.93 mm2; this band is narrowed to the recorded outline at the freeze
+[[goal]]
+figure = "die_area_um2"
+min = 3800000
+max = 4060000
