@@ -2,6 +2,26 @@
 
 DESIGN := psa
 
+# Products of the one RTL: the six-lane block (PRODUCT=psa, the default) in two speed grades, and the seven-lane
+# derivative (PRODUCT=psa7) at 120 MHz. The lane count comes from the product's design description (the macro
+# PSA_LANES, default 6), and each product has its own sign-off configuration, build folder and sign-off name.
+PRODUCT ?= psa
+PRODUCTS := psa psa7
+ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
+$(error PRODUCT=$(PRODUCT) is not one of $(PRODUCTS))
+endif
+export PRODUCT
+
+ifeq ($(PRODUCT),psa7)
+# The derivative: seven lanes and eight SRAMs, 120 MHz, its own floorplan and limits
+override GRADE := 120
+LANES := 7
+DESIGN_JSON := designs/psa7.json
+BUILD := build/psa7
+SIGNOFF_CONFIG := signoff/psa7.toml
+SIGNOFF_NAME := psa7
+SIGNOFF := signoff run $(SIGNOFF_CONFIG)
+else
 # Speed grade: 120 MHz (the default) or 140 MHz, chosen by GRADE alone (make GRADE=140 ..., and
 # signoff run ... -D grade=140). Each grade has its own functional SDC, build folder and sign-off name
 # (psa-GRADE), and the same RTL, flow, shift-mode SDC and limits.
@@ -10,13 +30,26 @@ GRADES := 120 140
 ifneq ($(words $(filter $(GRADE),$(GRADES))),1)
 $(error GRADE=$(GRADE) is not one of $(GRADES))
 endif
-export GRADE
+LANES := 6
+DESIGN_JSON := design.json
 BUILD := build/$(DESIGN)-$(GRADE)
+# The sign-off configuration takes the grade as a variable and names its run psa-GRADE.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_NAME := $(DESIGN)-$(GRADE)
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D grade=$(GRADE)
+endif
+export GRADE
+export LANES
 STAMPS := $(BUILD)/stamps
 STAMP := python3 scripts/stamp.py
 
-ifneq ($(wildcard design.json),)
-RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# Macros of the RTL for synthesis, simulation and the equivalence reference: the lane count alone, and only
+# where it differs from the RTL's default
+RTL_DEFINES := $(if $(filter-out 6,$(LANES)),PSA_LANES=$(LANES))
+export SYNTH_DEFINES := $(RTL_DEFINES)
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 else
 RTL := $(wildcard rtl/*.sv)
 endif
@@ -25,10 +58,6 @@ FUNC_SDC := constraints/psa_func_$(GRADE).sdc
 SHIFT_SDC := constraints/psa_shift.sdc
 SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/psa_func_body.sdc constraints/psa_common.sdc
 
-# The sign-off configuration takes the grade as a variable and names its run psa-GRADE.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_NAME := $(DESIGN)-$(GRADE)
-SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D grade=$(GRADE)
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 
 # Stage databases
@@ -76,10 +105,10 @@ eco: $(ECO_DB)
 # A stage is redone when the content of its inputs changes, not their dates. The hash file of a stage is
 # rewritten only when the hash moves, and the stage depends on that file.
 $(STAMPS)/synth.hash: FORCE
-	@$(STAMP) $@ $(RTL) $(SDC) tools/synth.tcl tools/timing_groups.tcl
+	@$(STAMP) $@ $(RTL) $(SDC) tools/synth.tcl tools/timing_groups.tcl --text "DEFINES=$(RTL_DEFINES)"
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC) $(LAYOUT_COMMON) flow/floorplan.tcl
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/floorplan_$(PRODUCT).tcl
 
 $(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl

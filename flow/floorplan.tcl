@@ -15,17 +15,13 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# outline
-# The die, the core and the memories were fixed at the RTL freeze (commit
-# 2030d5a), from a core that held the frozen netlist at 53% starting
-# utilization with a 3:2 aspect, and stay put for every later netlist. The
-# margins are whole sites and rows, so the tracks below line up with the cells.
+# outline, memories, pins and lane limits of the product
+source $flow_dir/floorplan_$product.tcl
+
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_width 2277.12
-set core_height 1519.56
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -68,23 +64,6 @@ make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # memories
-# Two bank columns end at the east edge of the core with an 80 um routing gap
-# between them, because only Metal5 crosses a memory. From the north: a loader
-# strip, banks 0 and 1, channel 1 (lanes 0 to 3), banks 2 and 3 turned (MX)
-# back to back with banks 4 and 5, channel 2 (lanes 4 and 5), and the
-# sequencer, reduction and result in the south. The trace buffer is turned
-# (R90) so that its pin edge faces east into the mouths of both channels, with
-# the broadcast register in the 100 um strip between. Origins are lower-left
-# corners in um, on the site and row grid.
-set memory_places {
-  bank0        {836.16 1224.72 R0}
-  bank1        {1601.28 1224.72 R0}
-  bank2        {836.16 669.06 MX}
-  bank3        {1601.28 669.06 MX}
-  bank4        {836.16 430.92 R0}
-  bank5        {1601.28 430.92 R0}
-  trace_buffer {516.00 347.76 R90}
-}
 foreach {role place} $memory_places {
   lassign $place x y orientation
   if {$role eq "trace_buffer"} {
@@ -96,21 +75,13 @@ foreach {role place} $memory_places {
   puts [format "memory %-12s %-40s at %8.2f %8.2f %s" $role [$inst getName] $x $y $orientation]
 }
 
-# channels between the memory rows, for the lane regions
-set sram [$db findMaster $sram_master]
-set macro_height [um [$sram getHeight]]
-set channel1_y [expr {669.06 + $macro_height}]
-set channel1_height [expr {1224.72 - $channel1_y}]
-set channel2_y 220.82
-set channel2_height [expr {430.92 - $channel2_y}]
-
 # keep-outs
 # Rows are cut around each memory, and the narrow strip between the back-to-back
 # rows goes with them. The column gap beside the memory rows gets a partial
 # blockage, so that the placer leaves room for the wires through it.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-foreach {west east} {0 1 4 3} {
+foreach {west east} $column_gaps {
   set west_box [[bank_instance $west] getBBox]
   set east_box [[bank_instance $east] getBBox]
   set screen [odb::dbBlockage_create $block \
@@ -120,9 +91,6 @@ foreach {west east} {0 1 4 3} {
 }
 
 # pins
-# West edge, from the north: event port, clk and rst_n at the middle, scan
-# ports below them, then the result port. The basis port takes the north edge
-# over the west half.
 proc port_names {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -136,7 +104,6 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-set middle 771.12
 place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$middle + 6}]] -force_to_die_boundary
 
@@ -145,10 +112,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
 }
 set scan_ports [concat scan_en $scan_ports]
-set_io_pin_constraint -pin_names [port_names $scan_ports] -region left:681.12-761.12 -group -order
-set_io_pin_constraint -pin_names [port_names {evt_*}] -region left:791.12-1492.24
-set_io_pin_constraint -pin_names [port_names {res_*}] -region left:50-671.12
-set_io_pin_constraint -pin_names [port_names {bas_*}] -region top:50-1138.64
+set_io_pin_constraint -pin_names [port_names $scan_ports] -region $scan_pin_region -group -order
+set_io_pin_constraint -pin_names [port_names {evt_*}] -region $event_pin_region
+set_io_pin_constraint -pin_names [port_names {res_*}] -region $result_pin_region
+set_io_pin_constraint -pin_names [port_names {bas_*}] -region $basis_pin_region
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
 
 # scan flops
@@ -185,10 +152,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set depth [expr {$area / ([um [$box dx]] * $region_fill)}]
   if {[$bank getOrient] eq "MX"} {
     set y0 [expr {[um [$box yMax]] + $halo}]
-    set y1 [expr {min($y0 + $depth, $channel1_y + $channel1_height / 2)}]
+    set y1 [expr {min($y0 + $depth, [dict get $lane_limits $lane])}]
   } else {
     set y1 [expr {[um [$box yMin]] - $halo}]
-    set y0 [expr {max($y1 - $depth, $lane < 2 ? $channel1_y + $channel1_height / 2 : $channel2_y)}]
+    set y0 [expr {max($y1 - $depth, [dict get $lane_limits $lane])}]
   }
   set region [odb::dbRegion_create $block lane$lane]
   $region setRegionType INCLUSIVE
@@ -206,8 +173,7 @@ set report [open $report_dir/floorplan.rpt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $report [format "cell area after scan swap %.0f um2 (%d flops), memory area %.0f um2" $cell_area $flop_count $macro_area]
 puts $report [format "starting utilization %.2f %%" [expr {100 * $utilization}]]
-puts $report [format "channel 1 %.2f um high from y %.2f, channel 2 %.2f um high from y %.2f" \
-  $channel1_height $channel1_y $channel2_height $channel2_y]
+puts $report [join $channel_lines "\n"]
 set west_box [[bank_instance 0] getBBox]
 set east_box [[bank_instance 1] getBBox]
 puts $report [format "bank columns at x %.2f and %.2f, gap %.2f um, halo %.1f um" [um [$west_box xMin]] \

@@ -59,7 +59,8 @@ set trace_buffer_regexp {u_trace_buffer}
 set bank_regexp {lane\\?\[(\d+)\\?\].*u_bank}
 set lane_regexp {lane\\?\[(\d+)\\?\]\.u_lane}
 set lane_cells_regexp {lane\\?\[(\d+)\\?\]\.}
-set lanes 6
+set product [env_or PRODUCT psa]
+set lanes [env_or LANES 6]
 set scan_chains 6
 
 # keep-out around each memory, in um

@@ -3,8 +3,15 @@
 // banks through the loader, and the sequencer broadcasts each trace word to the lanes while
 // every bank feeds its own lane. The reduction keeps each event's best in a table, and the
 // result formatter sends one beat per event.
+// The lane count is the block's size parameter. The six-lane grades build the default; the seven-lane
+// derivative psa7 defines PSA_LANES as 7 in its design description, since the bench instantiates the top with
+// its defaults.
+`ifndef PSA_LANES
+`define PSA_LANES 6
+`endif
+
 module psa #(
-  parameter int LANES = 6
+  parameter int LANES = `PSA_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
