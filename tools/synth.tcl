@@ -40,7 +40,14 @@ set_keep_registers
 # Unit borders stay, so that every cell of the flat netlist carries its unit's instance name
 set_keep_hierarchy {psa_lane psa_ingest psa_packet psa_loader psa_sequencer psa_reduce psa_result psa_stream_in}
 
-read_rtl -top psa $sources
+# Macros of the product, as NAME=VALUE words in SYNTH_DEFINES (PSA_LANES=7 for the seven-lane derivative)
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_args -define $define
+  }
+}
+read_rtl -top psa {*}$define_args $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages

@@ -24,7 +24,7 @@ $(SYNTH_DONE):
 	$(GATESYN) tools/synth.tcl $(SYNTH_RUN) $(FUNC_SDC) $(SYNTH_THREADS) $(RTL) > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
 	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	  --findings $(SYNTH_RUN)/ref.findings -o $(SYNTH_RUN)/ref.v $(RTL) > $(SYNTH_RUN)/ref.log 2>&1 \
+	  --findings $(SYNTH_RUN)/ref.findings $(addprefix -D ,$(RTL_DEFINES)) -o $(SYNTH_RUN)/ref.v $(RTL) > $(SYNTH_RUN)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/ref.log; exit 1; }
 	python3 scripts/inline_sdc.py $(FUNC_SDC) > $(SYNTH_RUN)/$(DESIGN).sdc
 	python3 scripts/inline_sdc.py $(SHIFT_SDC) > $(SYNTH_RUN)/$(DESIGN)_shift.sdc
