@@ -52,10 +52,13 @@ outside the repository, and the commands below repeat them.
      - the netlist without lane 3's clock gate; the final netlist with its fill cells
      - ``1 instances of the DEF are not in the netlist``; ``121636 fill cells are in the netlist``; FAIL
    * - ``scripts/check_view_sdc.tcl``
-     - a sign-off report of another library; an SDC naming a missing port; the typical SPEF read as slow; a SPEF
-       with one net deleted; a netlist with an instance missing; no SPEF
-     - ``SDC CHECK FAIL func slow setup slack 0.5244 ns, sign-off 0.8231 ns``; the STA-0366 warning;
-       ``1 loaded nets have no parasitics``; FAIL on each
+     - with the 120 MHz views of release 1.3: the 140 MHz sign-off report; an SDC naming a missing port; the
+       typical SPEF read as slow; a SPEF without one logic net, and one without a spare cluster's tie net
+       (``spare_west_0_low_0``); a netlist with an instance missing; no SPEF; a copy of the script that queries
+       the loads of the spares' open outputs, as release 1.3 did
+     - ``SDC CHECK FAIL func slow setup slack 0.9754 ns, sign-off 0.2361 ns``; the STA-0366 warning;
+       ``difference +0.0734 ns``; ``1 loaded nets have no parasitics`` twice; the STA-9702 warning and 18 more;
+       ``no SPEF``; ``991 more warnings`` after ten STA-0106 warnings; FAIL on each
    * - ``scripts/check_liberty.py``
      - a slow model without the hold arc of ``evt_tdata[5]``; a fast model with one clock-to-output table scaled
        by 2.5; a fast model that copies the slow one; no netlist

@@ -78,16 +78,13 @@ set slack [worst_slack -$side]
 set messages [utl::teeStringEnd]
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
-append messages "\n" [utl::redirectStringEnd]
+set annotation [utl::redirectStringEnd]
+append messages "\n" $annotation
 
-# A driver left without parasitics counts only where its net has a load.
-set unannotated 0
+# unannotated drivers of the report
+set drivers {}
 set listing 0
-set warnings {}
-foreach line [split $messages "\n"] {
-  if {[regexp {^\s*WARNING|\[WARNING|^Warning} $line]} {
-    lappend warnings [string trim $line]
-  }
+foreach line [split $annotation "\n"] {
   if {[regexp {Found \d+ unannotated drivers} $line]} {
     set listing 1
     continue
@@ -97,9 +94,20 @@ foreach line [split $messages "\n"] {
     continue
   }
   set name [string trim $line]
-  if {!$listing || $name eq ""} {
-    continue
+  if {$listing && $name ne ""} {
+    lappend drivers $name
   }
+}
+
+# A driver left without parasitics counts only where its net has a load. An
+# output pin with no net at all (the logic outputs of the spare cells) gets the
+# null handle from the net query, and a load query on that handle warns, so it
+# is counted apart. The queries are captured too, and a warning fails the check.
+set unannotated 0
+set unloaded 0
+set open_outputs 0
+utl::teeStringBegin
+foreach name $drivers {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
     set pin [get_ports -quiet $name]
@@ -109,13 +117,25 @@ foreach line [split $messages "\n"] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
+    incr open_outputs
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads]} {
     incr unannotated
+  } else {
+    incr unloaded
+  }
+}
+append messages "\n" [utl::teeStringEnd]
+puts "unannotated drivers [llength $drivers]: $unannotated with loads, $unloaded without loads, $open_outputs without a net"
+
+set warnings {}
+foreach line [split $messages "\n"] {
+  if {[regexp {^\s*WARNING|\[WARNING|^Warning} $line]} {
+    lappend warnings [string trim $line]
   }
 }
 if {$unannotated} {
