@@ -114,7 +114,8 @@ $(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DB) $(LAYOUT_COMMON) flow/pdn.tcl
 
 $(STAMPS)/place.hash: $(PDN_DB) FORCE
-	@$(STAMP) $@ $(PDN_DB) $(SDC) $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl scripts/spare_sites.py
+	@$(STAMP) $@ $(PDN_DB) $(SDC) $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl scripts/spare_sites.py \
+	  $(if $(SPARE_LANE_CLUSTERS),--text "SPARE_LANE_CLUSTERS=$(SPARE_LANE_CLUSTERS)")
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(SDC) $(LAYOUT_COMMON) flow/cts.tcl

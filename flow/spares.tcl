@@ -14,7 +14,10 @@ set spare_kinds {
   sg13g2_mux2_1 1
   sg13g2_sdfrbpq_1 2
 }
-set spare_clusters 40
+# One cluster for every 21,500 um2 of logic placed before they go in: 40 for
+# the six-lane block (859,417 um2 at 120 MHz, 861,181 um2 at 140 MHz) and 43
+# for psa7 (918,043 um2).
+set spare_cluster_area 21500
 set spare_prefix spare_
 set spare_tie_fanout 8
 
@@ -36,6 +39,9 @@ proc spare_region {name} {
 
 # Cluster sites come from a weighted k-means over the placed logic of each
 # region, so that each region gets clusters in proportion to its cell area.
+# SPARE_LANE_CLUSTERS=0 keeps them out of the lane regions and shares the same
+# total over the others, so that the tree keeps every spare flop. It is for
+# measurements such as run r15 and stays unset in every release.
 proc spare_sites {work_file} {
   set block [ord::get_db_block]
   set stream [open $work_file w]
@@ -49,9 +55,13 @@ proc spare_sites {work_file} {
       [expr {[um [$master getWidth]] * [um [$master getHeight]]}]]
   }
   close $stream
+  set options [list --area-per-cluster $::spare_cluster_area]
+  if {![env_or SPARE_LANE_CLUSTERS 1]} {
+    lappend options --no-lane-clusters
+  }
   set sites {}
   foreach line [split [string trim [exec python3 $::flow_dir/../scripts/spare_sites.py $work_file \
-      --clusters $::spare_clusters]] "\n"] {
+      {*}$options]] "\n"] {
     lappend sites $line
   }
   return $sites

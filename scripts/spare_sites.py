@@ -1,17 +1,23 @@
 #!/usr/bin/env python3
 """Spare-cell cluster sites from the placed logic, region by region.
 
-    python3 scripts/spare_sites.py CELLS.txt --clusters 40 > SITES.txt
+    python3 scripts/spare_sites.py CELLS.txt --area-per-cluster 21500 [--no-lane-clusters] > SITES.txt
 
 CELLS.txt has one placed logic cell a line: region, x and y of its centre in um,
-and its area in um2. Each region gets clusters in proportion to its cell area
-(at least one), and the sites of a region are the centres of a weighted k-means
-over its cells, so that dense logic gets more spares. The output has one site a
-line: region, index within the region, x and y in um.
+and its area in um2. The block gets one cluster for every --area-per-cluster um2
+of these cells, rounded to the nearest whole number. Each region gets clusters
+in proportion to its cell area (at least one), and the sites of a region are the
+centres of a weighted k-means over its cells, so that dense logic gets more
+spares. With --no-lane-clusters the lane regions (lane0, lane1, ...) get none,
+and the same total is shared out over the other regions by their area. The
+output has one site a line: region, index within the region, x and y in um.
 """
 
 import argparse
+import re
 import sys
+
+LANE_REGION = re.compile(r"lane\d+$")
 
 
 def allocate(areas, total):
@@ -48,8 +54,11 @@ def kmeans(points, count, rounds=40):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cells")
-    parser.add_argument("--clusters", type=int, required=True)
+    parser.add_argument("--area-per-cluster", type=float, required=True, help="um2 of logic for each cluster")
+    parser.add_argument("--no-lane-clusters", action="store_true", help="no clusters in the lane regions")
     args = parser.parse_args()
+    if args.area_per_cluster <= 0:
+        sys.exit("spare_sites: --area-per-cluster must be positive")
 
     points = {}
     with open(args.cells) as handle:
@@ -63,8 +72,13 @@ def main():
         sys.exit("spare_sites: no cells")
 
     areas = {region: sum(point[2] for point in cells) for region, cells in points.items()}
-    counts = allocate(areas, args.clusters)
-    for region in sorted(points):
+    total = int(sum(areas.values()) / args.area_per_cluster + 0.5)
+    if args.no_lane_clusters:
+        areas = {region: area for region, area in areas.items() if not LANE_REGION.match(region)}
+        if not areas:
+            sys.exit("spare_sites: no region outside the lanes")
+    counts = allocate(areas, total)
+    for region in sorted(areas):
         for index, (x, y) in enumerate(kmeans(points[region], counts[region])):
             print(f"{region} {index} {x:.2f} {y:.2f}")
 
