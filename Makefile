@@ -206,6 +206,7 @@ TRIAL_LAYOUT := $(TRIAL_BUILD)/8_metal_eco
 TRIAL_SIGNOFF := signoff run signoff/$(DESIGN)_$(TRIAL).toml
 
 trial:
+	@test "$(PRODUCT)" = psa || { echo "make trial qualifies the ECO stage on the six-lane block alone (PRODUCT=psa)"; exit 1; }
 	$(MAKE) --no-print-directory eco GRADE=120
 	$(MAKE) --no-print-directory synth GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)"
 	$(MAKE) --no-print-directory metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \

@@ -43,9 +43,10 @@ set lane_limits [dict create 0 $channel1_middle 1 $channel1_middle 2 $channel1_m
 
 # pins
 # As in the six-lane block, clk and rst_n at the middle of the west edge and
-# the basis port over the north edge's west half, here over bank 6 and bank 0.
+# the basis port over the north edge's west half, here over bank 6 and the
+# west end of bank 0.
 set middle 810.81
 set scan_pin_region left:720.81-800.81
 set event_pin_region left:830.81-1571.62
 set result_pin_region left:50-710.81
-set basis_pin_region top:50-1261.52
+set basis_pin_region top:50-1200.00

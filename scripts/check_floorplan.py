@@ -11,13 +11,15 @@ START_TOLERANCE = 0.5
 PLACED_GROWTH = 6.0
 CHAIN_SPREAD = 0.05
 MIN_COLUMN_GAP = 60.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.1
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
-SCAN_CHAINS = 6
 
-# bank orientation by lane, and the trace buffer turned with its pins east
-BANK_ORIENT = {0: "N", 1: "N", 2: "FS", 3: "FS", 4: "N", 5: "N"}
-TRACE_ORIENT = "W"
+# The memory has every pin on its south edge in the N orientation. This is the
+# edge that holds them in each placed orientation.
+PIN_EDGE = {"N": "south", "FN": "south", "S": "north", "FS": "north",
+            "W": "east", "FE": "east", "E": "west", "FW": "west"}
 
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
@@ -81,6 +83,12 @@ class Layout:
             point = (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu) if place else None
             self.pins[name] = (layers, point, use.group(1) if use else "SIGNAL")
         self.blockages = statements(text, "BLOCKAGES")
+        self.partial_boxes = []
+        for item in self.blockages:
+            corners = re.findall(r"\( (-?\d+) (-?\d+) \)", item)
+            if "PARTIAL" in item and len(corners) >= 2:
+                (x0, y0), (x1, y1) = corners[:2]
+                self.partial_boxes.append([int(v) / self.dbu for v in (x0, y0, x1, y1)])
         self.regions = {}
         for item in statements(text, "REGIONS"):
             values = [int(v) / self.dbu for v in re.findall(r"-?\d+", item.split(None, 2)[2].split("+")[0])]
@@ -124,9 +132,13 @@ class Report:
             self.failures += 1
 
 
-def utilization(layout, fill_cells):
-    core = [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+def core_of(layout):
+    return [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
             max(r[2] for r in layout.rows), max(r[3] for r in layout.rows)]
+
+
+def utilization(layout, fill_cells):
+    core = core_of(layout)
     area = 0.0
     for master, *_ in layout.components.values():
         if master in fill_cells:
@@ -134,6 +146,25 @@ def utilization(layout, fill_cells):
         width, height = layout.sizes[master]
         area += width * height
     return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def free_space(box, side, others, core):
+    """Open height north or south of a memory, up to the next memory above or below it or the core edge."""
+    shadow = [o for o in others if o[0] < box[2] and box[0] < o[2]]
+    if side == "north":
+        return min([o[1] for o in shadow if o[1] >= box[3]] + [core[3]]) - box[3]
+    return box[1] - max([o[3] for o in shadow if o[3] <= box[1]] + [core[1]])
+
+
+def columns_of(boxes):
+    """Banks grouped into columns of overlapping x spans, west to east, each column north to south."""
+    columns = []
+    for lane in sorted(boxes, key=lambda lane: boxes[lane][0]):
+        if columns and boxes[lane][0] < max(boxes[other][2] for other in columns[-1]):
+            columns[-1].append(lane)
+        else:
+            columns.append([lane])
+    return [sorted(column, key=lambda lane: -boxes[lane][1]) for column in columns]
 
 
 def edge_of(layout, point):
@@ -167,7 +198,7 @@ def trace_chain(layout, start_net, end_port, is_scan_flop):
 def successors(layout, net, is_scan_flop, inversions):
     found = []
     for inst, pin in layout.nets.get(net, []):
-        if inst == "PIN" or pin in OUTPUTS:
+        if inst == "PIN" or pin in OUTPUTS or inst not in layout.components:
             continue
         master = layout.components[inst][0]
         if is_scan_flop(master) and pin == "SCD":
@@ -183,7 +214,7 @@ def reaches_port(layout, net, port):
     for inst, pin in layout.nets.get(net, []):
         if inst == "PIN" and pin == port:
             return True
-        if inst != "PIN" and pin not in OUTPUTS and repeater(layout.components[inst][0]):
+        if inst in layout.components and pin not in OUTPUTS and repeater(layout.components[inst][0]):
             master = layout.components[inst][0]
             output = layout.net_of.get((inst, "Y" if "_inv_" in master else "X"))
             if output and reaches_port(layout, output, port):
@@ -202,7 +233,7 @@ def driven_from_port(layout, net, port, inversions=0, depth=0):
     for inst, pin in layout.nets.get(net, []):
         if inst == "PIN" and pin == port:
             return inversions % 2 == 0
-        if inst != "PIN" and pin in OUTPUTS:
+        if inst in layout.components and pin in OUTPUTS:
             master = layout.components[inst][0]
             if not repeater(master):
                 return False
@@ -217,6 +248,8 @@ def main():
     parser.add_argument("--start", help="floorplan layout after the scan swap")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--lef", nargs="*", help="cell and memory LEF files")
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES") or 0) or None,
+                        help="lanes of the design (default: LANES, else the lanes found in the layout)")
     args = parser.parse_args()
 
     setup = open(os.path.join(args.flow, "setup.tcl")).read()
@@ -234,6 +267,16 @@ def main():
     layout = Layout(args.placed, sizes)
     report = Report()
 
+    # outline
+    core = core_of(layout)
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    aspect = die_width / die_height
+    report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline",
+                 "die %.2f x %.2f um (%.3f mm2, %.2f:1, target %.1f +- %.1f), core %.2f x %.2f um" % (
+                     die_width, die_height, die_width * die_height / 1e6, aspect, ASPECT, ASPECT_TOLERANCE,
+                     core[2] - core[0], core[3] - core[1]))
+
     # utilization
     if args.start:
         start = utilization(Layout(args.start, sizes), fill_cells)
@@ -245,6 +288,12 @@ def main():
                      placed, UTILIZATION - START_TOLERANCE, UTILIZATION + PLACED_GROWTH))
 
     # memories
+    # One bank a lane and the trace buffer. Without LANES the lanes are counted
+    # from the lane cells of the layout.
+    lane_pattern = re.compile(tcl_setting(setup, "lane_regexp"))
+    lanes = args.lanes
+    if lanes is None:
+        lanes = len({int(m.group(1)) for m in map(lane_pattern.search, layout.components) if m})
     memories = {name: c for name, c in layout.components.items() if c[0] in sizes and sizes[c[0]][0] > 100}
     banks = {}
     trace = None
@@ -254,34 +303,69 @@ def main():
             banks[int(match.group(1))] = name
         elif trace_pattern.search(name):
             trace = name
-    report.check(sorted(banks) == sorted(BANK_ORIENT) and trace is not None, "memories found",
-                 "banks %s, trace buffer %s" % (sorted(banks), trace))
-    if sorted(banks) == sorted(BANK_ORIENT) and trace is not None:
-        wrong = ["lane %d %s" % (lane, memories[banks[lane]][3]) for lane in BANK_ORIENT
-                 if memories[banks[lane]][3] != BANK_ORIENT[lane]]
-        if memories[trace][3] != TRACE_ORIENT:
-            wrong.append("trace buffer %s" % memories[trace][3])
-        report.check(not wrong, "memory orientation", ", ".join(wrong) or "banks N N FS FS N N, trace buffer W")
+    found = sorted(banks) == list(range(lanes)) and trace is not None and len(memories) == lanes + 1
+    report.check(found, "memories found", "banks %s, trace buffer %s, %d memories for %d lanes" % (
+        sorted(banks), trace, len(memories), lanes))
+    if found:
         boxes = {lane: layout.box(banks[lane]) for lane in banks}
-        west = [boxes[lane] for lane in (0, 2, 4)]
-        east = [boxes[lane] for lane in (1, 3, 5)]
-        gap = min(e[0] for e in east) - max(w[2] for w in west)
-        rows_ordered = all(boxes[a][1] > boxes[b][1] for a, b in ((0, 2), (2, 4), (1, 3), (3, 5)))
-        report.check(gap >= MIN_COLUMN_GAP and rows_ordered, "bank columns",
-                     "gap %.1f um (at least %.0f), rows north to south %s" % (
-                         gap, MIN_COLUMN_GAP, "in order" if rows_ordered else "out of order"))
         trace_box = layout.box(trace)
-        mouths = trace_box[2] <= min(w[0] for w in west) and trace_box[1] < boxes[2][3] and trace_box[3] > boxes[4][1]
-        report.check(mouths, "trace buffer", "west of the banks, spanning both channels" if mouths else
-                     "not at the channel mouths: %s" % (trace_box,))
+        memory_boxes = [layout.box(name) for name in memories]
 
-    # lane regions
-    if sorted(banks) == sorted(BANK_ORIENT):
-        lane_pattern = re.compile(tcl_setting(setup, "lane_regexp"))
+        # Each bank turns its pins to the wider of the spaces north and south
+        # of it, which is its lane's channel, and away from a bank back to back
+        # with it. The trace buffer faces east into the channels.
+        wrong = []
+        for lane in sorted(banks):
+            edge = PIN_EDGE.get(memories[banks[lane]][3])
+            others = [b for b in memory_boxes if b != boxes[lane]]
+            spaces = {side: free_space(boxes[lane], side, others, core) for side in ("north", "south")}
+            if edge != max(spaces, key=spaces.get):
+                wrong.append("lane %d %s (pins %s, %.1f um north, %.1f um south)" % (
+                    lane, memories[banks[lane]][3], edge, spaces["north"], spaces["south"]))
+        if PIN_EDGE.get(memories[trace][3]) != "east":
+            wrong.append("trace buffer %s" % memories[trace][3])
+        report.check(not wrong, "memory orientation", ", ".join(wrong) or "banks %s, trace buffer %s" % (
+            " ".join(memories[banks[lane]][3] for lane in sorted(banks)), memories[trace][3]))
+
+        columns = columns_of(boxes)
+        gaps = [min(boxes[lane][0] for lane in east) - max(boxes[lane][2] for lane in west)
+                for west, east in zip(columns, columns[1:])]
+        rows_ordered = all(column == sorted(column) for column in columns)
+        report.check(all(gap >= MIN_COLUMN_GAP for gap in gaps) and rows_ordered, "bank columns",
+                     "gap %s um (at least %.0f), rows north to south %s" % (
+                         ", ".join("%.1f" % gap for gap in gaps) or "none", MIN_COLUMN_GAP,
+                         "in order" if rows_ordered else "out of order"))
+
+        # The trace buffer stands west of every bank beside it, and its pin
+        # edge reaches into the channel in front of each bank east of it.
+        beside = [lane for lane, box in boxes.items() if box[1] < trace_box[3] and trace_box[1] < box[3]]
+        channels = set()
+        for lane, box in boxes.items():
+            if box[0] < trace_box[2]:
+                continue
+            edge = PIN_EDGE.get(memories[banks[lane]][3])
+            others = [b for b in memory_boxes if b != box]
+            if edge == "south":
+                channels.add((round(box[1] - free_space(box, "south", others, core), 2), round(box[1], 2)))
+            elif edge == "north":
+                channels.add((round(box[3], 2), round(box[3] + free_space(box, "north", others, core), 2)))
+        west = bool(beside) and all(boxes[lane][0] >= trace_box[2] for lane in beside)
+        missed = sorted(c for c in channels if not (trace_box[1] < c[1] and c[0] < trace_box[3]))
+        if west and channels and not missed:
+            detail = "west of the banks, spanning %s channels" % ("both" if len(channels) == 2 else len(channels))
+        else:
+            detail = "at %.2f %.2f %.2f %.2f, banks beside it %s, channels missed %s" % (*trace_box, beside, missed)
+        report.check(west and channels and not missed, "trace buffer", detail)
+
+        # lane regions
         faults = []
         for lane, name in sorted(banks.items()):
-            box = layout.box(name)
-            pin_side_y = box[1] if memories[name][3] == "N" else box[3]
+            box = boxes[lane]
+            edge = PIN_EDGE.get(memories[name][3])
+            if edge not in ("north", "south"):
+                faults.append("lane %d's bank has its pins on the %s edge" % (lane, edge))
+                continue
+            pin_side_y = box[1] if edge == "south" else box[3]
             fronts = [r for r in layout.regions.values()
                       if abs(r[0] - box[0]) < 1 and abs(r[2] - box[2]) < 1
                       and min(abs(r[3] - pin_side_y), abs(r[1] - pin_side_y)) <= halo + 1]
@@ -302,6 +386,7 @@ def main():
                      "every lane inside a region at its own bank's pins")
 
     # keep-outs
+    # Every gap between bank columns holds a partial blockage.
     rows_in_halo = 0
     cells_in_halo = 0
     for name in memories:
@@ -314,10 +399,17 @@ def main():
             width, height = sizes.get(master, (0, 0))
             if overlap((x, y, x + width, y + height), keep_out):
                 cells_in_halo += 1
-    partial = [b for b in layout.blockages if "PARTIAL" in b]
-    report.check(rows_in_halo == 0 and cells_in_halo == 0 and len(partial) >= 2, "keep-outs",
-                 "%d rows and %d cells inside the %.0f um halos, %d partial blockages" % (
-                     rows_in_halo, cells_in_halo, halo, len(partial)))
+    open_gaps = 0
+    if found:
+        for west, east in zip(columns, columns[1:]):
+            x0 = max(boxes[lane][2] for lane in west)
+            x1 = min(boxes[lane][0] for lane in east)
+            if not any(x0 <= b[0] and b[2] <= x1 for b in layout.partial_boxes):
+                open_gaps += 1
+    report.check(rows_in_halo == 0 and cells_in_halo == 0 and len(layout.partial_boxes) >= 2 and not open_gaps,
+                 "keep-outs", "%d rows and %d cells inside the %.0f um halos, %d partial blockages%s" % (
+                     rows_in_halo, cells_in_halo, halo, len(layout.partial_boxes),
+                     ", %d column gaps without one" % open_gaps if open_gaps else ""))
 
     # pins
     height = layout.die[3] - layout.die[1]
@@ -352,7 +444,7 @@ def main():
     lengths = []
     covered = []
     problems = []
-    for chain in range(SCAN_CHAINS):
+    for chain in range(int(tcl_setting(setup, "scan_chains"))):
         start = layout.net_of.get(("PIN", "scan_in[%d]" % chain))
         members, problem = trace_chain(layout, start, "scan_out[%d]" % chain, is_scan_flop)
         if problem:

@@ -8,6 +8,7 @@ set corner [setting CORNER slow]
 set sdc [setting SDC constraints/psa_func_120.sdc]
 set cap [setting CAP_NS 2.7]
 set arrival_file [setting ARRIVALS ""]
+set lanes [setting LANES ""]
 
 # libraries, layout and constraints
 set problem [load_layout $database $corner $sdc]
@@ -146,6 +147,11 @@ if {$over} {
 }
 
 # memories
+# A bank for each lane and the trace buffer. Without LANES the lanes are
+# counted in the design.
+if {$lanes eq ""} {
+  set lanes [design_lanes]
+}
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -153,8 +159,8 @@ foreach inst [$block getInsts] {
   }
 }
 set memories [lsort -dictionary $memories]
-if {[llength $memories] != 7} {
-  lappend faults "[llength $memories] instances of $sram_master, 7 expected"
+if {[llength $memories] != $lanes + 1} {
+  lappend faults "[llength $memories] instances of $sram_master, [expr {$lanes + 1}] expected for $lanes lanes"
 }
 
 # Each memory port is compared with the flops that launch into its inputs.

@@ -7,7 +7,7 @@ set spef [setting SPEF ""]
 set corner [setting CORNER slow]
 set sdc [setting SDC constraints/psa_func_120.sdc]
 set period [setting PERIOD_NS ""]
-set lanes [setting LANES 6]
+set lanes [setting LANES ""]
 
 # libraries, layout and constraints
 set problem [load_layout $database $corner $sdc]
@@ -46,11 +46,24 @@ set clock [lindex [all_clocks] 0]
 puts [format "database %s, corner %s, clock %s period %.3f ns, parasitics %s" \
   $database $corner [get_full_name $clock] [get_property $clock period] $parasitics]
 
+# lanes
+# LANES, where given, must be the design's own count, so that no lane goes
+# unchecked.
+set faults {}
+set found [design_lanes]
+if {$found == 0} {
+  lappend faults "no lane cells g_lane\[N\].u_lane in the design"
+}
+if {$lanes eq ""} {
+  set lanes $found
+} elseif {$lanes != $found} {
+  lappend faults "the design has $found lanes, LANES is $lanes"
+}
+
 # loop endpoints
 # The sum, pair count and stopped flag are the loop's registers. The lane's
 # clock gate is taken too, because the stop closes it in the same cycle.
 set groups {sum {sum[*} count {count[*} stopped {stopped*} gate {u_gate*}}
-set faults {}
 set worst ""
 puts ""
 puts [format "%-4s %5s %9s  %-44s %s" lane ends slack "start point" "end point"]

@@ -22,6 +22,17 @@ proc finish_check {label faults summary} {
   exit 0
 }
 
+# Lanes of the loaded design: the distinct indices of its g_lane[N].u_lane cells
+proc design_lanes {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
+      dict set found $lane 1
+    }
+  }
+  return [dict size $found]
+}
+
 # Liberty of the corner, then the database or DEF, then the constraints with propagated clocks.
 # Returns an error text, or an empty string.
 proc load_layout {database corner sdc} {
