@@ -1,8 +1,9 @@
 # Liberty model checks of the hand-off views, flat timing by the router (laypnr)
 
 # Alone: make -f tools/model_check.mk check-liberty check-model VIEWS_DIR=...
+PRODUCT ?= psa
 GRADE ?= 120
-BUILD ?= build/psa-$(GRADE)
+BUILD ?= build/$(if $(filter psa,$(PRODUCT)),psa-$(GRADE),$(PRODUCT))
 VIEWS_DIR ?= $(BUILD)/views
 MODEL_CHECK_DIR ?= $(BUILD)/modelcheck
 MODEL_TOP ?= psa

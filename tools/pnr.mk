@@ -8,8 +8,9 @@ OPENROAD ?= openroad
 # psa.v, its log and reports/ into a folder of its own under $(BUILD). The
 # defaults let this file run alone (make -f tools/pnr.mk place).
 DESIGN ?= psa
+PRODUCT ?= psa
 GRADE ?= 120
-BUILD ?= build/$(DESIGN)-$(GRADE)
+BUILD ?= build/$(if $(filter psa,$(PRODUCT)),$(DESIGN)-$(GRADE),$(PRODUCT))
 SYNTH_NETLIST ?= $(BUILD)/1_synth/$(DESIGN).v
 FUNC_SDC ?= constraints/psa_func_120.sdc
 FLOORPLAN_DB ?= $(BUILD)/2_1_floorplan/$(DESIGN).odb
@@ -57,6 +58,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 layout-picture: $(BUILD)/3_place/$(DESIGN).png
 
+# The lane count is the product's (LANES), or else the one found in the layout.
 check-floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place/$(DESIGN).def \
-	  --start $(BUILD)/2_1_floorplan/$(DESIGN).def
+	  --start $(BUILD)/2_1_floorplan/$(DESIGN).def $(if $(LANES),--lanes $(LANES))
