@@ -118,7 +118,7 @@ $(STAMPS)/place.hash: $(PDN_DB) FORCE
 	  $(if $(SPARE_LANE_CLUSTERS),--text "SPARE_LANE_CLUSTERS=$(SPARE_LANE_CLUSTERS)")
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(PLACE_DB) $(SDC) $(LAYOUT_COMMON) flow/cts.tcl
+	@$(STAMP) $@ $(PLACE_DB) $(SDC) $(LAYOUT_COMMON) flow/cts.tcl flow/rail_ends.tcl
 
 $(STAMPS)/route.hash: $(CTS_DB) FORCE
 	@$(STAMP) $@ $(CTS_DB) $(SDC) $(LAYOUT_COMMON) flow/route.tcl flow/spares.tcl
@@ -178,12 +178,19 @@ check-spares: $(ECO_DB)
 	python3 scripts/check_spares.py $(SPARES_LAYOUT) --start $(SPARES_START) --table $(BUILD)/checks/spares.txt
 	@tail -n 10 $(BUILD)/checks/spares.txt
 
-# The supply grid's DC current density, bounded from the sign-off's drop analysis
+# The supply grid's DC current density, bounded from the sign-off's drop analysis, with the location and the
+# nearest cells of the worst Metal1 segments. The seven-lane block keeps its worst share at 80% of the bound,
+# which its tree's rule on rail ends is there for (flow/rail_ends.tcl).
 EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 EM_IR_DIR ?= $(SIGNOFF_DIR)/ir
+EM_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
+EM_LIMIT ?= $(if $(filter psa7,$(PRODUCT)),0.8,1.0)
 em-bound:
 	python3 scripts/em_bound.py --lef $(EM_LEF) --net VDD $(EM_IR_DIR)/VDD.current.csv \
-	  --net VSS $(EM_IR_DIR)/VSS.current.csv
+	  --net VSS $(EM_IR_DIR)/VSS.current.csv --limit $(EM_LIMIT) \
+	  --def $(EM_DEF) $(addprefix --cell-lef ,$(EM_CELL_LEFS))
 
 # The hand-off views (which the sign-off compares with the committed ones under handoff/), the sign-off
 # command, then the equivalence of the final netlist, the checks of the views and the project's own checks of

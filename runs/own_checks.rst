@@ -121,9 +121,13 @@ outside the repository, and the commands below repeat them.
      - ``largest difference -170.4 ps (res_tdata[38] late_rise)`` and ``CHECK-MODEL-TOP FAIL``; 584 faults, one
        for each clock-to-output value that the top left untimed
    * - ``scripts/em_bound.py`` (``make em-bound``)
-     - a copy of the VDD current list with one Metal1 segment at 0.532 mA; no current list
+     - a copy of the VDD current list with one Metal1 segment at 0.532 mA; no current list; the 140 MHz grade's
+       current lists of release 1.3 with the seven-lane block's limit (``--limit 0.8``); its final DEF cut
+       after 169,000 lines, before the supply nets; the same DEF with the cell LEF but not the memory's
      - ``fault: VDD Metal1: 0.5320 mA against 0.160 mA``, ``EM BOUND FAIL 1 faults``; ``EM BOUND FAIL ... No such
-       file``
+       file``; ``fault: VDD Metal1: 0.1515 mA against 80% of 0.160 mA``, ``EM BOUND FAIL 1 faults``; ``EM BOUND
+       FAIL ... no SPECIALNETS``; ``EM BOUND FAIL no LEF size for 1 masters, such as
+       RM_IHPSG13_2P_512x32_c2_bm_bist``; exit 1 each
    * - ``make check-view-headers`` (each view that a top reads starts with the grade's project header)
      - the 120 MHz views checked as the 140 MHz grade (``GRADE=140 VIEWS_DIR=build/psa-120/views``); views
        written before the header existed
