@@ -242,6 +242,41 @@ neighbours must restart with the engine:
 * The trigger block closes every group of fewer than four events, with the group-end flag or a group-end packet.
   An open group waits with no time-out, because the fetch block must mirror the grouping exactly.
 
+Basis fetch rate
+----------------
+
+The search sets the event rate only while the fetch block keeps the basis port fed. For groups of four at
+G = 600 a pass is 22 chunks of 840 beats at seven lanes (18,480 beats, from the reference model), and the
+engine searches a chunk in 960 cycles while the next one loads into the other bank half. The load of a chunk
+therefore has one chunk's search to finish in, and the port takes 840 beats in every 960 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at G = 600, groups of four
+     - psa (six lanes)
+     - psa7 (seven lanes, 120 MHz)
+   * - basis beats per chunk / per event
+     - 720 / 4,500
+     - 840 / 4,620
+   * - port busy
+     - 75%
+     - 87.5% (105 million 64-bit beats a second)
+   * - idle source cycles allowed in any 960 cycles
+     - 232
+     - 112
+
+The fetch block must offer a beat in every cycle with ``bas_tready`` high, apart from at most the idle cycles of the
+table's last row in any window of 960 cycles, whatever its phase against the chunks. The bench's workload run of the
+derivative (``test=workload,lanes=7,case=workload_l7``), with the source never idle, measured 63,360 cycles over
+three groups, 5,280 cycles per event. The allowances were measured with the workload cases (``workload_l7`` and
+``workload``) in a copy of the testbench whose basis source idles for a fixed stretch in every 960 cycles, at 192
+phases. At seven lanes 112 idle cycles kept 5,280, while 113 gave up to 5,283 and 120 up to 5,302. At six lanes
+232 kept 6,000 and 233 gave up to 6,004. The allowance is eight cycles short of what the rates leave, because the
+loader can take a chunk's beats only from the release of its bank half to the first round of that chunk, and the
+input FIFO covers only part of that handover. Gaps spread evenly at one idle cycle in 8 (exactly 87.5%) give 5,302
+at seven lanes, and one in 9 keeps 5,280. That copy of the testbench is not among the design's runs.
+
 Power
 -----
 

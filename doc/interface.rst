@@ -294,6 +294,22 @@ slack: rounds follow each other with no idle cycle, across chunk and group
 boundaries too. Groups of one to three at six lanes are bound by the basis port
 at 720 cycles per chunk (9,000 cycles per event for groups of two at G = 600).
 
+The seven-lane derivative (psa7) holds 28 points in a chunk, so G = 600 takes 22
+chunks, and the last 16 points of the last chunk are unused. A group of four is
+still bound by the search at 960 cycles per chunk, which gives 21,120 cycles per
+group and 5,280 cycles per event at G = 600, again with no slack. The basis port
+is busy 840 of the 960 cycles (87.5%). Groups of one to three at seven lanes are
+bound by the basis port at 840 cycles per chunk.
+
+================= ====== ======= ========================= =========== ==========
+block             lanes  clock   cycles per event          time per    basis port
+                                 (G = 600, groups of four) event       busy
+================= ====== ======= ========================= =========== ==========
+psa-120           6      120 MHz 6,000                     50.0 us     75%
+psa-140           6      140 MHz 6,000                     42.9 us     75%
+psa7              7      120 MHz 5,280                     44.0 us     87.5%
+================= ====== ======= ========================= =========== ==========
+
 Steady state here means ``res_tready`` high, the basis source never idle while the
 engine can take a beat, and the event stream at least one group ahead. The first
 chunk of a run also waits for its own load (120 x LANES cycles) and the pipeline.

@@ -267,9 +267,9 @@ def report(name, run, lanes, extra=0):
 
 # cases
 
-def case_workload():
+def case_workload(name="workload", lanes=6, tolerance=1):
     rng = random.Random(1001)
-    stream = Stream()
+    stream = Stream(lanes)
     points = 600
     stream.grid(points)
     stream.add(matrix_packet(plausible_matrix(rng)))
@@ -278,28 +278,30 @@ def case_workload():
             traces, gain = plausible_event(rng, points)
             stream.add(event_packet(traces, gain))
     stream.add_pass(plausible_basis(points))
-    run = simulate("workload", stream, repeat=4)
-    rates = [rate_check(run, 0, 3, 6, 1)]
-    write_part(case_folder("workload"), "", stream, run, repeat=4, rates=rates)
-    report("workload", run, 6)
+    run = simulate(name, stream, repeat=4)
+    rates = [rate_check(run, 0, 3, lanes, tolerance)]
+    write_part(case_folder(name), "", stream, run, repeat=4, rates=rates)
+    report(name, run, lanes)
 
 
 def stop_design(row, lane, offset):
     """Planned outcome of point (row, lane): ('stop', k), ('candidate', d) or ('equal', d)."""
+    # Lane 6 exists at seven lanes only. It wins the first round, and joins the tie of the last.
     if row == 0:
-        return ("candidate", [900, 800, 600, 700, 600, 1000][lane])
+        return ("candidate", [900, 800, 600, 700, 600, 1000, 590][lane])
     if 1 <= row <= 10:
         return ("stop", STOP_WORDS[(row - 1 + lane + offset) % 10])
     if row == 11:
         return [("candidate", 550), ("candidate", 500), ("stop", 59), ("candidate", 500),
-                ("stop", 0), ("stop", 1)][lane]
+                ("stop", 0), ("stop", 1), ("stop", 58)][lane]
     if row == 12:
-        return ("candidate", [480, 470, 460, 450, 440, 430][lane])
+        return ("candidate", [480, 470, 460, 450, 440, 430, 435][lane])
     if row == 13:
-        return [("equal", 430), ("stop", 52), ("stop", 53), ("stop", 54), ("stop", 55), ("stop", 56)][lane]
+        return [("equal", 430), ("stop", 52), ("stop", 53), ("stop", 54), ("stop", 55), ("stop", 56),
+                ("equal", 430)][lane]
     if row == 14:
         return [("equal", 430), ("equal", 430), ("stop", 58), ("candidate", 420), ("stop", 57),
-                ("candidate", 420)][lane]
+                ("candidate", 420), ("candidate", 420)][lane]
     return ("stop", 2 + (7 * lane + 11 * offset) % 50)
 
 
@@ -325,25 +327,25 @@ def stop_group(stream, rng, events, points, offset, expect):
         stream.add(event_packet(traces, 0x1000, flag=(e == events - 1 and events < 4)))
     grid = []
     for index in range(points):
-        row, lane = divmod(index, 6)
+        row, lane = divmod(index, stream.lanes)
         design = stop_design(row, lane, offset)
         grid.append(stop_point(base, design, rng))
         expect.append((index, lane, design))
     stream.add_pass(grid)
 
 
-def case_stops():
+def case_stops(name="stops", lanes=6):
     rng = random.Random(1002)
-    stream = Stream()
+    stream = Stream(lanes)
     plans = []
-    layout = [(4, 96, 0), (2, 90, 3), (4, 96, 5), (2, 96, 7)]
+    layout = [(4, 16 * lanes, 0), (2, 15 * lanes, 3), (4, 16 * lanes, 5), (2, 16 * lanes, 7)]
     for events, points, offset in layout:
         if points != stream.points:
             stream.grid(points)
         expect = []
         stop_group(stream, rng, events, points, offset, expect)
         plans.append(expect)
-    run = simulate("stops", stream)
+    run = simulate(name, stream)
 
     # identity matrix and unit gain pass samples through unchanged
     for group in run.groups:
@@ -352,8 +354,8 @@ def case_stops():
 
     # every planned outcome, for every event of its group
     outcome = {(p.event, p.index): p for p in run.points}
-    seen = {lane: set() for lane in range(6)}
-    candidates = {lane: 0 for lane in range(6)}
+    seen = {lane: set() for lane in range(lanes)}
+    candidates = {lane: 0 for lane in range(lanes)}
     for group, expect in zip(run.groups, plans):
         for event in group.events:
             for index, lane, (kind, value) in expect:
@@ -367,21 +369,24 @@ def case_stops():
                 else:
                     assert not point.candidate and point.count == 60, (event.number, index, point)
                     seen[lane].add(59)
-    for lane in range(6):
+    for lane in range(lanes):
         assert set(STOP_WORDS) <= seen[lane], (lane, seen[lane])
         assert candidates[lane] > 0
 
     # ties go to the lower lane
     for result in run.results:
-        assert (result >> 52) == 14 * 6 + 3, hex(result)
+        assert (result >> 52) == 14 * lanes + 3, hex(result)
 
-    write_part(case_folder("stops"), "", stream, run)
-    report("stops", run, 6)
+    write_part(case_folder(name), "", stream, run)
+    report(name, run, lanes)
 
 
-def case_config():
+def case_config(name="config", lanes=6):
     rng = random.Random(1003)
-    stream = Stream()
+    stream = Stream(lanes)
+    # two whole chunks, and two chunks and two points
+    whole = 8 * lanes
+    partial = whole + 2
 
     def group(count, points, close="flag"):
         for e in range(count):
@@ -394,47 +399,48 @@ def case_config():
     stream.grid(600)
     stream.add(matrix_packet(plausible_matrix(rng)))
     group(1, 600)
-    stream.grid(48)
+    stream.grid(whole)
     stream.add(matrix_packet(plausible_matrix(rng)))
-    group(2, 48)
+    group(2, whole)
     stream.grid(600)
     group(1, 600, close="packet")
     stream.grid(1)
     group(2, 1)
-    stream.grid(50)
-    group(1, 50, close="none")
+    stream.grid(partial)
+    group(1, partial, close="none")
     stream.add(matrix_packet(plausible_matrix(rng)))
-    group(2, 50)
+    group(2, partial)
 
     # The first slot ends inside the reduction tree, where the disabled lanes hold the small sums of
     # their only word.
-    for points in (2, 3, 4, 5):
+    small = list(range(2, lanes))
+    for points in small:
         stream.grid(points)
         group(1, points)
-    run = simulate("config", stream)
-    assert [g.points for g in run.groups] == [600, 48, 600, 1, 50, 50, 2, 3, 4, 5]
+    run = simulate(name, stream)
+    assert [g.points for g in run.groups] == [600, whole, 600, 1, partial, partial] + small
     assert run.groups[4].closed_by == "matrix packet"
-    write_part(case_folder("config"), "", stream, run)
-    report("config", run, 6)
+    write_part(case_folder(name), "", stream, run)
+    report(name, run, lanes)
 
 
-def case_biggrid():
+def case_biggrid(name="biggrid", lanes=6):
     rng = random.Random(1004)
-    stream = Stream()
+    stream = Stream(lanes)
     stream.grid(4096)
     traces, gain = plausible_event(rng, 4096)
     stream.add(event_packet(traces, gain, flag=True))
     stream.add_pass(plausible_basis(4096))
-    run = simulate("biggrid", stream)
-    assert len(stream.basis) == 171 * 720
-    write_part(case_folder("biggrid"), "", stream, run)
-    report("biggrid", run, 6)
+    run = simulate(name, stream)
+    assert len(stream.basis) == model.chunks_for(4096, lanes) * 120 * lanes
+    write_part(case_folder(name), "", stream, run)
+    report(name, run, lanes)
 
 
-def case_groups():
+def case_groups(name="groups", lanes=6):
     rng = random.Random(1005)
-    stream = Stream()
-    points = 72
+    stream = Stream(lanes)
+    points = 12 * lanes
     stream.grid(points)
     basis = plausible_basis(points)
 
@@ -467,21 +473,23 @@ def case_groups():
     for count in (1, 2, 3):
         for _ in range(3):
             group(count, "flag")
-    run = simulate("groups", stream)
+    run = simulate(name, stream)
 
     # results of the groups closed before the pause
     packets, _ = model.split_packets(stream.events[:stream.pause])
-    before = sum(len(g.events) for g in model.decode(packets, 6).groups)
+    before = sum(len(g.events) for g in model.decode(packets, lanes).groups)
     assert before == 7
 
-    rates = [rate_check(run, 7, 9, 6, 2), rate_check(run, 10, 12, 6, 2), rate_check(run, 13, 15, 6, 5)]
-    write_part(case_folder("groups"), "", stream, run, pause_cycles=8000, pause_results=before, rates=rates)
-    report("groups", run, 6, extra=8000)
+    # the pause grows with the basis load of the groups ahead of it
+    pause = 8000 * lanes // 6
+    rates = [rate_check(run, 7, 9, lanes, 2), rate_check(run, 10, 12, lanes, 2), rate_check(run, 13, 15, lanes, 5)]
+    write_part(case_folder(name), "", stream, run, pause_cycles=pause, pause_results=before, rates=rates)
+    report(name, run, lanes, extra=pause)
 
 
-def case_errors():
+def case_errors(name="errors", lanes=6):
     rng = random.Random(1006)
-    stream = Stream()
+    stream = Stream(lanes)
     passes = []
 
     def event(flag=False, **options):
@@ -542,16 +550,16 @@ def case_errors():
 
     for points in passes:
         stream.add_pass([flatten(random_traces(rng, 3000)) for _ in range(points)])
-    run = simulate("errors", stream)
+    run = simulate(name, stream)
     assert [len(g.events) for g in run.groups] == [1, 2, 2, 1, 2, 1, 2, 1]
     assert [g.points for g in run.groups][-3:] == [30, 30, 30]
-    write_part(case_folder("errors"), "", stream, run)
-    report("errors", run, 6)
+    write_part(case_folder(name), "", stream, run)
+    report(name, run, lanes)
 
 
-def reset_part_one(rng):
-    stream = Stream()
-    points = 48
+def reset_part_one(rng, lanes):
+    stream = Stream(lanes)
+    points = 8 * lanes
     stream.grid(points)
     stream.add(matrix_packet(plausible_matrix(rng)))
     basis = plausible_basis(points)
@@ -563,60 +571,66 @@ def reset_part_one(rng):
     return stream
 
 
-def reset_part_two(rng):
-    stream = Stream()
+def reset_part_two(rng, lanes):
+    stream = Stream(lanes)
     partial = model.identity_matrix()
     partial[0][1] = 0x0100
     partial[0][2] = -0x0080
     partial[0][0] = 0x7C00
     stream.add(matrix_packet(partial, length=1))
+    reset_grid = model.default_grid(lanes)
     for e in range(2):
-        traces, gain = plausible_event(rng, 24)
+        traces, gain = plausible_event(rng, reset_grid)
         stream.add(event_packet(traces, gain, flag=(e == 1)))
-    stream.add_pass(plausible_basis(24))
-    stream.grid(30)
-    traces, gain = plausible_event(rng, 30)
+    stream.add_pass(plausible_basis(reset_grid))
+    points = 5 * lanes
+    stream.grid(points)
+    traces, gain = plausible_event(rng, points)
     stream.add(event_packet(traces, gain, flag=True))
-    stream.add_pass(plausible_basis(30))
+    stream.add_pass(plausible_basis(points))
     return stream
 
 
-def sweep_part(rng):
+def sweep_part(rng, lanes):
     """A checked group at the reset state, then the target group after a grid-size and a matrix packet that
     the next reset must undo."""
-    stream = Stream()
-    traces, gain = plausible_event(rng, 24)
+    stream = Stream(lanes)
+    reset_grid = model.default_grid(lanes)
+    traces, gain = plausible_event(rng, reset_grid)
     stream.add(event_packet(traces, gain, flag=True))
-    stream.add_pass(plausible_basis(24))
-    stream.grid(20)
+    stream.add_pass(plausible_basis(reset_grid))
+    # three whole slots and two lanes of the fourth
+    points = 3 * lanes + 2
+    stream.grid(points)
     stream.add(matrix_packet(plausible_matrix(rng)))
-    traces, gain = plausible_event(rng, 20)
+    traces, gain = plausible_event(rng, points)
     stream.add(event_packet(traces, gain, flag=True))
-    stream.add_pass(plausible_basis(20))
+    stream.add_pass(plausible_basis(points))
     return stream
 
 
-def case_reset(name, seed, trigger, sweep_window=0):
+def case_reset(name, seed, trigger, sweep_window=0, lanes=6):
     rng = random.Random(seed)
     folder = case_folder(name)
-    first = reset_part_one(rng)
+    first = reset_part_one(rng, lanes)
     run = simulate(name, first)
     write_part(folder, "", first, run, reset=trigger)
-    second = reset_part_two(rng)
+    second = reset_part_two(rng, lanes)
     run_two = simulate(name + " part two", second)
-    assert run_two.groups[0].points == 24
-    extra = estimate_cycles(run_two, 6)
+    assert run_two.groups[0].points == model.default_grid(lanes)
+    extra = estimate_cycles(run_two, lanes)
     if sweep_window:
-        third = sweep_part(rng)
+        third = sweep_part(rng, lanes)
         run_three = simulate(name + " sweep", third)
-        assert [(len(g.events), g.points) for g in run_three.groups] == [(1, 24), (1, 20)]
+        expected = [(1, model.default_grid(lanes)), (1, 3 * lanes + 2)]
+        assert [(len(g.events), g.points) for g in run_three.groups] == expected
         checked = len(run_three.groups[0].events)
         write_part(folder, "2", second, run_two, reset=(SWEEP, checked, sweep_window))
         write_part(folder, "3", third, run_three)
-        extra += (sweep_window + 3) * estimate_cycles(run_three, 6)
+        extra += (sweep_window + 3) * estimate_cycles(run_three, lanes)
     else:
         write_part(folder, "2", second, run_two)
-    report(name, run, 6, extra=extra)
+    report(name, run, lanes, extra=extra)
 
 
 def case_random(name, lanes, seed, groups=16):
@@ -727,6 +741,26 @@ def case_trial_single_event():
     report(name, run, 6, extra=estimate_cycles(run_two, 6))
 
 
+# The seven-lane derivative runs every kind of case at LANES = 7, under the same seeds. Grid sizes, the reset
+# points in a basis pass and the waits that follow the basis load scale with the lanes.
+def seven_lane_cases():
+    lanes = 7
+    pass_beats = model.pass_beats(8 * lanes, lanes)
+    # The bench holds the event figure to the six-lane 6,000 cycles, so this rate check holds the 5,280 with no
+    # tolerance. Groups of four leave the figure no slack, and a group that waits for the drain of the one
+    # before it adds about 20 cycles.
+    case_workload("workload_l7", lanes, tolerance=0)
+    case_stops("stops_l7", lanes)
+    case_config("config_l7", lanes)
+    case_biggrid("biggrid_l7", lanes)
+    case_groups("groups_l7", lanes)
+    case_errors("errors_l7", lanes)
+    case_reset("reset_event_l7", 1007, (1, 11 + 8 * 31 + 14, 0), sweep_window=SWEEP_WINDOW, lanes=lanes)
+    case_reset("reset_pass_l7", 1008, (2, 3 * pass_beats + 700 * lanes // 6, 0), lanes=lanes)
+    case_reset("reset_result_l7", 1009, (3, 3, 4000 * lanes // 6), lanes=lanes)
+    case_random("random_l7", lanes, 1010)
+
+
 def print_summary():
     print("%-14s %8s %7s %10s" % ("case", "results", "groups", "cycles"))
     for name, results, groups, cycles in SUMMARY:
@@ -754,6 +788,7 @@ def main():
     case_random("random", 6, 1010)
     case_random("lanes4", 4, 1011)
     case_random("lanes7", 7, 1012)
+    seven_lane_cases()
     print_summary()
 
 

@@ -207,3 +207,51 @@ def test_single_event_option_in_a_run():
     base = model.run(stream, basis, lanes)
     assert [len(g.events) for g in base.groups] == [2]
     assert base.basis_left == 480
+
+
+# seven-lane cases
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+SEVEN_LANE_CASES = ["workload_l7", "stops_l7", "config_l7", "biggrid_l7", "groups_l7", "errors_l7",
+                    "reset_event_l7", "reset_pass_l7", "reset_result_l7", "random_l7"]
+# 22 chunks of 28 points at max(240 x 4, 120 x 7) = 960 cycles for a group of four
+SEVEN_LANE_EVENT_CYCLES = 5280
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def stream_beats(values):
+    return [(value & (2**64 - 1), bool(value >> 64)) for value in values]
+
+
+def steady_cycles(group, lanes):
+    return model.chunks_for(group.points, lanes) * max(240 * len(group.events), 120 * lanes)
+
+
+def test_seven_lane_cases_are_for_seven_lanes():
+    for name in SEVEN_LANE_CASES:
+        folder = os.path.join(CASES, name)
+        parts = sorted(entry for entry in os.listdir(folder) if entry.startswith("meta"))
+        assert parts, name
+        for part in parts:
+            assert read_hex(os.path.join(folder, part))[7] == 7, (name, part)
+
+
+def test_seven_lane_workload_rate():
+    folder = os.path.join(CASES, "workload_l7")
+    meta = read_hex(os.path.join(folder, "meta.hex"))
+    lanes = meta[7]
+    events = stream_beats(read_hex(os.path.join(folder, "evt.hex")))
+    basis = stream_beats(read_hex(os.path.join(folder, "bas.hex"))) * meta[3]
+    run = model.run(events, basis, lanes)
+    assert run.results == read_hex(os.path.join(folder, "res.hex"))
+    assert [(len(g.events), g.points) for g in run.groups] == [(4, 600)] * 4
+
+    # the first group waits for its own load, so the figure counts from the second
+    steady = run.groups[1:]
+    cycles = sum(steady_cycles(group, lanes) for group in steady)
+    per_event = cycles / sum(len(group.events) for group in steady)
+    assert per_event <= SEVEN_LANE_EVENT_CYCLES, per_event
