@@ -1,6 +1,10 @@
 # Simulation: top-level testbench in Verilator and Poppy, lane-count builds, four-state X check, trial decoder
 
-SIM_BUILD ?= build/tb
+# The product's design description gives the runs and the RTL macros: design.json for the six-lane block,
+# designs/psa7.json for the seven-lane derivative (PRODUCT=psa7, its own build folder).
+PRODUCT ?= psa
+SIM_DESIGN ?= $(if $(filter psa7,$(PRODUCT)),designs/psa7.json,design.json)
+SIM_BUILD ?= $(if $(filter psa7,$(PRODUCT)),build/tb-l7,build/tb)
 SIM_RTL ?= rtl
 SIM_JOBS ?= 4
 
@@ -11,21 +15,28 @@ SIM_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 SIM_SOURCES = $(wildcard $(SIM_RTL)/*.sv)
 BENCH_SOURCES = $(wildcard tb/psa_tb*.sv)
 
-# Run names as the sign-off bench names them: commas separate the plusargs.
-SIM_RUNS ?= test=workload test=stops,init_reset=1 test=config test=biggrid test=groups test=errors,init_reset=1 \
-            test=reset_event,init_reset=1 test=reset_pass,reset_cycles=6 test=reset_result,reset_cycles=2 \
-            test=random,seed=1,init_reset=1 test=random,seed=2,stall=burst test=config,seed=3,stall=burst
+# Run names as the sign-off bench names them: commas separate the plusargs. SIM_DEFINES holds NAME=VALUE
+# macros of the RTL, such as PSA_LANES=7.
+SIM_RUNS ?= $(shell python3 -c 'import json; print(*(",".join(a.lstrip("+") for a in p.split()) \
+              for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
+SIM_DEFINES ?= $(shell python3 -c 'import json; \
+                 print(*("%s=%s" % d for d in (json.load(open("$(SIM_DESIGN)")).get("defines") or {}).items()))')
 SIM_PERIOD ?= 8.333
 
 # FUNCTIONAL selects the kit SRAM model without timing checks.
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
                   --top-module psa_tb -j $(SIM_JOBS)
-POPPY_SIM = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1
+POPPY_SIM = poppy sim +define+FUNCTIONAL $(addprefix +define+,$(SIM_DEFINES)) --timescale 1ns/1ps --seed 1
 
-$(SIM_BUILD)/obj/Vpsa_tb: $(SIM_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
+# The build is redone when the macros change, since they are no file.
+$(SIM_BUILD)/defines.txt: sim-defines
+	@mkdir -p $(@D)
+	@echo "$(SIM_DEFINES)" | cmp -s - $@ || echo "$(SIM_DEFINES)" > $@
+
+$(SIM_BUILD)/obj/Vpsa_tb: $(SIM_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv) $(SIM_BUILD)/defines.txt
 	mkdir -p $(SIM_BUILD)/obj
-	$(VERILATOR_BENCH) -Mdir $(SIM_BUILD)/obj $(SIM_MODELS) $(SIM_SOURCES) $(BENCH_SOURCES) > $(SIM_BUILD)/build.log 2>&1 \
-	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
+	$(VERILATOR_BENCH) $(addprefix -D,$(SIM_DEFINES)) -Mdir $(SIM_BUILD)/obj $(SIM_MODELS) $(SIM_SOURCES) \
+	  $(BENCH_SOURCES) > $(SIM_BUILD)/build.log 2>&1 || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
 
 # A run passes on a last line of BENCH PASS, ignoring the simulator's closing report, with no failure before it.
 # $(1): command that takes the plusargs, $(2): log folder
@@ -50,13 +61,18 @@ define run_bench
 	exit $$status
 endef
 
-.PHONY: sim sim-build sim-run sim-4state sim-lanes sim-trial sim-trial-base xcheck
+.PHONY: sim sim-build sim-run sim-psa7 sim-4state sim-lanes sim-trial sim-trial-base xcheck sim-defines
 sim-build: $(SIM_BUILD)/obj/Vpsa_tb
 
 sim-run: $(SIM_BUILD)/obj/Vpsa_tb
 	$(call run_bench,$(SIM_BUILD)/obj/Vpsa_tb,$(SIM_BUILD))
 
 sim: sim-run
+
+# the derivative's twelve runs, in build/tb-l7, whatever PRODUCT the caller builds
+sim-psa7:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-run PRODUCT=psa7 SIM_DESIGN=designs/psa7.json \
+	  SIM_BUILD=build/tb-l7
 
 # the same runs in four states
 sim-4state:
