@@ -118,7 +118,7 @@ sim-trial-base: $(SIM_BUILD)/obj/Vpsa_tb
 
 # Four-state run from an all-X start
 XCHECK_RTL ?= rtl
-XCHECK_BUILD ?= build/tb/xcheck
+XCHECK_BUILD ?= $(SIM_BUILD)/xcheck
 xcheck:
 	mkdir -p $(XCHECK_BUILD)
 	$(POPPY_SIM) --top psa_xcheck_tb $(SIM_MODELS) $(wildcard $(XCHECK_RTL)/*.sv) tb/psa_xcheck_tb.sv \
