@@ -40,6 +40,10 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D grade=$(GRADE)
 endif
 export GRADE
 export LANES
+
+# Cores of each sign-off run (the command's -j), pinned for runs side by side; unset, the command chooses
+SIGNOFF_JOBS ?=
+SIGNOFF += $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 STAMPS := $(BUILD)/stamps
 STAMP := python3 scripts/stamp.py
 

@@ -200,3 +200,40 @@ Closure and hand-off
      - None needed: the largest currents stay under a third of the technology LEF's limits at the narrowest width
        and a single cut.
      - ``make em-bound``, run r7
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13-1
+     - The views' SDC-check logs hold over 1,000 ``STA-0106`` warnings since the spare cells came in, and nothing
+       said where they came from.
+     - minor
+     - The check's load queries ran on the null net of the 600 open spare outputs. Such a driver is now counted
+       apart as an open output, and a warning raised by the loop's queries fails the check. The logs of both
+       grades and ``psa7`` hold none.
+     - ``make views-check`` (``scripts/check_view_sdc.tcl``), run r16, run d2
+   * - R13-2
+     - The 140 MHz grade's supply current reaches 94.7% of the project's Metal1 bound where clock buffers abut
+       at a rail's end.
+     - minor
+     - The worst sections are rails fed from one side (column-gap rows, the west core edge) under large tree
+       buffers. ``psa7``'s tree stage moves every clock ``buf_8`` and ``buf_16`` off such stretches, and
+       ``make em-bound`` holds it to 80%. The six-lane grades should take the rule at their next respin.
+     - ``make em-bound`` with its location report, ``flow/rail_ends.tcl``, runs r16 and d2
+   * - R13-3
+     - The 140 MHz lane loop lost 0.43 ns when the spares came in, with the lane clusters and the new tree not
+       separated as causes.
+     - minor
+     - None needed in the layout: without lane clusters the loops lost more (worst +0.222 ns after the tree,
+       against +0.648 ns with them), and placement is equal in all three runs, so the loss comes from the tree
+       stage's repair. ``psa7`` keeps clusters in its lanes.
+     - run r15

@@ -433,8 +433,13 @@ RTL freeze
 The RTL is frozen at commit 2030d5a. The outline that the 53% starting utilization gives from the frozen
 netlist is a die of 2,297.28 x 1,542.24 um (3.543 mm2) with a core of 2,277.12 x 1,519.56 um. The locked limits
 hold the die area as a goal, and the die, the core, the memory origins and orientations and the pin regions are
-fixed figures in ``flow/floorplan.tcl``, so that neither a new synthesis nor an ECO can move them. From here on an
+fixed figures in ``flow/floorplan_psa.tcl``, so that neither a new synthesis nor an ECO can move them. From here on an
 RTL change needs a reason from a report, a review or a failing test.
+
+One RTL change has been made since, for the seven-lane derivative: ``rtl/psa.sv`` takes its ``LANES`` parameter
+from the macro ``PSA_LANES``, default 6 (commit 3b28e4d). The bench instantiates the top with its defaults, so
+the lane count has to come from the design description rather than a parameter override. Both grades were
+rebuilt from it, and their synthesized netlists and final layouts came out byte for byte those of release 1.3.
 
 Speed grades
 ------------
@@ -449,6 +454,137 @@ which the tree makes 0.94 to 1.42 ns there. The 140 MHz grade closed on its firs
 with no RTL change (``runs/r10_grade140.rst``). An RTL change for a grade would have to pass the bench, the
 mutant and coverage checks and the equivalence of both grades' final netlists, and the 120 MHz grade would be
 rebuilt and signed off from the same RTL.
+
+Seven-lane derivative
+---------------------
+
+``psa7`` is a second product of the same RTL for a top that stays at 120 MHz and needs more search rate: seven
+lanes and eight memories, 600 points in 5,280 cycles per event (44.0 us) instead of 6,000 (50.0 us). The ports,
+clock plan, modes, budgets and flow are those of the six-lane block. Only the lane count differs, and it comes
+from the product's design description (``designs/psa7.json`` defines ``PSA_LANES`` as 7), so the bench and every
+tool build the same top with its defaults. ``make PRODUCT=psa7`` builds it in ``build/psa7``, and
+``signoff/psa7.toml`` signs it off as ``psa7`` against its own locked limits.
+
+At seven lanes the loader needs 120 x 7 = 840 basis cycles for every 960-cycle chunk of a group of four, so the
+basis port is busy 87.5% of the time, against 75% at six lanes. The cycle budget is unchanged: each lane still
+runs one point per 60-cycle round.
+
+The first synthesis (run d1) gave 41,736 cells, 8,176 of them flops. The seventh lane adds its lane, bank and
+read copies, and the loader and reduction grow by one port each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Six lanes (s1): cells / flops
+     - Seven lanes (d1): cells / flops
+   * - lanes
+     - 15,594 / 2,275
+     - 18,333 / 2,660
+   * - ingest
+     - 12,925 / 2,748
+     - 12,775 / 2,748
+   * - reduction and best table
+     - 4,687 / 1,111
+     - 4,718 / 1,153
+   * - stream inputs, two
+     - 2,430 / 663
+     - 2,438 / 663
+   * - loader
+     - 1,133 / 340
+     - 1,298 / 386
+   * - sequencer
+     - 1,138 / 268
+     - 1,209 / 271
+   * - packet decoder
+     - 559 / 128
+     - 562 / 128
+   * - result formatter
+     - 277 / 79
+     - 280 / 79
+   * - reset tree, bank read copies, ties
+     - 103 / 77
+     - 115 / 88
+   * - SRAMs
+     - 7
+     - 8
+
+Its standard cells take 829,148 um2 with scan flops (710,428 um2 as synthesized) and its memories 1,205,201 um2.
+The locked ceiling is 64,000 cells.
+
+Memories and floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bank 6 is a further ``RM_IHPSG13_2P_512x32_c2_bm_bist``, written by the loader and read by lane 6 alone, like banks
+0 to 5. A fourth row of banks with its own channel would need about 380 um more height than a 3:2 core of about
+1,600 um has. Bank 6 therefore joins the north row west of bank 0, with the same 80 um gap as between the
+columns, and lane 6 takes the west end of channel 1 under it. The rest of the six-lane plan grows by 122.88 um to
+the east and 79.38 um to the north, and keeps its order.
+
+::
+
+    +-----------------------------------------------------------------------------+
+    |                 loader  <-- bas (north edge, west half)                     |
+    |     | bank 6  R0, pins south | bank 0  R0, pins south | bank 1  R0, pins south |
+    | evt | lane 6                 | channel 1: lanes 0 and 1 above, 2 and 3 below   |
+    |  |  |   +-------+            | bank 2  MX, pins north | bank 3  MX, pins north |
+    |  v  |   | trace | broadcast  | bank 4  R0, pins south | bank 5  R0, pins south |
+    | packet  | buffer| ---------> | channel 2: lanes 4 and 5                        |
+    | ingest  | R90   |            |                                                 |
+    | res <-- result, reduction (from every lane), sequencer                         |
+    +-----------------------------------------------------------------------------+
+
+Events enter at the west edge, pass the packet decoder and ingest, and are written into the trace buffer, which
+is turned (R90) so that its pin edge faces the channel mouths. The broadcast register sits in the 100 um strip
+east of it, and lane 6 lies directly north of the trace buffer, as close to the broadcast as lanes 2 and 4. The
+basis stream enters at the north edge over bank 6 and the west end of bank 0, and the loader in the north strip
+writes every bank through write flops that sit in each bank's lane region. The lanes' sums go south to the
+reduction, and results leave at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,420.16 x 1,621.62 um (1.49:1), 3.925 mm2
+   * - core
+     - 2,400.00 x 1,598.94 um, 3.837 mm2
+   * - starting utilization
+     - 53.02%: 829,297 um2 of cells with scan flops and 1,205,201 um2 of memories
+   * - channel 1, channel 2, south region, loader strip
+     - 335.9, 210.1, 288.9 and 86.4 um high
+   * - pin regions, west edge (y)
+     - ``clk`` at 810.81 and ``rst_n`` at 816.81, scan 720.81 to 800.81, event 830.81 to 1,571.62,
+       result 50 to 710.81
+   * - pin region, north edge (x)
+     - basis 50 to 1,200 (the die's middle is at 1,210.08)
+   * - bank 6 / bank 0 / bank 1
+     - R0, pins south: 193.92 / 959.04 / 1,724.16, 1,304.10
+   * - bank 2 / bank 3
+     - MX, pins north: 959.04 / 1,724.16, 748.44
+   * - bank 4 / bank 5
+     - R0, pins south: 959.04 / 1,724.16, 510.30
+   * - trace buffer
+     - R90, pins east: 638.88, 427.14
+
+The outline was judged at the first placement (run d1): worst setup slack +0.736 ns at the slow corner with OCV,
+uncertainty, scan flops and clock gates in, every lane's loop at +0.866 ns or more, and no overflow in the trial
+global route (the tightest area at 103% of what detailed routing can fill, 0% of the die above 100%). It is fixed
+in ``flow/floorplan_psa7.tcl`` from commit 493eeed on, and ``signoff/psa7.toml`` holds the die area as a goal.
+
+Clocking, test and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in the six-lane block: a ``buf_16`` root at the middle of the west edge, the skew bound, and
+the sixteen SRAM clock pins (A and B of each memory) on their own branch, so that each memory leads the flops that
+drive it. The 2.7 ns insertion cap holds for every flop and all sixteen pins, and the insertion report and the
+per-lane loop report cover lanes 0 to 6. Scan has the same six chains, each about 1,377 flops long.
+
+Spare cells follow the base's rule: one cluster for every 21,500 um2 of logic placed before the spares go in, so
+``psa7`` gets 43 (24 west, 3 loader, 16 in the lane regions). Run r15 showed that the 140 MHz grade's lane loops
+gained nothing when the clusters left the lane regions, while the farthest lane cells moved over 700 um from a
+spare, so the derivative keeps clusters in its lanes.
 
 Libraries
 ---------

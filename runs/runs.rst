@@ -179,6 +179,36 @@ Runs
      - 
      - 
      - ``r14_release.rst``
+   * - r15
+     - 140 MHz grade without spare clusters in the lane regions (``SPARE_LANE_CLUSTERS=0``), placement to the
+       final stage in a scratch folder, lane loops against releases 1.2 and 1.3 (a measurement, no release)
+     - +0.135 (the flow's own parasitics)
+     - 0
+     - +0.032 (the flow's own parasitics)
+     - 
+     - 0 (router)
+     - 861,185
+     - ``r15_lane_spares.rst``
+   * - r16
+     - the views' SDC-check warnings traced (both grades, checks rerun), and the rail-end rule for the tree tried on
+       both grades and an early psa7 placement (drop analysis only)
+     - see record
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - ``r16_review_findings.rst``
+   * - d1
+     - psa7: first synthesis, placement, layout and sign-off (28 checks passed, power, ir, rebuilt and record
+       not yet runnable)
+     - +0.582
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 921,626
+     - ``d1_psa7_first_layout.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and

@@ -38,3 +38,16 @@ psa-140,setup_slack_ns,0.236103
 psa-140,synth_cells,38919
 psa-140,timed_endpoints,31716
 psa-140,wire_length_um,2.87893e+06
+psa7,bench_event_cycles,5280
+psa7,cell_area_um2,923081
+psa7,core_area_um2,3.83746e+06
+psa7,die_area_um2,3.92458e+06
+psa7,excepted_endpoints,0
+psa7,exceptions,2
+psa7,hold_slack_ns,0.064108
+psa7,period_ns,8.333
+psa7,power_mw,81.9516
+psa7,setup_slack_ns,0.784314
+psa7,synth_cells,41728
+psa7,timed_endpoints,33864
+psa7,wire_length_um,3.24144e+06
