@@ -417,6 +417,39 @@ masks below Metal1 against the base GDS (``scripts/check_base_layers.py``), and 
 antenna checks. ``eco/single_event`` holds the trial change that qualified the stage (run r13). A fix that needs
 more spares than a region holds, or a spare beyond the reach of its timing, needs a base respin.
 
+Seven-lane derivative psa7
+--------------------------
+
+``psa7`` has the ports, clock, reset, scan chains, modes and port budgets of the six-lane block, and everything
+above applies to it unless this section says otherwise. Its views are under ``handoff/psa7/`` (``make views
+handoff PRODUCT=psa7``), with headers that name the derivative. Figures are from run d2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - psa7
+   * - outline
+     - die 2,420.16 x 1,621.62 um, supply pins on TopMetal1, nothing on TopMetal2
+   * - pins, west edge (y)
+     - ``clk`` at 810.81 and ``rst_n`` at 816.81, scan 720.81 to 800.81, event 830.81 to 1,571.62, result 50 to
+       710.81
+   * - pins, north edge (x)
+     - basis 50 to 1,200
+   * - clock latency at slow (sign-off)
+     - 1.73 ns, skew 0.32 ns; every flop within 1.71 to 2.05 ns, SRAM clock pins 0.57 to 1.04 ns
+   * - power, workload at 8.333 ns
+     - 81.95 mW
+   * - static drop, top straps every 100 um
+     - 0.058% per rail (``signoff/psa7_power.toml`` holds its feed points)
+   * - basis port
+     - busy 87.5% at G = 600 in groups of four (Basis fetch rate, above)
+
+The top's TopMetal2 straps feed the block where they cross its TopMetal1 straps, as for the grades. The spare
+clusters number 43 and the tree's large buffers keep off rail ends that are fed from one side (``doc/plan.rst``,
+Seven-lane derivative). The metal-only ECO stage was qualified on the 120 MHz six-lane base (``make trial``) and has
+not been run on ``psa7``.
+
 Known limits that concern the top
 ---------------------------------
 

@@ -209,9 +209,18 @@ Runs
      - 0
      - 921,626
      - ``d1_psa7_first_layout.rst``
+   * - d2
+     - psa7 with the rail rule, views committed, sign-off with the lock and ``--record`` (PASS), own checks
+     - +0.784
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 923,081
+     - ``d2_psa7_signoff.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
 ``layout_140.png`` are of the r12 databases with spare cells (their ECO stage), drawn by ``flow/picture.tcl`` with
-``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
-(``psa-120`` and ``psa-140``, renewed in run r12) and one for the trial (``psa-120-single_event``, run r13).
+``IMAGE_WIDTH=900``; ``layout_psa7.png`` is the psa7 layout of run d2, drawn the same way. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
+(``psa-120`` and ``psa-140``, renewed in run r12), one for the trial (``psa-120-single_event``, run r13) and one for the seven-lane derivative (``psa7``, run d2).

@@ -5,7 +5,9 @@ six corrected traces it searches a stored grid of basis signals and returns the 
 chi-square, the chi-square itself and the number of sample pairs evaluated. It is one flat block on IHP SG13G2:
 about 39,000 cells from synthesis, six search lanes, and seven 512x32 two-port SRAMs (six basis banks and a trace
 buffer). It comes in two speed grades of the same RTL and outline, each with its own layout and views: 120 MHz,
-the default, and 140 MHz. Both carry spare cells in their base layers for metal-only fixes. The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan,
+the default, and 140 MHz. Both carry spare cells in their base layers for metal-only fixes. A seven-lane
+derivative of the same RTL, `psa7`, with eight SRAMs, runs at 120 MHz for a top that needs more search rate
+(5,280 instead of 6,000 cycles per event). The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan,
 clocking and budgets is [doc/plan.rst](doc/plan.rst), and [doc/integration.rst](doc/integration.rst) is for the
 chip team.
 
@@ -24,6 +26,39 @@ the grade's clock, then the constraints that both grades share), its build folde
 sign-off name `psa-GRADE` with its own rows in `runs/signoff.csv`, and its hand-off views under
 `handoff/psa-GRADE/`. Synthesis, placement, the tree and every repair take the grade's period; RTL, outline,
 macros, pins, supply grid, scan and flow are the same.
+
+## Seven-lane derivative psa7
+
+`make PRODUCT=psa7 ...` builds the derivative in `build/psa7`, and `signoff run signoff/psa7.toml` signs it off as
+`psa7` against its own locked limits (`signoff/psa7.limits.toml`). Its design description `designs/psa7.json`
+defines `PSA_LANES` as 7 and runs the locked bench at `+lanes=7` on seven-lane cases from the model
+(`tests/cases/*_l7`, `tests/cases/seven_lanes.rst`). Bank 6 joins the north row west of bank 0, with lane 6 under
+it above the trace buffer, in an outline of its own (`doc/plan.rst`, Seven-lane derivative). Its views are under
+`handoff/psa7/`.
+
+![layout psa7](runs/layout_psa7.png)
+
+| Target | Specification | psa7 (8.333 ns) | Runs |
+|---|---|---|---|
+| clock at slow, 1.08 V, 125 C, 5% OCV | 120 MHz | setup slack +0.784 ns (func), +20.83 ns (shift) | d2 |
+| hold, fast corner | >= 0 | +0.064 ns (both modes) | d2 |
+| setup / hold uncertainty | 0.25 / 0.05 ns | in both modes' SDC (the 120 MHz grade's), checked by sign-off | d2 |
+| insertion delay, every flop and all sixteen SRAM clock pins | <= 2.7 ns at slow | 2.050 (flops), 1.038 (SRAM clock pins) ns | d2, `make checks` |
+| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.78 to 1.33 ns | d2, `make views` |
+| every lane's loop slack, lanes 0 to 6 | >= 0 | +0.875 ns worst lane (lane 2) | d2, `make checks` |
+| port budgets from the mean clock arrival | 3.3 / 3.7 ns west, 4.5 ns basis | in the SDC, checked by sign-off | d2 |
+| starting utilization | 53% | 53.02%, outline fixed at commit 493eeed | d1, `make check-floorplan` |
+| outline | roughly 3:2, die 3.80 to 4.06 mm2 | die 2,420.16 x 1,621.62 um (1.49:1), 3.925 mm2, held as a goal | d1, d2 |
+| static IR drop | <= 3% per rail | 0.058% (top straps every 100 um) | d2 |
+| power, workload at 8.333 ns | | 81.95 mW | d2 |
+| throughput, G = 600, groups of four | <= 5,280 cycles per event | 5,280 | bench run `workload` at seven lanes |
+| scan at 25 MHz | six chains, full scan, clock gates on lanes, ingest, loader | six chains of 1,377 flops, shifted in simulation | d2, `make checks` |
+| cells | about 32,000 (ceiling 64,000) | 41,728 after synthesis, 51,702 placed | d1, d2 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | router Metal2 to Metal5, no TopMetal2 shape | d2, sign-off |
+| spare cells | the base's rule | 43 clusters (24 west, 16 in the lanes, 3 loader), 946 cells free | d2, `make check-spares` |
+| supply current, worst share of the Metal1 bound | <= 80% (finding R13-2) | 38.6% | d2, `make em-bound` |
+| equivalence of the final netlist | | EQUIVALENT, exit 0 (scan_en low) | d2, `make equiv-final` |
+| function at seven lanes | bench, coverage, mutants | 12 of 12 runs, 100% lines and branches, mutants 28 of 30 and 19 of 20 | d2 |
 
 ## Targets and results
 
@@ -53,6 +88,14 @@ the same layouts and figures).
 | hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | built, checked, committed in `handoff/psa-120/` | built, checked, committed in `handoff/psa-140/` | r12, r14, `make views views-check` |
 
 ## Status
+
+Release 1.4 adds the seven-lane derivative `psa7` beside the two grades of the six-lane block, which stay as
+released in 1.3: the RTL change (`PSA_LANES`) and every script change since leave both grades' synthesized
+netlists and final layouts byte for byte those of release 1.3 (both grades rebuilt from synthesis; the 140 MHz
+grade also through `make signoff` to the end, `SIGNOFF PASS psa-140: 32 passed`). `psa7` signs off with the lock
+in run d2 (`SIGNOFF PASS psa7: 31 passed`). The release runs from fresh clones are recorded in run r17
+(`runs/r17_release.rst`). The three findings of the review of release 1.3 are traced in runs r15 and r16 and
+listed in `doc/design_review.rst`.
 
 Release 1.3, from commit 683a9ee, signs off both grades with spare cells in their base layers. Run r14
 (`runs/r14_release.rst`) cloned that commit twice with empty build folders, ran `make signoff` and
@@ -142,14 +185,14 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   own error, not the design's; were it to come back, it would stand as a pending row with a 'tool:' reason.
 * The 140 MHz grade has little room above it. Its SRAM read path keeps +0.236 ns and its worst lane loop +0.360
   ns (run r12), 0.14 and 0.43 ns less than without the spare cells; `runs/r12_spares.rst` traces the first to the
-  new clock tree and leaves the causes of the second unseparated. On the layout of run r10, a clock 10% faster
+  new clock tree, and run r15 the second to the tree stage's repair rather than the spare clusters in the lanes. On the layout of run r10, a clock 10% faster
   (6.494 ns) missed on the SRAM read path by 0.273 ns. The SRAM's own clock-to-output at the slow corner is most
   of that path.
 * The spare clusters follow the logic, so the farthest logic cells, at the edges of the west region and of the
   loader's (the basis input near the north pins), lie about 400 um from the nearest cluster (`doc/plan.rst`,
   Spare cells). A fix there takes longer wires, and a fix that needs more spares of a kind than the nearby
   clusters hold takes them from farther away. The 120 MHz grade's supply current bound reached 66.5% of the
-  Metal1 limit, at two clock buffers that abut at a rail's end (`runs/r12_spares.rst`).
+  Metal1 limit, at clock buffers on a rail's end fed from one side (run r16).
 
 * The metal-only ECO stage was qualified on one trial change at 120 MHz only (run r13). The packet decoder's unit
   bench (`tb/psa_packet_tb.sv`) sets header bits at random, bit 16 of grid-size packets among them, and was not
@@ -157,9 +200,13 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   names the layers that must stay, so Metal1 to Metal5 and their vias are the layers left free; base layers, pins,
   pin order and outline are held with `keep`, and `scripts/check_base_layers.py` compares every layer below
   Metal1 of the two GDS.
-* The views' SDC checks print `[WARNING STA-0106] NULL stands for nothing` over 1,000 times since the spare cells
-  came in, from the parasitic annotation report that the check reads after timing, not from reading the SDC.
-  They were not traced further (`runs/r12_spares.rst`).
+* The 140 MHz grade's supply current reaches 94.7% of the project's Metal1 bound (about 34% of the 0.44 um
+  rail's own limit) on a column-gap rail fed from one side under large tree buffers (run r16). The rail rule that
+  keeps `psa7` at 38.6% would bring it to 58.6%; both grades should take it at their next respin, which this
+  release does not make.
+* The sign-off command's RTL check of `psa7` leaves 322 of 27,030 compare points (partial products of the lanes'
+  squarers) to 20,000 random cycles; `make equiv-final PRODUCT=psa7` proves the whole block with `scan_en` low.
+* `psa7` has no metal-only ECO trial of its own, and its static drop assumes the same top straps as the grades.
 
 ## Test command
 
@@ -170,7 +217,7 @@ the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 its own checks, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and
 the floorplan and scan check, and ends with a line counting the passed and failed steps.
 
-`make signoff` (and `make signoff GRADE=140`) rebuilds everything from a clean checkout to GDS, builds the
+`make signoff` (and `make signoff GRADE=140`, `make signoff PRODUCT=psa7`) rebuilds everything from a clean checkout to GDS, builds the
 hand-off views, runs the full sign-off (which compares the committed views under `handoff/` with the built ones),
 proves the final netlist equal to the RTL, checks the views, and runs the project's own checks (insertion delay, lane
 loop slack, TopMetal2, scan shift, scan enable timing, the four-state X check, LANES = 4 and 7, floorplan and scan
@@ -184,7 +231,7 @@ and on the released one (which must fail it), signs the trial off with `signoff/
 the paths through the change. `make views views-check` builds the views (GDS, LEF, Liberty at slow and fast for both modes, netlist, SPEF,
 SDC, lane-slack and insertion-delay reports, scan description, manifest) into `build/psa-GRADE/views/` and checks
 them against the layout and the sign-off; their parasitics come from a run of the sign-off's extraction alone on
-the same layout. `make handoff` copies the views that a top reads into `handoff/psa-GRADE/`. `doc/integration.rst`
+the same layout. `make handoff` copies the views that a top reads into `handoff/psa-GRADE/` (`build/psa7/views/` and `handoff/psa7/` with `PRODUCT=psa7`). `doc/integration.rst`
 describes them.
 
 ## Tools
@@ -203,11 +250,12 @@ should be a link to a folder outside the checkout (for example under `/var/cache
 | `model/` | reference model and case generator |
 | `tests/` | the model's tests and the generated cases |
 | `constraints/` | SDC by mode and speed grade |
-| `flow/` | layout scripts by stage, spare cells and the metal-only ECO stage |
+| `flow/` | layout scripts by stage, the floorplan of each product, spare cells, the rail-end rule and the metal-only ECO stage |
+| `designs/` | the seven-lane derivative's design description (`psa7.json`) |
 | `eco/` | the trial change of the metal-only ECO stage: its decoder RTL, design file and ECO file |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, feed points |
 | `tools/` | tool command lines, synthesis script, versions |
 | `doc/` | specification, plan, review table, integration notes |
-| `runs/` | run table, run records, layout pictures of both grades |
-| `handoff/` | the views that a top reads, for each grade (generated, compared by the sign-off) |
+| `runs/` | run table, run records, layout pictures of both grades and psa7 |
+| `handoff/` | the views that a top reads, for each grade and psa7 (generated, compared by the sign-off) |
