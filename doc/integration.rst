@@ -456,7 +456,7 @@ Known limits that concern the top
 * The SRAMs are the kit's black boxes in the block's DRC and LVS.
 * The models' clock-to-output arcs need the top's cell derate (see Views).
 * The hand-off SDCs name one reference flop for all corners, whose early and late arrivals lie up to 2.9 ps
-  (120 MHz) or 5.5 ps (140 MHz) from those of the flop that the sign-off's helper picks at each corner (see
+  (120 MHz), 5.5 ps (140 MHz) or 5.4 ps (``psa7``) from those of the flop that the sign-off's helper picks at each corner (see
   Clock and Speed grades).
 * The static drop rests on the assumed TopMetal2 pitch and the workload's activity, which leaves out glitch
   power.

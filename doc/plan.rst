@@ -347,13 +347,17 @@ buffers with at most eight loads each, a skew bound of 0.2 ns and its trunk on M
 SRAM clock pins are taken off before the tree is built and then hung on a branch of their own, one ``buf_16``
 beside the root and a chain of ``buf_16`` every 550 um to each memory, so that they lead the flops that drive
 them by 0.71 to 1.32 ns at the slow corner (run r5). Hold repair pads the rest with delay cells. Run c1 records how this was
-chosen.
+chosen. In ``psa7`` the stage then moves every clock ``buf_8`` and ``buf_16`` at least 2 um clear of Metal1 rail
+stretches that are fed from one side (the column-gap rows and the rail ends at the core edge and the halos),
+where their currents add up on one via stack (``flow/rail_ends.tcl``, run r16).
 
 Spare cells
 -----------
 
 Both grades carry 40 clusters of spare cells in their base layers, so that a late logic fix can be made in metal
-alone. Each cluster holds the kinds that such fixes need, all of them cells that the flow already uses, and the
+alone. The number of clusters follows the logic: one for every 21,500 um2 of cells placed before the spares go
+in, rounded, which gives 40 in both grades (859,417 um2 at 120 MHz and 861,181 um2 at 140 MHz) and 43 in
+``psa7``. Each cluster holds the kinds that such fixes need, all of them cells that the flow already uses, and the
 tie cells of its inputs:
 
 .. list-table::
@@ -394,7 +398,9 @@ every flop of the design, whose resets are synchronous.
 The clusters go in after the first legalization of the placed logic, before any repair. Every logic cell belongs
 to a region by its unit: the lanes each to their own, the loader with the basis input to the loader, and all
 others (decoder, ingest, sequencer, reduction, result) to the west region. Each region gets clusters in
-proportion to its cell area, one at least, and their sites are the centres of a weighted k-means over the
+proportion to its cell area, one at least. The lane regions keep their share in every product: run r15 took the
+clusters out of the 140 MHz lanes, and the loops gained nothing while the farthest lane cells moved to over 700 um
+from a spare. The sites are the centres of a weighted k-means over the
 region's cells (``scripts/spare_sites.py``). Each cluster is laid out in two rows at its site and legalized with
 the logic around it. From then on the spares and their ties are ``FIRM`` and ``dont_touch``, the flops from
 routing on because the tree builder does not take a ``dont_touch`` sink, so no repair, tree step or ECO round

@@ -218,6 +218,15 @@ Runs
      - 0
      - 923,081
      - ``d2_psa7_signoff.rst``
+   * - r17
+     - fresh clones of commit 5ba95df, make signoff of both grades and psa7 to the end, release 1.4
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r17_release.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and

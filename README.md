@@ -93,8 +93,13 @@ Release 1.4 adds the seven-lane derivative `psa7` beside the two grades of the s
 released in 1.3: the RTL change (`PSA_LANES`) and every script change since leave both grades' synthesized
 netlists and final layouts byte for byte those of release 1.3 (both grades rebuilt from synthesis; the 140 MHz
 grade also through `make signoff` to the end, `SIGNOFF PASS psa-140: 32 passed`). `psa7` signs off with the lock
-in run d2 (`SIGNOFF PASS psa7: 31 passed`). The release runs from fresh clones are recorded in run r17
-(`runs/r17_release.rst`). The three findings of the review of release 1.3 are traced in runs r15 and r16 and
+in run d2 (`SIGNOFF PASS psa7: 31 passed`). Run r17 (`runs/r17_release.rst`) cloned commit 5ba95df three
+times with empty build folders, ran `make signoff`, `make signoff GRADE=140` and `make signoff PRODUCT=psa7` to the
+end side by side, and then `--release` for each product in the same clone, with the locked limits compared:
+`SIGNOFF PASS psa-120: 32 passed`, `SIGNOFF PASS psa-140: 32 passed` and `SIGNOFF PASS psa7: 32 passed` (not
+applicable: frozen, levels). All three layouts came out byte for byte those of runs r12 (grades) and d2 (`psa7`).
+Commits after 5ba95df change documents, run records and the committed views' manifests (now those of the release
+clones) only. The three findings of the review of release 1.3 are traced in runs r15 and r16 and
 listed in `doc/design_review.rst`.
 
 Release 1.3, from commit 683a9ee, signs off both grades with spare cells in their base layers. Run r14
@@ -127,7 +132,7 @@ in without an RTL change, and the trial's decoder lives beside the RTL in `eco/s
 
 These were found by the runs, by the mutant draws or by reasoning, and none fails a target.
 
-* Three mutants of the default draw survive. Each was run through all twelve bench runs as an RTL copy, and the
+* Three mutants of the default draw survive, the same three in the six-lane block and in `psa7`. Each was run through all twelve bench runs as an RTL copy, and the
   ports matched the design's cycle by cycle. We hold that no port can tell them from the design:
   * A coefficient beat's clock gate with its clock inverted (beat 2) loads its four registers at the falling edge
     inside the write cycle instead of the rising edge that ends it. They load the same value, because the data
@@ -157,7 +162,7 @@ These were found by the runs, by the mutant draws or by reasoning, and none fail
   straps; `doc/integration.rst` gives it for 100, 200 and 400 um.
 * The Liberty models' clock-to-output arcs carry no on-chip-variation derate, and `doc/integration.rst` says
   what the top does about it. The hand-off SDCs name one reference flop for all corners, whose early and late clock
-  arrivals lie up to 2.9 ps (120 MHz) or 5.5 ps (140 MHz) from those of the flop that the sign-off command's
+  arrivals lie up to 2.9 ps (120 MHz), 5.5 ps (140 MHz) or 5.4 ps (`psa7`) from those of the flop that the sign-off command's
   helper picks at each corner. The project's limit on that distance was 3 ps, 5 ps since the 140 MHz grade and
   6 ps since the spare cells (run r12), because no flop of the 140 MHz grade comes closer; the views' SDC check,
   which holds each hand-off SDC's slack to the sign-off's within 2% (3 ps at least), is unchanged and passes in
