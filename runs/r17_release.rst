@@ -94,3 +94,6 @@ current bound stays at 94.7%, as released in 1.3 (finding R13-2, run r16).
 
 Not run: ``make trial`` (the ECO stage's qualification, run r14 on the same 120 MHz layout), the metal-only ECO
 stage on ``psa7``, and ``psa7`` at any clock other than 120 MHz.
+
+CI from a fourth fresh clone, of commit 8d4a406 (which changed documents, run records and the views' manifests
+only), with an empty ``HOME``: ``ci: 6 passed, 0 failed`` in 157 s.
