@@ -65,3 +65,13 @@ max = 6000
 figure = "die_area_um2"
 min = 3542900
 max = 3543000
+
+# workload energy per clock cycle, the same bar for both speed grades: at most 458 pJ,
+# 30% below the released six-lane design (about 654 and 657 pJ with each macro port's
+# reads or writes on one changing enable; 606 and 609 pJ as released, where a shared
+# enable and write-enable net counts each write at the square of its duty), from banks
+# read only for the words that their lane still uses
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 458

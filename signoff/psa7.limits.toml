@@ -61,10 +61,16 @@ load_ff = 10
 figure = "bench_event_cycles"
 max = 5280
 
-# outline, until it is fixed at the derivative's RTL freeze: a roughly 3:2 die at 53% starting
-# utilization with eight macros (1,205,201 um2) and about 826,000 um2 of cells counted at the scan flop's
-# area comes to about 3.93 mm2; this band is narrowed to the recorded outline at the freeze
+# outline fixed at the derivative's RTL freeze from 53% starting utilization: 2,420.16 x 1,621.62 um
 [[goal]]
 figure = "die_area_um2"
-min = 3800000
-max = 4060000
+min = 3924530
+max = 3924630
+
+# workload energy per clock cycle: at most 517 pJ, 30% below the released seven-lane
+# design (about 739 pJ with each macro port's reads or writes on one changing enable;
+# 683 pJ as released), from banks read only for the words that their lane still uses
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 517

@@ -45,9 +45,3 @@ built = "build/psa7/views/*.lib"
 committed = "handoff/psa7/*.sdc"
 built = "build/psa7/views/*.sdc"
 
-# The outline fixed at the derivative's freeze (flow/floorplan_psa7.tcl, commit 493eeed): a die of
-# 2,420.16 x 1,621.62 um, 3,924,580 um2, inside the locked band of 3.80 to 4.06 mm2
-[[goal]]
-figure = "die_area_um2"
-min = 3924000
-max = 3925200
