@@ -1,4 +1,6 @@
 // Two-port 512x32 SRAM, port A writes and port B reads
+// Each port has one changing enable, its MEN: REN and WEN are tied to the port's fixed role, so that a port's
+// access depends on one net. The macro does nothing on a port whose MEN is low, whatever REN and WEN hold.
 module psa_sram (
   input  logic        clk,
   input  logic        write,
@@ -14,7 +16,7 @@ module psa_sram (
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (write),
-    .A_WEN      (write),
+    .A_WEN      (1'b1),
     .A_REN      (1'b0),
     .A_ADDR     (write_addr),
     .A_DIN      (write_data),
@@ -32,7 +34,7 @@ module psa_sram (
     .B_CLK      (clk),
     .B_MEN      (read),
     .B_WEN      (1'b0),
-    .B_REN      (read),
+    .B_REN      (1'b1),
     .B_ADDR     (read_addr),
     .B_DIN      (32'd0),
     .B_DLY      (1'b1),
