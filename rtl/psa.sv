@@ -167,12 +167,20 @@ module psa #(
   logic [8:0]  tbuf_read_addr;
   logic [31:0] tbuf_read_data;
 
+  // The trace buffer skips a word that no lane will use: one that is not a round's first word, after a
+  // word that every lane's read stage had already dropped.
+  logic             bank_read_first;
+  logic [LANES-1:0] lane_reading;
+  logic             tbuf_read_used;
+
+  assign tbuf_read_used = tbuf_read & (bank_read_first | (|lane_reading));
+
   psa_sram u_trace_buffer (
     .clk       (clk),
     .write     (tbuf_write),
     .write_addr(tbuf_write_addr),
     .write_data(tbuf_write_data),
-    .read      (tbuf_read),
+    .read      (tbuf_read_used),
     .read_addr (tbuf_read_addr),
     .read_data (tbuf_read_data)
   );
@@ -264,6 +272,7 @@ module psa #(
     .tbuf_read_addr       (tbuf_read_addr),
     .tbuf_read_data       (tbuf_read_data),
     .bank_read            (bank_read),
+    .bank_read_first      (bank_read_first),
     .bank_read_addr       (bank_read_addr),
     .word_valid           (word_valid),
     .word_first           (word_first),
@@ -298,13 +307,43 @@ module psa #(
     logic        read_copy;
     logic [8:0]  read_addr_copy;
     logic [31:0] bank_dout;
+    logic        word_live;
+    logic        lane_stop;
+    logic        lane_stop_parity;
+
+    // read stage
+    // A word is live from its round's first word until a stop of the same round comes back from the loop,
+    // and only live words are read. The stop is re-registered here, so it drops the read of the eighth word
+    // after the one that stopped the lane. It carries its round's parity, since it can arrive while this
+    // stage is already reading the next round, and must then be ignored.
+    logic live;
+    logic read_parity;
+    logic stop_seen;
+    logic stop_parity;
+    logic stop_match;
+    logic live_next;
+
+    assign stop_match = stop_seen & (stop_parity == read_parity);
+    assign live_next = bank_read_first | (live & ~stop_match);
+    assign lane_reading[lane] = live;
 
     // Each bank gets its own copy of the read address so that the flops sit at its pins.
     always_ff @(posedge clk) begin
       if (rst[UNIT_LANE + lane]) begin
         read_copy <= 1'b0;
+        live <= 1'b1;
+        read_parity <= 1'b0;
+        stop_seen <= 1'b0;
+        stop_parity <= 1'b0;
+        word_live <= 1'b0;
       end else begin
-        read_copy <= bank_read;
+        read_copy <= bank_read & live_next;
+        live <= live_next;
+        if (bank_read_first)
+          read_parity <= ~read_parity;
+        stop_seen <= lane_stop;
+        stop_parity <= lane_stop_parity;
+        word_live <= read_copy;
       end
       read_addr_copy <= bank_read_addr;
     end
@@ -326,10 +365,13 @@ module psa #(
       .word_valid      (word_valid),
       .word_first      (word_first),
       .word_last       (word_last),
+      .word_live       (word_live),
       .trace_word      (trace_word),
       .bank_dout       (bank_dout),
       .point_enable    (point_enable[lane]),
       .event_best      (event_best),
+      .stop            (lane_stop),
+      .stop_parity     (lane_stop_parity),
       .result_valid    (lane_valid[lane]),
       .result_candidate(lane_candidate[lane]),
       .result_sum      (lane_sum[lane]),

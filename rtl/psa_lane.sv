@@ -3,7 +3,8 @@
 // it reaches the event's best. Four stages (capture, residual, partial squares, squares) feed the one-cycle
 // loop, and every word carries its valid, first and last bits, so the next round can enter behind a stopped
 // one. The sum, pair count and stopped flag sit behind the lane's clock gate, which closes at a stop and
-// opens again for the next round's first word.
+// opens again for the next round's first word. A word also carries a live bit from the read stage, which
+// drops the words of a round after its stop comes back, and each stage's data loads only for live words.
 module psa_lane (
   input  logic        clk,
   input  logic        rst,
@@ -11,10 +12,13 @@ module psa_lane (
   input  logic        word_valid,
   input  logic        word_first,
   input  logic        word_last,
+  input  logic        word_live,
   input  logic [31:0] trace_word,
   input  logic [31:0] bank_dout,
   input  logic        point_enable,
   input  logic [31:0] event_best,
+  output logic        stop,
+  output logic        stop_parity,
   output logic        result_valid,
   output logic        result_candidate,
   output logic [31:0] result_sum,
@@ -40,21 +44,36 @@ module psa_lane (
   // capture stage
   // The bank output arrives late in the cycle, so it goes straight into a flop.
   logic        capture_valid;
+  logic        capture_live;
   logic        capture_first;
   logic        capture_last;
   logic [31:0] capture_trace;
   logic [31:0] capture_basis;
+  logic        capture_clock;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       capture_valid <= 1'b0;
-    else
+      capture_live <= 1'b0;
+    end else begin
       capture_valid <= word_valid;
+      capture_live <= word_live;
+    end
   end
 
   always_ff @(posedge clk) begin
     capture_first <= word_first;
     capture_last <= word_last;
+  end
+
+  psa_clock_gate u_capture_gate (
+    .clk    (clk),
+    .enable (word_live),
+    .scan_en(scan_en),
+    .gclk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture_trace <= trace_word;
     capture_basis <= bank_dout;
   end
@@ -73,20 +92,35 @@ module psa_lane (
   end
 
   logic        residual_valid;
+  logic        residual_live;
   logic        residual_first;
   logic        residual_last;
   logic [15:0] residual [2];
+  logic        residual_clock;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       residual_valid <= 1'b0;
-    else
+      residual_live <= 1'b0;
+    end else begin
       residual_valid <= capture_valid;
+      residual_live <= capture_live;
+    end
   end
 
   always_ff @(posedge clk) begin
     residual_first <= capture_first;
     residual_last <= capture_last;
+  end
+
+  psa_clock_gate u_residual_gate (
+    .clk    (clk),
+    .enable (capture_live),
+    .scan_en(scan_en),
+    .gclk   (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
     residual <= magnitude;
   end
 
@@ -95,8 +129,10 @@ module psa_lane (
   // at most 40959, so high^2 fits 15 bits, and bit 1 of a square is always 0. Neither bit is stored. The bits
   // of low^2 below 6 cannot carry into the kept bits of the sum, so they are dropped here.
   logic        partial_valid;
+  logic        partial_live;
   logic        partial_first;
   logic        partial_last;
+  logic        partial_clock;
   logic [15:0] high_square [2];
   logic [15:0] low_square [2];
   logic [13:0] partial_high [2];
@@ -111,15 +147,28 @@ module psa_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       partial_valid <= 1'b0;
-    else
+      partial_live <= 1'b0;
+    end else begin
       partial_valid <= residual_valid;
+      partial_live <= residual_live;
+    end
   end
 
   always_ff @(posedge clk) begin
     partial_first <= residual_first;
     partial_last <= residual_last;
+  end
+
+  psa_clock_gate u_partial_gate (
+    .clk    (clk),
+    .enable (residual_live),
+    .scan_en(scan_en),
+    .gclk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
     for (int h = 0; h < 2; h++) begin
       partial_high[h] <= {high_square[h][14:2], high_square[h][0]};
       partial_cross[h] <= 16'(residual[h][15:8]) * 16'(residual[h][7:0]);
@@ -154,6 +203,7 @@ module psa_lane (
   logic        square_first;
   logic        square_last;
   logic [24:0] square [2];
+  logic        square_clock;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -165,6 +215,17 @@ module psa_lane (
   always_ff @(posedge clk) begin
     square_first <= partial_first;
     square_last <= partial_last;
+  end
+
+  // A dead word leaves the squares as they were, which the loop ignores because the lane has stopped.
+  psa_clock_gate u_square_gate (
+    .clk    (clk),
+    .enable (partial_live),
+    .scan_en(scan_en),
+    .gclk   (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
     for (int h = 0; h < 2; h++)
       square[h] <= square_next[h];
   end
@@ -240,6 +301,16 @@ module psa_lane (
     sum <= next_sum;
     count <= square_first ? {5'd0, round_enable} : count + 6'd1;
   end
+
+  // round parity, toggled by each round's first word in step with the stop it comes with
+  always_ff @(posedge clk) begin
+    if (rst)
+      stop_parity <= 1'b0;
+    else if (square_valid & square_first)
+      stop_parity <= ~stop_parity;
+  end
+
+  assign stop = stopped;
 
   // result
   logic done;

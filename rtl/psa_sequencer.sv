@@ -30,6 +30,7 @@ module psa_sequencer #(
 
   // bank read address, copied per bank at the top
   output logic             bank_read,
+  output logic             bank_read_first,
   output logic [8:0]       bank_read_addr,
 
   // lane broadcast
@@ -334,6 +335,7 @@ module psa_sequencer #(
 
   assign tbuf_read = read_valid;
   assign bank_read = read_valid;
+  assign bank_read_first = read_first;
 
   // delay stage, while the bank address passes its per-bank copy
   // The free index is forced low between pulses because the read address is not
