@@ -190,7 +190,7 @@ EM_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 EM_IR_DIR ?= $(SIGNOFF_DIR)/ir
 EM_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
-EM_LIMIT ?= $(if $(filter psa7,$(PRODUCT)),0.8,1.0)
+EM_LIMIT ?= 0.8
 em-bound:
 	python3 scripts/em_bound.py --lef $(EM_LEF) --net VDD $(EM_IR_DIR)/VDD.current.csv \
 	  --net VSS $(EM_IR_DIR)/VSS.current.csv --limit $(EM_LIMIT) \

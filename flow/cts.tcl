@@ -103,16 +103,14 @@ detailed_placement
 # and its first via stack, and along a column gap row, which has a single
 # VDD stack. The currents of its cells add up there, and large tree buffers
 # on such stretches took the six-lane block to 94.7% of the rails' current
-# bound at 140 MHz (run r12). In the seven-lane block they are moved off
-# them, by the margin at least, and held while the rest is legalized.
+# bound at 140 MHz (run r12). They are moved off them, by the margin at
+# least, and held while the rest is legalized.
 set rail_end_masters {sg13g2_buf_8 sg13g2_buf_16}
 set rail_end_margin 2.0
 set rail_end_report $report_dir/rail_ends.rpt
-if {$product eq "psa7"} {
-  source $flow_dir/rail_ends.tcl
-  file delete $rail_end_report
-  clear_rail_ends $rail_end_masters $rail_end_margin $rail_end_report
-}
+source $flow_dir/rail_ends.tcl
+file delete $rail_end_report
+clear_rail_ends $rail_end_masters $rail_end_margin $rail_end_report
 
 # constraints behind the tree
 # The port budgets count from the mean clock arrival at the registers, which
@@ -190,9 +188,7 @@ set time_shift [expr {[clock seconds] - $start - $time_tree - $time_design - $ti
 detailed_placement
 
 # rail ends once more, after the repairs' legalization
-if {$product eq "psa7"} {
-  clear_rail_ends $rail_end_masters $rail_end_margin $rail_end_report
-}
+clear_rail_ends $rail_end_masters $rail_end_margin $rail_end_report
 check_placement -verbose
 
 # reports
