@@ -255,6 +255,12 @@ foreach pin [get_pins -quiet -of_objects $memories -filter "direction == input"]
 }
 set clock_gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 set gate_enables [get_pins -quiet -of_objects $clock_gates -filter "name == GATE"]
+set stage_gate_enables {}
+foreach pin $gate_enables {
+  if {[regexp {\.u_lane\.u_(capture|residual|partial|square)_gate\.} [get_full_name $pin]]} {
+    lappend stage_gate_enables $pin
+  }
+}
 say [format "%d lanes, %d memories with %d output and %d input pins, %d clock gates" \
   [llength $lanes] [llength $memories] [llength $memory_outputs] [llength $memory_inputs] [llength $clock_gates]]
 
@@ -263,7 +269,8 @@ set groups [list \
   "SRAM inputs" [list -to $memory_inputs] \
   "input ports" [list -from [all_inputs -no_clocks]] \
   "output ports" [list -to [all_outputs]] \
-  "clock-gate enables" [list -to $gate_enables]]
+  "clock-gate enables" [list -to $gate_enables] \
+  "lane stage gates" [list -to $stage_gate_enables]]
 
 # Worst path of each group as {name path}; a group without a path is a fault.
 proc group_worst {} {

@@ -85,8 +85,8 @@ def main(argv=None):
     # About the spread of the helper's own pick over the corners. The views' SDC check stays the binding one: it
     # holds each hand-off SDC's worst slack to the sign-off's within 2% of that slack, 3 ps at least. At 140 MHz
     # no single flop lies within 3 ps of the helper's three picks (4.6 ps at best without spare cells, 5.5 ps with
-    # them), so the limit is 6 ps.
-    parser.add_argument("--limit-ns", type=float, default=0.006)
+    # them, 6.3 ps once the lanes' stage gates came in with release 1.5), so the limit is 7 ps.
+    parser.add_argument("--limit-ns", type=float, default=0.007)
     args = parser.parse_args(argv)
     try:
         corners = [(name, *read_arrivals(path)) for name, path in args.corner]
