@@ -231,6 +231,33 @@ Each lane has its own 512 x 32 bank. Word w of slot p in bank half h is at
 address 256h + 64p + w. Chunks alternate bank halves across group boundaries,
 starting with half 0 after reset.
 
+Memory reads
+------------
+
+A round reads a slot's 60 words, one a cycle, from the trace buffer and every bank. Since release 1.5 a
+bank is read only for the words that its lane can still add. A lane's read stage marks each word live or
+dead: the round's first word is always live, and the words after it stay live until the lane's stop for
+that round comes back from the loop. The stop of word s is seen by the read stage in time to drop word
+s + 8, so a lane that stops at word s reads words 0 to s + 7 of that round. A disabled point stops at word
+0. A stop never reaches into the next round, since it carries the parity of its round.
+
+The trace buffer reads a word when it is a round's first word, or when some bank read the word before it.
+Writes are not gated: each word of an ingested event is one trace-buffer write, and each basis word is one
+bank write. Every read or write is one cycle with the port's ``MEN`` high, and a port whose ``MEN`` is low
+does nothing.
+
+================== ===============================================================================
+memory             reads per round of 60 words
+================== ===============================================================================
+bank of lane l     ``R(l) = 60`` if the lane does not stop in the round, else ``min(60, s + 8)``
+trace buffer       ``min(60, 1 + max R(l))`` over the lanes
+================== ===============================================================================
+
+For example, a round in which the lanes stop at words 3, 5, 9, 14, 20 and 58 reads the banks 11, 13, 17,
+22, 28 and 60 times and the trace buffer 60 times. The model counts the reads of each memory per round and
+per event (``python3 model/psa_model.py accesses CASE``), and a test holds the RTL to these counts. The
+result, pair count and cycle of every result do not depend on the gating.
+
 Ordering and common resources
 -----------------------------
 

@@ -101,6 +101,18 @@ already hold the next round's first words, so those stages are gated by the vali
 lane's stopped flag, which holds the sum and count and turns off their clock gate. The remaining words of that
 round are dropped at the loop, and the next round-start word clears the flag.
 
+Since release 1.5 a stopped lane also stops reading. Each word gets a live bit in the lane's read stage, next to
+the bank. The bit is set at every round's first word and cleared when the stop of the same round comes back
+from the loop. The stop carries its round's parity, because it reaches the read stage seven or eight words
+after the word that caused it, and by then the read stage may already be in the next round. The read stage
+registers the stop and the parity again before it uses them, so the loop's own stop flag gains only that one
+flop load, and the first word dropped is the eighth after the stop. The bank is read only for live words.
+The live bit then travels with the word, and each of the capture, residual, partial-square and square stages
+loads its data only for a live word, behind a clock gate of its own. Valid, first and last still flow on every
+cycle, so a word of the next round that is already in the stages when the stop arrives is live and loads
+(finding P2 of the review of the power plan). The trace buffer skips a word when every lane dropped the word
+before it. The read rules are in the interface specification, section Memory reads.
+
 Size
 ----
 
@@ -154,6 +166,10 @@ Memories
 
 All seven memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um, every pin on one long edge).
 Port A writes and port B reads. The BIST inputs are tied inactive because memory test belongs to the top.
+Each port has one changing enable, its ``MEN``, and ``A_WEN`` and ``B_REN`` are tied high (``A_REN`` and
+``B_WEN`` low). Up to release 1.4 ``A_WEN`` and ``B_REN`` shared the net of their port's ``MEN``. The macro
+behaves the same either way, but the sign-off weighs a Liberty power group by the product of its pins' duties,
+so a shared net charged every write at the square of its duty (finding P4 of the review of the power plan).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +192,9 @@ Clocking and reset
 
 There is one clock, ``clk``, in both modes. The functional mode runs at 8.333 ns and the scan shift mode at 40 ns
 with ``scan_en`` held high. A second speed grade runs the functional mode at 7.143 ns (140 MHz); see Speed
-grades. Gated clocks come from ``sg13g2_slgcp_1`` cells on the lanes, ingest and the loader.
-Their test enable is ``scan_en``, so every gate is transparent in shift.
+grades. Gated clocks come from ``sg13g2_slgcp_1`` cells on the lanes, ingest and the loader, five per lane
+since release 1.5 (the loop and the four front-end stages). Their test enable is ``scan_en``, so every gate is
+transparent in shift.
 
 The tree must reach every flop and all fourteen macro clock pins within 2.7 ns at the slow corner. The macro
 inputs need a long hold (DIN, BM and ADDR about 1.0 ns at the slow corner and 0.4 ns at the fast one) against a
@@ -189,7 +206,8 @@ sit next to the pins. The lead is built after the tree, not written as SDC laten
 ``rst_n`` is synchronous. It is registered at its pin, registered once more, and then reaches one reset flop per
 unit. Units are therefore reset three edges after ``rst_n`` is first sampled low. The tready flops and the
 ``res_tvalid`` flop are cleared straight from the pin and stay low until the last stage has released, so no port
-accepts a transfer while the logic behind it is in reset. Every clock gate is enabled in reset.
+accepts a transfer while the logic behind it is in reset. Every clock gate in front of a flop with a reset is
+enabled in reset. The lanes' stage gates feed only data flops without a reset and stay closed in reset.
 
 Test
 ----
@@ -347,9 +365,10 @@ buffers with at most eight loads each, a skew bound of 0.2 ns and its trunk on M
 SRAM clock pins are taken off before the tree is built and then hung on a branch of their own, one ``buf_16``
 beside the root and a chain of ``buf_16`` every 550 um to each memory, so that they lead the flops that drive
 them by 0.71 to 1.32 ns at the slow corner (run r5). Hold repair pads the rest with delay cells. Run c1 records how this was
-chosen. In ``psa7`` the stage then moves every clock ``buf_8`` and ``buf_16`` at least 2 um clear of Metal1 rail
+chosen. The stage then moves every clock ``buf_8`` and ``buf_16`` at least 2 um clear of Metal1 rail
 stretches that are fed from one side (the column-gap rows and the rail ends at the core edge and the halos),
-where their currents add up on one via stack (``flow/rail_ends.tcl``, run r16).
+where their currents add up on one via stack (``flow/rail_ends.tcl``, run r16). ``psa7`` took this rule first,
+and both grades took it with release 1.5.
 
 Spare cells
 -----------
@@ -446,6 +465,13 @@ One RTL change has been made since, for the seven-lane derivative: ``rtl/psa.sv`
 from the macro ``PSA_LANES``, default 6 (commit 3b28e4d). The bench instantiates the top with its defaults, so
 the lane count has to come from the design description rather than a parameter override. Both grades were
 rebuilt from it, and their synthesized netlists and final layouts came out byte for byte those of release 1.3.
+
+Release 1.5 changes the RTL of all three products for power, for a reason from the sign-off's power reports
+(run r18): the workload uses 18.4% of the words that the lanes are given, yet every bank read every word, and
+the banks were the largest share of the block's energy per cycle. The SRAM wrapper gives each port one
+changing enable (commit 58d20cc), and a stopped lane reads nothing and loads nothing in its front end (commit
+84f2d67). Nothing at the ports changes. The outlines, memory placement, pins and grid stay those of the frozen
+floorplans, and every product was laid out again from synthesis.
 
 Speed grades
 ------------
