@@ -1,5 +1,9 @@
-"""Bit-exact reference model of the PSA engine."""
+"""Bit-exact reference model of the PSA engine, with the read and write counts of its memories."""
 
+import argparse
+import json
+import os
+import sys
 from dataclasses import dataclass, field
 
 # packet types
@@ -279,7 +283,18 @@ def result_word(state):
 
 # search
 
-def search_group(group, chunk_beats, lanes, points_log):
+@dataclass
+class Round:
+    """One 60-word round: stops[lane] is the word at which the lane stopped, None if it never stopped."""
+    index: int
+    group: int
+    event: int
+    chunk: int
+    slot: int
+    stops: list
+
+
+def search_group(group, chunk_beats, lanes, points_log, rounds_log=None, group_number=0):
     states = [EventState() for _ in group.events]
     round_number = 0
     for chunk, beats in enumerate(chunk_beats):
@@ -288,15 +303,21 @@ def search_group(group, chunk_beats, lanes, points_log):
             for e, event in enumerate(group.events):
                 state = states[e]
                 results = []
+                stops = []
                 for lane in range(lanes):
                     index = grid_index(chunk, slot, lane, lanes)
                     if index >= group.points:
+                        # a disabled point stops at its first word
                         results.append((0, 0, False))
+                        stops.append(0)
                         continue
                     outcome = run_lane(event.words, bank[lane][slot], state.best)
                     results.append(outcome)
+                    stops.append(None if outcome[2] else outcome[1] - 1)
                     state.count = sat_count(state.count + outcome[1])
                     points_log.append(Point(event.number, index, lane, round_number, *outcome))
+                if rounds_log is not None:
+                    rounds_log.append(Round(len(rounds_log), group_number, event.number, chunk, slot, stops))
                 winner = reduce_round(results)
                 if winner is not None:
                     state.index = grid_index(chunk, slot, winner[0], lanes)
@@ -314,6 +335,8 @@ class Run:
     open_group: object
     points: list = field(default_factory=list)
     basis_left: int = 0
+    rounds: list = field(default_factory=list)
+    lanes: int = 6
 
 
 def run(event_beats, basis_beats, lanes=6, single_event=False):
@@ -329,12 +352,203 @@ def run(event_beats, basis_beats, lanes=6, single_event=False):
     chunk_size = SLOTS * WORDS // 2 * lanes
     results = []
     points_log = []
-    for group in decoded.groups:
+    rounds_log = []
+    for number, group in enumerate(decoded.groups):
         group.basis_beats = pass_beats(group.points, lanes)
         needed = basis[position:position + group.basis_beats]
         if len(needed) < group.basis_beats:
             raise ValueError("basis stream ends inside the pass of group %d" % len(results))
         position += group.basis_beats
         chunk_beats = [needed[c:c + chunk_size] for c in range(0, len(needed), chunk_size)]
-        results.extend(search_group(group, chunk_beats, lanes, points_log))
-    return Run(results, decoded.groups, decoded.open_group, points_log, len(basis) - position)
+        results.extend(search_group(group, chunk_beats, lanes, points_log, rounds_log, number))
+    return Run(results, decoded.groups, decoded.open_group, points_log, len(basis) - position, rounds_log, lanes)
+
+
+# memory accesses
+# "before" is release 1.4, which read every word of every round. In "live", release 1.5, a stop on word s ends
+# its bank's reads after word s + 7, and the trace buffer reads word w only when w is 0 or some bank read word
+# w - 1. Writes are the same in both, and a group's whole pass is written to the banks, padding included.
+
+BEHAVIOURS = ("before", "live")
+STOP_READ_WORDS = 8
+
+
+def memory_names(lanes):
+    return ["trace"] + ["bank%d" % lane for lane in range(lanes)]
+
+
+def bank_reads(stop, behaviour):
+    if behaviour == "before" or stop is None:
+        return WORDS
+    return min(WORDS, stop + STOP_READ_WORDS)
+
+
+def trace_reads(reads_per_lane, behaviour):
+    if behaviour == "before":
+        return WORDS
+    return min(WORDS, max(reads_per_lane) + 1)
+
+
+def count_table(names):
+    return {name: {"reads": 0, "writes": 0} for name in names}
+
+
+def accesses(run, behaviour="live", case=None):
+    """Reads and writes of every memory in total, per event, per group and per round, as plain data for JSON.
+    A group's bank writes belong to its basis pass, so they are listed with the group and never with an event."""
+    if behaviour not in BEHAVIOURS:
+        raise ValueError("behaviour must be one of %s" % ", ".join(BEHAVIOURS))
+    lanes = run.lanes
+    names = memory_names(lanes)
+    banks = names[1:]
+
+    groups = list(run.groups) + ([run.open_group] if run.open_group is not None else [])
+    event_group = {}
+    for number, group in enumerate(groups):
+        for event in group.events:
+            event_group[event.number] = number
+    events = {}
+    for number in sorted(event_group):
+        events[number] = {"event": number, "group": event_group[number], "rounds": 0, "words_used": 0,
+                          "memories": count_table(names)}
+        events[number]["memories"]["trace"]["writes"] = WORDS
+    for point in run.points:
+        events[point.event]["words_used"] += point.count
+
+    group_rows = []
+    for number, group in enumerate(groups):
+        closed = number < len(run.groups)
+        chunks = chunks_for(group.points, lanes) if closed else 0
+        row = {"group": number, "events": [event.number for event in group.events], "points": group.points,
+               "chunks": chunks, "closed": closed, "memories": count_table(banks)}
+        for bank in banks:
+            row["memories"][bank]["writes"] = chunks * SLOTS * WORDS
+        group_rows.append(row)
+
+    round_rows = []
+    for item in run.rounds:
+        reads = [bank_reads(stop, behaviour) for stop in item.stops]
+        trace = trace_reads(reads, behaviour)
+        round_rows.append({"round": item.index, "group": item.group, "event": item.event, "chunk": item.chunk,
+                           "slot": item.slot, "bank_reads": reads, "trace_reads": trace})
+        row = events[item.event]
+        row["rounds"] += 1
+        row["memories"]["trace"]["reads"] += trace
+        for bank, count in zip(banks, reads):
+            row["memories"][bank]["reads"] += count
+            group_rows[item.group]["memories"][bank]["reads"] += count
+
+    # every read belongs to an event, every bank write to a group
+    totals = count_table(names)
+    for row in events.values():
+        for name, counts in row["memories"].items():
+            totals[name]["reads"] += counts["reads"]
+            totals[name]["writes"] += counts["writes"]
+    for row in group_rows:
+        for name, counts in row["memories"].items():
+            totals[name]["writes"] += counts["writes"]
+
+    rounds = len(round_rows)
+    words = rounds * lanes * WORDS
+    all_bank_reads = sum(totals[bank]["reads"] for bank in banks)
+    words_used = sum(point.count for point in run.points)
+    summary = {
+        "rounds": rounds,
+        "events": len(events),
+        "words": words,
+        "words_used": words_used,
+        "bank_reads": all_bank_reads,
+        "trace_reads": totals["trace"]["reads"],
+        "words_used_fraction": words_used / words if words else 0.0,
+        "bank_read_fraction": all_bank_reads / words if words else 0.0,
+        "trace_read_fraction": totals["trace"]["reads"] / (rounds * WORDS) if rounds else 0.0,
+    }
+    return {"case": case, "lanes": lanes, "behaviour": behaviour, "words_per_round": WORDS, "summary": summary,
+            "memories": totals, "events": list(events.values()), "groups": group_rows, "rounds": round_rows}
+
+
+# case folders
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def read_case(folder):
+    """Event and basis streams of a case folder written by gen_cases.py, and its meta words."""
+    meta = read_hex(os.path.join(folder, "meta.hex"))
+    if meta[8] != 0:
+        raise ValueError("%s resets the engine in mid-run (meta word 8 is %d), so its accesses are not one run"
+                         % (folder, meta[8]))
+
+    def stream(name, count):
+        values = read_hex(os.path.join(folder, name))
+        if len(values) != count:
+            raise ValueError("%s/%s holds %d beats, meta.hex says %d" % (folder, name, len(values), count))
+        return [(value & (2**64 - 1), bool(value >> 64)) for value in values]
+
+    events = stream("evt.hex", meta[0])
+    basis = stream("bas.hex", meta[1]) * meta[3]
+    return events, basis, meta
+
+
+def case_folder(case):
+    """A case folder, or the folder of that name under tests/cases."""
+    if os.path.isdir(case):
+        return case
+    named = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", case)
+    return named if os.path.isdir(named) else case
+
+
+def run_case(folder, lanes=None):
+    folder = case_folder(folder)
+    events, basis, meta = read_case(folder)
+    if lanes is not None and lanes != meta[7]:
+        raise ValueError("%s was generated for LANES = %d, not %d" % (folder, meta[7], lanes))
+    result = run(events, basis, meta[7])
+    expected = read_hex(os.path.join(folder, "res.hex"))
+    if result.results != expected:
+        raise ValueError("the model's results differ from %s/res.hex" % folder)
+    return result
+
+
+# command line
+
+def summary_line(document):
+    figures = document["summary"]
+    return ("%-7s rounds %d, words %d, used %d (%.1f%%), bank reads %d (%.1f%%), trace reads %d (%.1f%%)"
+            % (document["behaviour"], figures["rounds"], figures["words"], figures["words_used"],
+               100 * figures["words_used_fraction"], figures["bank_reads"], 100 * figures["bank_read_fraction"],
+               figures["trace_reads"], 100 * figures["trace_read_fraction"]))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Reference model of the PSA engine")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("accesses", help="reads and writes of each memory for a case folder")
+    command.add_argument("case", help="case folder, such as tests/cases/workload, or a case name")
+    command.add_argument("--lanes", type=int, help="LANES of the run; must match the case")
+    command.add_argument("--behaviour", choices=BEHAVIOURS, default="live",
+                         help="before: every word read (release 1.4), live: stopped lanes read nothing")
+    command.add_argument("--json", help="write the counts of the chosen behaviour to this file")
+    options = parser.parse_args(argv)
+
+    try:
+        result = run_case(options.case, options.lanes)
+    except (OSError, ValueError, IndexError) as error:
+        print("model: %s" % error, file=sys.stderr)
+        return 1
+    name = os.path.basename(os.path.normpath(options.case))
+    documents = {behaviour: accesses(result, behaviour, name) for behaviour in BEHAVIOURS}
+    print("case %s, LANES = %d, %d events" % (name, result.lanes, documents["live"]["summary"]["events"]))
+    for behaviour in BEHAVIOURS:
+        print(summary_line(documents[behaviour]))
+    if options.json:
+        with open(options.json, "w") as handle:
+            json.dump(documents[options.behaviour], handle, indent=1)
+            handle.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,6 +1,6 @@
 // Unit testbench of one lane against a behavioral reference
 `timescale 1ns / 1ps
-// Stimulus is driven with nonblocking assignments after each clock edge, as a registered sequencer would.
+// Stimulus is driven with nonblocking assignments 1 ns after each clock edge, as a registered sequencer would.
 /* verilator lint_off INITIALDLY */
 
 module psa_lane_tb;
@@ -24,10 +24,13 @@ module psa_lane_tb;
   logic        word_valid;
   logic        word_first;
   logic        word_last;
+  logic        word_live;
   logic [31:0] trace_word;
   logic [31:0] bank_dout;
   logic        point_enable;
   logic [31:0] event_best;
+  logic        stop;
+  logic        stop_parity;
   logic        result_valid;
   logic        result_candidate;
   logic [31:0] result_sum;
@@ -45,10 +48,13 @@ module psa_lane_tb;
     .word_valid      (word_valid),
     .word_first      (word_first),
     .word_last       (word_last),
+    .word_live       (word_live),
     .trace_word      (trace_word),
     .bank_dout       (bank_dout),
     .point_enable    (point_enable),
     .event_best      (event_best),
+    .stop            (stop),
+    .stop_parity     (stop_parity),
     .result_valid    (result_valid),
     .result_candidate(result_candidate),
     .result_sum      (result_sum),
@@ -176,9 +182,88 @@ module psa_lane_tb;
     end
   end
 
+  // read stage
+  // The bench stands in for the top's read stage, which decides a word's live bit one edge before the lane
+  // takes it, from the lane's stop and parity as registered at the edge before that. A word is live from its
+  // round's first word until a stop of the same round arrives, and the stage is reset with the lane. The
+  // histories are taken at the falling edge, so that when the bench drives, entry n holds what the rising
+  // edge n edges back saw.
+  bit stop_history [3];
+  bit parity_history [3];
+  bit read_live = 1'b1;
+  bit read_parity = 1'b0;
+
+  always @(negedge clk) begin
+    for (int n = 2; n > 0; n--) begin
+      stop_history[n] = stop_history[n - 1];
+      parity_history[n] = parity_history[n - 1];
+    end
+    stop_history[0] = rst ? 1'b0 : stop;
+    parity_history[0] = rst ? 1'b0 : stop_parity;
+  end
+
+  // Called once for every cycle that the bench drives, after its clock edge.
+  function automatic bit read_stage(input bit valid, input bit first);
+    bit next;
+    next = (valid && first) || (read_live && !(stop_history[2] && parity_history[2] == read_parity));
+    read_live = next;
+    if (valid && first)
+      read_parity = ~read_parity;
+    return valid && next;
+  endfunction
+
+  function automatic void reset_read_stage();
+    read_live = 1'b1;
+    read_parity = 1'b0;
+  endfunction
+
+  // front-end clock gates
+  // Each stage's gated clock must pulse at exactly the edges where a live word enters it, so that a word that
+  // the read stage dropped loads nothing.
+  localparam int STAGES = 4;
+  localparam string STAGE_NAMES [STAGES] = '{"capture", "residual", "partial", "square"};
+  bit live_pipe [STAGES - 1];
+  int gate_pulses [STAGES];
+  int gate_expected [STAGES];
+  int gate_errors [STAGES];
+  // Counting starts after the first reset, since the live flops are unknown before it.
+  bit gates_counted = 1'b0;
+
+  always @(posedge dut.u_capture_gate.gclk) gate_pulses[0] += int'(gates_counted);
+  always @(posedge dut.u_residual_gate.gclk) gate_pulses[1] += int'(gates_counted);
+  always @(posedge dut.u_partial_gate.gclk) gate_pulses[2] += int'(gates_counted);
+  always @(posedge dut.u_square_gate.gclk) gate_pulses[3] += int'(gates_counted);
+
+  // At each falling edge the pulses of the rising edge before it are checked, and then the pulses that the
+  // next rising edge must give are added. live_pipe[n] stands for the live bit that enables stage n + 1.
+  always @(negedge clk) begin
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (gate_pulses[stage] != gate_expected[stage] && gate_errors[stage] == 0) begin
+        gate_errors[stage]++;
+        fail($sformatf("cycle %0d: %s gate pulsed %0d times for %0d live words", cycle, STAGE_NAMES[stage],
+                       gate_pulses[stage], gate_expected[stage]));
+      end
+    end
+    if (gates_counted) begin
+      gate_expected[0] += int'(word_live === 1'b1);
+      for (int stage = 1; stage < STAGES; stage++)
+        gate_expected[stage] += int'(live_pipe[stage - 1]);
+    end
+    for (int stage = STAGES - 2; stage > 0; stage--)
+      live_pipe[stage] = !rst && live_pipe[stage - 1];
+    live_pipe[0] = !rst && word_live === 1'b1;
+  end
+
   // stimulus
+  // Every simulator takes inputs that change after the edge at the next one.
+  task automatic next_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
   task automatic idle_inputs();
     word_valid <= 1'b0;
+    word_live <= read_stage(1'b0, 1'b0);
     word_first <= 1'($urandom);
     word_last <= 1'($urandom);
     trace_word <= $urandom;
@@ -189,19 +274,29 @@ module psa_lane_tb;
 
   task automatic idle(input int cycles);
     repeat (cycles) begin
-      @(posedge clk);
+      next_edge();
       rst <= 1'b0;
       idle_inputs();
     end
   endtask
 
-  // Drives one round, with a bubble before a word at the given rate in percent.
+  // Drives one round, with a bubble before a word at the given rate in percent. Without bubbles, the read
+  // stage must drop exactly the words from the eighth after the stop on, and a disabled point stops at word 0.
+  int live_rounds = 0;
+  int late_stop_followed [56:59];
+  int last_word_cycle = -2;
+  int last_stop = -1;
+
   task automatic drive_round(input word_list_t trace, input word_list_t basis, input bit [31:0] best,
                              input bit enable, input int bubble_percent);
     result_t result;
     int words;
+    int live_words;
+    int round_stop;
+    bit live;
     words = trace.size();
     result = reference(trace, basis, best, enable);
+    round_stop = !enable ? 0 : (result.candidate ? -1 : stop_word);
     if (!enable)
       disabled_rounds++;
     else if (result.candidate)
@@ -210,23 +305,40 @@ module psa_lane_tb;
       stop_seen[stop_word]++;
     if (enable && saturated)
       saturated_rounds++;
+    live_words = 0;
     for (int w = 0; w < words; w++) begin
       while ($urandom_range(99) < bubble_percent) begin
-        @(posedge clk);
+        next_edge();
         rst <= 1'b0;
         idle_inputs();
       end
-      @(posedge clk);
+      next_edge();
+      if (w == 0 && last_word_cycle + 1 == int'(cycle) && last_stop >= 56)
+        late_stop_followed[last_stop]++;
       rst <= 1'b0;
+      live = read_stage(1'b1, w == 0);
+      live_words += int'(live);
       word_valid <= 1'b1;
       word_first <= w == 0;
       word_last <= w == words - 1;
+      word_live <= live;
       trace_word <= trace[w];
       bank_dout <= basis[w];
       point_enable <= w == 0 ? enable : 1'($urandom);
       event_best <= w == 0 ? best : $urandom;
-      if (w == words - 1)
+      if (w == words - 1) begin
         expected.push_back(result);
+        last_word_cycle = int'(cycle);
+      end
+    end
+    last_stop = round_stop;
+    if (bubble_percent == 0) begin
+      int wanted;
+      wanted = round_stop < 0 ? words : (round_stop + 8 < words ? round_stop + 8 : words);
+      live_rounds++;
+      if (live_words != wanted)
+        fail($sformatf("cycle %0d: round stopped at word %0d had %0d live words, expected %0d", cycle, round_stop,
+                       live_words, wanted));
     end
   endtask
 
@@ -324,10 +436,12 @@ module psa_lane_tb;
   // cycle after reset.
   task automatic reset_lane(input int cycles);
     repeat (cycles) begin
-      @(posedge clk);
+      next_edge();
       rst <= 1'b1;
       idle_inputs();
+      reset_read_stage();
     end
+    last_stop = -1;
   endtask
 
   initial begin
@@ -342,11 +456,13 @@ module psa_lane_tb;
     word_valid = 1'b0;
     word_first = 1'b0;
     word_last = 1'b0;
+    word_live = 1'b0;
     trace_word = '0;
     bank_dout = '0;
     point_enable = 1'b0;
     event_best = '0;
-    repeat (3) @(posedge clk);
+    repeat (3) next_edge();
+    gates_counted = 1'b1;
     rst <= 1'b0;
     idle(2);
 
@@ -360,6 +476,20 @@ module psa_lane_tb;
       open_round(300, 1'b1, 0);
       stop_round(target, 2000, 1'b1);
       stop_round(target, 32768, 1'b1);
+    end
+
+    // A stop on one of the last four words comes back while the next round's first words are already in the
+    // front-end stages. Those words are live and must load, so the next round's sum and count stay exact.
+    for (int target = 56; target < ROUND_WORDS; target++) begin
+      stop_round(target, 32768, 1'b1);
+      stop_round(3, 32768, 1'b1);
+      stop_round(target, 2000, 1'b1);
+      stop_round(target, 32768, 1'b1);
+      open_round(300, 1'b1, 0);
+      stop_round(target, 32768, 1'b1);
+      stop_round(0, 32768, 1'b0);
+      stop_round(target, 32768, 1'b1);
+      stop_round(1, 32768, 1'b1);
     end
 
     // early stop followed by a round already in the front stages
@@ -388,10 +518,11 @@ module psa_lane_tb;
     // reset in mid-round, then a round from the first cycle after it
     make_words(ROUND_WORDS, 32768, trace, basis);
     for (int w = 0; w < 30; w++) begin
-      @(posedge clk);
+      next_edge();
       word_valid <= 1'b1;
       word_first <= w == 0;
       word_last <= 1'b0;
+      word_live <= read_stage(1'b1, w == 0);
       trace_word <= trace[w];
       bank_dout <= basis[w];
       point_enable <= 1'b1;
@@ -418,11 +549,20 @@ module psa_lane_tb;
       if ((target <= 1 || target >= 52) && stop_seen[target] == 0)
         fail($sformatf("no round stopped at word %0d", target));
     end
+    for (int target = 56; target < ROUND_WORDS; target++) begin
+      if (late_stop_followed[target] < 4)
+        fail($sformatf("a stop at word %0d was followed directly by a round only %0d times", target,
+                       late_stop_followed[target]));
+    end
     if (saturated_rounds < 2 || disabled_rounds == 0 || candidate_rounds == 0)
       fail($sformatf("coverage: %0d saturated, %0d disabled, %0d candidate rounds", saturated_rounds,
                      disabled_rounds, candidate_rounds));
     $display("rounds checked %0d, candidates %0d, disabled %0d, saturated %0d", results_checked, candidate_rounds,
              disabled_rounds, saturated_rounds);
+    $display("live words checked in %0d rounds; late stops followed directly: %0d %0d %0d %0d", live_rounds,
+             late_stop_followed[56], late_stop_followed[57], late_stop_followed[58], late_stop_followed[59]);
+    $display("gated clock pulses: capture %0d, residual %0d, partial %0d, square %0d", gate_pulses[0],
+             gate_pulses[1], gate_pulses[2], gate_pulses[3]);
     if (errors != 0)
       $fatal(1, "LANE FAIL, %0d errors", errors);
     $display("LANE PASS");

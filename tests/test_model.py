@@ -1,5 +1,6 @@
 """Hand-worked checks of the reference model."""
 
+import json
 import os
 import sys
 
@@ -255,3 +256,122 @@ def test_seven_lane_workload_rate():
     cycles = sum(steady_cycles(group, lanes) for group in steady)
     per_event = cycles / sum(len(group.events) for group in steady)
     assert per_event <= SEVEN_LANE_EVENT_CYCLES, per_event
+
+
+# memory accesses
+
+def test_bank_read_rule():
+    assert model.bank_reads(None, "live") == 60
+    assert [model.bank_reads(stop, "live") for stop in (0, 10, 51, 52, 59)] == [8, 18, 59, 60, 60]
+    assert model.bank_reads(0, "before") == 60
+
+
+def test_trace_read_rule():
+    assert model.trace_reads([8] * 6, "live") == 9
+    assert model.trace_reads([18, 8, 8, 8], "live") == 19
+    assert model.trace_reads([8, 60, 8, 8], "live") == 60
+    assert model.trace_reads([8] * 6, "before") == 60
+
+
+def basis_pass(grid, lanes):
+    beats = []
+    for p in range(4):
+        for w in range(30):
+            for lane in range(lanes):
+                flat = grid[p * lanes + lane]
+                word = 0
+                for k in range(4):
+                    word |= (flat[4 * w + k] & 0xFFFF) << (16 * k)
+                beats.append((word, False))
+    return beats
+
+
+def zero_event(points):
+    return [((2 << 60) | (points - 1), True), ((1 << 16) | 0x1000, False)] + [(0, False)] * 29 + [(0, True)]
+
+
+def point_with(samples):
+    flat = [0] * 120
+    for index in samples:
+        flat[index] = 80
+    return flat
+
+
+def test_accesses_of_hand_worked_rounds():
+    # LANES = 4, G = 8, a zero event: a basis sample of 80 adds 6400 >> 6 = 100 at its word (sample n is in
+    # word n // 2). Slot 0 leaves the best at 100 (point 0). In slot 1, lane 0 stops at word 10, lane 1 stays
+    # at 0, lane 2 stops at word 55 and lane 3 at word 0. Slots 2 and 3 are disabled and stop at word 0.
+    lanes = 4
+    grid = [point_with([0]), point_with([0, 2]), point_with([0, 2]), point_with([0, 2]),
+            point_with([20]), point_with([]), point_with([110]), point_with([0])] + [[0] * 120] * 8
+    run = model.run(zero_event(8), basis_pass(grid, lanes), lanes)
+    assert run.results == [(5 << 52) | (0 << 20) | (240 + 11 + 60 + 56 + 1)]
+    assert [r.stops for r in run.rounds] == [[None] * 4, [10, None, 55, 0], [0] * 4, [0] * 4]
+
+    live = model.accesses(run, "live")
+    assert [(r["bank_reads"], r["trace_reads"]) for r in live["rounds"]] == [
+        ([60] * 4, 60), ([18, 60, 60, 8], 60), ([8] * 4, 9), ([8] * 4, 9)]
+    assert live["memories"] == {"trace": {"reads": 138, "writes": 60}, "bank0": {"reads": 94, "writes": 240},
+                                "bank1": {"reads": 136, "writes": 240}, "bank2": {"reads": 136, "writes": 240},
+                                "bank3": {"reads": 84, "writes": 240}}
+    assert live["summary"]["words_used"] == 368
+    assert live["events"][0]["memories"]["bank0"] == {"reads": 94, "writes": 0}
+    assert live["groups"][0]["memories"]["bank0"] == {"reads": 94, "writes": 240}
+
+    before = model.accesses(run, "before")
+    assert all(counts["reads"] == 240 for counts in before["memories"].values())
+    assert before["memories"]["trace"]["writes"] == 60
+
+
+def test_accesses_follow_the_pair_counts():
+    # every point reads its bank for its pair count plus the seven words in flight behind its stop
+    run = model.run_case(os.path.join(CASES, "stops_l7"))
+    live = model.accesses(run, "live")
+    rounds = {(r["group"], r["event"], r["chunk"], r["slot"]): r for r in live["rounds"]}
+    group_of = {event["event"]: event["group"] for event in live["events"]}
+    for point in run.points:
+        slot = point.index // run.lanes % 4
+        chunk = point.index // (4 * run.lanes)
+        reads = rounds[(group_of[point.event], point.event, chunk, slot)]["bank_reads"][point.lane]
+        assert reads == (60 if point.candidate else min(60, point.count + 7)), point
+
+
+def test_accesses_totals_add_up():
+    run = model.run_case(os.path.join(CASES, "workload"), lanes=6)
+    for behaviour in model.BEHAVIOURS:
+        document = model.accesses(run, behaviour, "workload")
+        names = model.memory_names(6)
+        for name in names:
+            reads = sum(event["memories"][name]["reads"] for event in document["events"])
+            writes = sum(event["memories"][name]["writes"] for event in document["events"])
+            writes += sum(group["memories"].get(name, {"writes": 0})["writes"] for group in document["groups"])
+            assert document["memories"][name] == {"reads": reads, "writes": writes}
+        assert sum(r["trace_reads"] for r in document["rounds"]) == document["memories"]["trace"]["reads"]
+        assert document["memories"]["trace"]["writes"] == 16 * 60
+        assert document["memories"]["bank0"]["writes"] == 4 * 25 * 4 * 60
+
+    # 18.4% of the words are added, and a stop reaches the read stage eight words after its word
+    live = model.accesses(run, "live")["summary"]
+    assert live["words"] == 16 * 36000
+    assert 0.18 < live["words_used_fraction"] < 0.19
+    assert live["words_used_fraction"] < live["bank_read_fraction"] < live["trace_read_fraction"] < 1
+
+
+def test_accesses_command(tmp_path):
+    output = tmp_path / "stops.json"
+    assert model.main(["accesses", os.path.join(CASES, "stops"), "--lanes", "6", "--json", str(output)]) == 0
+    document = json.loads(output.read_text())
+    assert document["behaviour"] == "live" and document["lanes"] == 6 and document["case"] == "stops"
+    assert sorted(document["memories"]) == sorted(model.memory_names(6))
+    assert len(document["rounds"]) == document["summary"]["rounds"] == 192
+    assert all(len(r["bank_reads"]) == 6 for r in document["rounds"])
+
+    assert model.main(["accesses", os.path.join(CASES, "stops"), "--lanes", "7"]) == 1
+    assert model.main(["accesses", os.path.join(CASES, "reset_pass")]) == 1
+
+
+def test_read_rule_example():
+    # lanes that stop at words 3, 5, 9, 14, 20 and 58
+    reads = [model.bank_reads(stop, "live") for stop in (3, 5, 9, 14, 20, 58)]
+    assert reads == [11, 13, 17, 22, 28, 60]
+    assert model.trace_reads(reads, "live") == 60
