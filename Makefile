@@ -89,7 +89,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACE_DEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound check-spares trial trial-checks signoff ci ci-model ci-function ci-equiv ci-early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish cell-count equiv equiv-final early antenna-strict density-report em-bound power-report check-spares trial trial-checks signoff ci ci-model ci-function ci-reads ci-equiv ci-early clean FORCE
 
 all: eco
 
@@ -196,14 +196,33 @@ em-bound:
 	  --net VSS $(EM_IR_DIR)/VSS.current.csv --limit $(EM_LIMIT) \
 	  --def $(EM_DEF) $(addprefix --cell-lef ,$(EM_CELL_LEFS))
 
+# The workload's power by sign-off group, unit and lane stage, and each SRAM's power against the model's read and
+# write counts times the macro's Liberty energies, from the sign-off's power run. POWER_BEFORE names an earlier
+# run folder to put beside it, and POWER_BEHAVIOUR=before counts the reads of a release-1.4 layout.
+POWER_RUN ?= $(SIGNOFF_DIR)
+POWER_BEFORE ?=
+POWER_BEHAVIOUR ?= live
+POWER_DIR := $(BUILD)/power
+POWER_CASE := tests/cases/$(if $(filter 7,$(LANES)),workload_l7,workload)
+power-report:
+	@mkdir -p $(POWER_DIR)
+	python3 model/psa_model.py accesses $(POWER_CASE) --lanes $(LANES) --behaviour $(POWER_BEHAVIOUR) \
+	  --json $(POWER_DIR)/accesses.json
+	@status=0; \
+	python3 scripts/power_breakdown.py $(POWER_BEFORE) $(POWER_RUN) --json $(POWER_DIR)/breakdown.json \
+	  --csv $(POWER_DIR)/breakdown.csv || status=1; \
+	python3 scripts/macro_power.py $(POWER_RUN) --counts $(POWER_DIR)/accesses.json \
+	  --json $(POWER_DIR)/macro_power.json || status=1; \
+	exit $$status
+
 # The hand-off views (which the sign-off compares with the committed ones under handoff/), the sign-off
 # command, then the equivalence of the final netlist, the checks of the views and the project's own checks of
 # what the command does not measure. The views and the own timing checks read the sign-off's extraction.
 signoff: $(ECO_DB)
 	$(MAKE) --no-print-directory views
 	$(SIGNOFF)
-	$(MAKE) equiv-final views-check checks xcheck sim-lanes check-floorplan check-spares path-report \
-	  antenna-strict density-report em-bound
+	$(MAKE) READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane equiv-final views-check checks xcheck sim-lanes reads sim-lane check-floorplan check-spares path-report \
+	  antenna-strict density-report em-bound power-report
 
 # Metal-only ECO trial
 # The trial decoder (eco/single_event) goes into the 120 MHz base on its spare cells, in metal alone. Its RTL is
@@ -241,7 +260,7 @@ trial-checks:
 	exit $$status
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-model ci-function place check-floorplan ci-equiv ci-early
+CI_STEPS := ci-model ci-function ci-reads place check-floorplan ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -259,6 +278,10 @@ ci-model:
 # sources, bench, coverage and mutants
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+# each memory's reads and writes in the RTL against the model's, the planted read faults, and the lane's own bench
+ci-reads:
+	$(MAKE) --no-print-directory reads-faults sim-lane READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane
 
 # the placed, stitched netlist against the RTL
 ci-equiv: $(PLACE_DB)
