@@ -1,6 +1,6 @@
 // Two-port 512x32 SRAM, port A writes and port B reads
 // Each port has one changing enable, its MEN: REN and WEN are tied to the port's fixed role, so that a port's
-// access depends on one net. The macro does nothing on a port whose MEN is low, whatever REN and WEN hold.
+// access depends on one net. A port whose MEN is low makes no access, whatever REN and WEN hold.
 module psa_sram (
   input  logic        clk,
   input  logic        write,
