@@ -322,10 +322,23 @@ def compare(instance, name, accesses, total_w, ports, macro, cycles, workload_ns
         weighted_nj = sum(port["weighted_pj_per_cycle"] for port in ports.values()) * cycles * 1e-3 + leakage_nj
     signoff_nj = total_w * workload_ns
     ratio = signoff_nj / expected_nj
-    return {"memory": name, "instance": instance, "reads": int(accesses["reads"]),
+
+    # reads that the sign-off's energy stands for, with the model's writes
+    implied = None
+    if "reads" in ports and "writes" in ports:
+        read, write = ports["reads"], ports["writes"]
+        writes = int(accesses["writes"])
+        rest_pj = (signoff_nj - leakage_nj) * 1e3 - writes * write["access_pj"] \
+            - max(cycles - writes, 0.0) * write["idle_pj"] - cycles * read["idle_pj"]
+        implied = rest_pj / (read["access_pj"] - read["idle_pj"])
+    return {"memory": name, "instance": instance, "reads": int(accesses["reads"]), "implied_reads": implied,
             "writes": int(accesses["writes"]), "signoff_mw": total_w * 1e3, "signoff_nj": signoff_nj,
             "expected_nj": expected_nj, "weighted_nj": weighted_nj, "ratio": ratio,
             "pass": abs(ratio - 1) <= tolerance, "ports": ports}
+
+
+def implied_text(reads):
+    return f"{reads:>8.0f}" if reads is not None else f"{'n/a':>8}"
 
 
 def main():
@@ -397,16 +410,18 @@ def main():
               f"({port['idle_when']})")
     print("")
     print(f"{'memory':<7} {'instance':<26} {'reads':>7} {'writes':>7} {'sign-off':>9} {'sign-off':>9} "
-          f"{'expected':>9} {'ratio':>6} {'duty-':>9}")
-    print(f"{'':<7} {'':<26} {'':>7} {'':>7} {'mW':>9} {'nJ':>9} {'nJ':>9} {'':>6} {'weighted':>9}")
+          f"{'expected':>9} {'ratio':>6} {'duty-':>9} {'implied':>8}")
+    print(f"{'':<7} {'':<26} {'':>7} {'':>7} {'mW':>9} {'nJ':>9} {'nJ':>9} {'':>6} {'weighted':>9} {'reads':>8}")
     for result in results:
         weighted = f"{result['weighted_nj']:>9.1f}" if result["weighted_nj"] is not None else f"{'n/a':>9}"
         mark = "" if result["pass"] else "  outside"
         print(f"{result['memory']:<7} {result['instance']:<26} {result['reads']:>7} {result['writes']:>7} "
               f"{result['signoff_mw']:>9.4f} {result['signoff_nj']:>9.1f} {result['expected_nj']:>9.1f} "
-              f"{result['ratio']:>6.3f} {weighted}{mark}")
+              f"{result['ratio']:>6.3f} {weighted} {implied_text(result['implied_reads'])}{mark}")
     print("duty-weighted: the clock-pin groups weighted by the product of their pins' duties in the power run, "
           "as the sign-off weighs them")
+    print("implied reads: the reads that the sign-off's energy stands for, with the model's writes and the idle "
+          "cycles' energy")
 
     if args.json:
         with open(args.json, "w") as stream:
