@@ -1,17 +1,18 @@
 name,figure,value
 psa-120,bench_event_cycles,6000
-psa-120,cell_area_um2,861121
+psa-120,cell_area_um2,867980
 psa-120,core_area_um2,3.46022e+06
 psa-120,die_area_um2,3.54296e+06
+psa-120,energy_per_cycle_pj,423.063
 psa-120,excepted_endpoints,0
 psa-120,exceptions,2
-psa-120,hold_slack_ns,0.040144
+psa-120,hold_slack_ns,0.027556
 psa-120,period_ns,8.333
-psa-120,power_mw,72.7429
-psa-120,setup_slack_ns,0.976618
-psa-120,synth_cells,38846
-psa-120,timed_endpoints,31716
-psa-120,wire_length_um,2.86984e+06
+psa-120,power_mw,50.7696
+psa-120,setup_slack_ns,1.06438
+psa-120,synth_cells,39049
+psa-120,timed_endpoints,31952
+psa-120,wire_length_um,2.90625e+06
 psa-120-single_event,bench_event_cycles,6000
 psa-120-single_event,cell_area_um2,861121
 psa-120-single_event,core_area_um2,3.46022e+06
@@ -26,28 +27,30 @@ psa-120-single_event,synth_cells,38867
 psa-120-single_event,timed_endpoints,31718
 psa-120-single_event,wire_length_um,2.8721e+06
 psa-140,bench_event_cycles,6000
-psa-140,cell_area_um2,862016
+psa-140,cell_area_um2,867124
 psa-140,core_area_um2,3.46022e+06
 psa-140,die_area_um2,3.54296e+06
+psa-140,energy_per_cycle_pj,426.428
 psa-140,excepted_endpoints,0
 psa-140,exceptions,2
-psa-140,hold_slack_ns,0.052854
+psa-140,hold_slack_ns,0.053765
 psa-140,period_ns,7.143
-psa-140,power_mw,85.2815
-psa-140,setup_slack_ns,0.236103
-psa-140,synth_cells,38919
-psa-140,timed_endpoints,31716
-psa-140,wire_length_um,2.87893e+06
+psa-140,power_mw,59.6987
+psa-140,setup_slack_ns,0.303756
+psa-140,synth_cells,39078
+psa-140,timed_endpoints,31952
+psa-140,wire_length_um,2.86735e+06
 psa7,bench_event_cycles,5280
-psa7,cell_area_um2,923081
+psa7,cell_area_um2,931172
 psa7,core_area_um2,3.83746e+06
 psa7,die_area_um2,3.92458e+06
+psa7,energy_per_cycle_pj,474.138
 psa7,excepted_endpoints,0
 psa7,exceptions,2
-psa7,hold_slack_ns,0.064108
+psa7,hold_slack_ns,0.034535
 psa7,period_ns,8.333
-psa7,power_mw,81.9516
-psa7,setup_slack_ns,0.784314
-psa7,synth_cells,41728
-psa7,timed_endpoints,33864
-psa7,wire_length_um,3.24144e+06
+psa7,power_mw,56.8988
+psa7,setup_slack_ns,0.515749
+psa7,synth_cells,42099
+psa7,timed_endpoints,34140
+psa7,wire_length_um,3.34102e+06
