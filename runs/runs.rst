@@ -227,9 +227,28 @@ Runs
      - 
      - 
      - ``r17_release.rst``
+   * - r18
+     - power of the released designs, of release 1.4 with the one-enable wrapper alone, and of release 1.5
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_power.rst``
+   * - r20
+     - fresh clones of commit 300d434, make signoff of both grades and psa7 (release-1.5 layouts); record renewed
+     - +1.064 / +0.304 / +0.516
+     - 0
+     - +0.028 / +0.054 / +0.035
+     - 0
+     - 0
+     - 867,980 / 867,124 / 931,172
+     - ``r20_signoff_15.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
-``layout_140.png`` are of the r12 databases with spare cells (their ECO stage), drawn by ``flow/picture.tcl`` with
-``IMAGE_WIDTH=900``; ``layout_psa7.png`` is the psa7 layout of run d2, drawn the same way. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
-(``psa-120`` and ``psa-140``, renewed in run r12), one for the trial (``psa-120-single_event``, run r13) and one for the seven-lane derivative (``psa7``, run d2).
+``layout_140.png`` and ``layout_psa7.png`` are of the release-1.5 databases of run r20 (their ECO stage), drawn by
+``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
+(``psa-120`` and ``psa-140``), one for the trial (``psa-120-single_event``) and one for the seven-lane derivative
+(``psa7``), renewed for release 1.5 after run r20 on its layouts.
