@@ -237,3 +237,62 @@ Review of release 1.3
        against +0.648 ns with them), and placement is equal in all three runs, so the loss comes from the tree
        stage's repair. ``psa7`` keeps clusters in its lanes.
      - run r15
+
+Review of the power-recovery plan
+---------------------------------
+
+The plan for release 1.5 (a stopped lane reads nothing) was read before the RTL was changed, hunting faults in
+ordinary operation, at limits and mode changes, and against the energy budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A lane stops at word 57 and the next round follows with no gap. A read stage that reads until the stop
+       arrives drops the new round's words from word 3 or 4 on, and the macro's held output is added again.
+       A read flag that copies the loop's stop also loses words 1 to 5 after every stopped round and reset.
+     - serious
+     - The loop's stop carries its round's parity, and the read stage clears a word's live bit only on a stop
+       of the round that it is reading. The first word of every round sets the bit, and reset leaves the stage
+       reading.
+     - bench runs ``stops`` and the reset runs at six and seven lanes; ``make reads`` (each round's reads of
+       every memory against the model on ``workload`` and ``stops``, both lane counts); ``make reads-faults``
+       (``stop_parity_ignored``, ``live_not_restarted``)
+   * - P2
+     - On the same stop, holding the front-end stages until the next round's first word freezes that round's
+       words 0 and 1 while valid, first and last move on (the case of R1).
+     - serious
+     - The live bit travels with each word, each stage loads only live words, and the loop keeps its own stop
+       for the exact stop cycle.
+     - lane bench ``tb/psa_lane_tb.sv`` (``make sim-lane``: stops on words 56 to 59, each followed by a round,
+       and each stage's clock pulsing only for live words); ``make reads-faults`` (``lane_capture_stopped``)
+   * - P3
+     - The saving was worked out from 72,000 pairs per event instead of 36,000 words, and from a stop that
+       reaches the read stage six words late.
+     - serious
+     - The model counts each memory's reads per round by the read rules (interface specification, Memory
+       reads): the banks read 29.5% of their words in the workload case and the trace buffer 53.3%. The power
+       breakdown is recorded before and after.
+     - ``python3 model/psa_model.py accesses``, ``make power-report``, run r18
+   * - P4
+     - The wrapper drove ``B_MEN`` and ``B_REN`` (and ``A_MEN`` and ``A_WEN``) from one net, and the sign-off
+       weighs a Liberty group by the product of its pins' duties, so gated reads and all writes were charged at
+       the square of their duty.
+     - serious
+     - One changing enable per port, with ``REN`` and ``WEN`` tied to the port's role. The released designs
+       were measured again with that change alone (666, 666 and 751 pJ per cycle), and the goals are checked on
+       the sign-off's figure.
+     - ``scripts/macro_power.py`` in ``make power-report`` (fails on every release-1.4 run), run r18
+   * - P5
+     - The metal-only ECO trial stayed on the 1.3 base, whose 606 pJ per cycle no metal change brings under the
+       new goal, cut pins named after one netlist and never shifted the chains.
+     - moderate
+     - The trial moves to the 1.5 base of the 120 MHz grade, its change file finds its pins by query, and a
+       scan-shift simulation of the trial's netlist is among its checks.
+     - ``make trial``, run r19
