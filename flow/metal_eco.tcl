@@ -1,4 +1,24 @@
 # Metal-only ECO on the spare cells of a final layout
+#
+# ECO file, one statement a line, '#' to the end of a line is a comment:
+#
+#   gate KIND NAME PIN=NET ...
+#       A new gate on the nearest free spare of KIND (the list below) to the
+#       pins of the existing nets that it joins. Nets named eco_* are new, and
+#       a flop's Q keeps its scan-chain net, which its eco_* name then stands for.
+#   pin NAME scan_next NET
+#       The scan-data input (SCD) on NET, the Q of a scan flop: the input of
+#       the flop that follows that flop in its chain.
+#   pin NAME load NET to REGISTER
+#       The input on NET, other than a scan-data input, from which a path
+#       through logic reaches the D input of the flop whose Q is REGISTER.
+#   cut NAME NET
+#       The pin found as NAME is taken off its net and put on NET.
+#
+# Every existing net is named as in the RTL (u_packet.header_flag). A pin is
+# found on the base layout before anything is changed, and a query that finds
+# no pin or more than one stops the stage, so that no cell name of one netlist
+# is written into a change.
 
 set stage 8_metal_eco
 source [file join [file dirname [info script]] setup.tcl]
@@ -33,6 +53,7 @@ set spare_masters {
 
 # ECO file
 set gates {}
+set pin_queries {}
 set cuts {}
 set stream [open $eco_file]
 foreach line [split [read $stream] "\n"] {
@@ -56,11 +77,26 @@ foreach line [split [read $stream] "\n"] {
       }
       lappend gates [list $kind $name $pins]
     }
-    cut {
-      if {[llength $words] != 4} {
-        error "ECO: a cut names an instance, a pin and a net: $line"
+    pin {
+      set name [lindex $words 1]
+      set query [lrange $words 2 end]
+      if {!(([lindex $query 0] eq "scan_next" && [llength $query] == 2) ||
+            ([lindex $query 0] eq "load" && [llength $query] == 4 && [lindex $query 2] eq "to"))} {
+        error "ECO: a pin is found by scan_next NET or by load NET to REGISTER: $line"
       }
-      lappend cuts [lrange $words 1 3]
+      if {[dict exists $pin_queries $name]} {
+        error "ECO: pin $name is found twice: $line"
+      }
+      dict set pin_queries $name $query
+    }
+    cut {
+      if {[llength $words] != 3} {
+        error "ECO: a cut names a pin found by a pin line and a net: $line"
+      }
+      if {![dict exists $pin_queries [lindex $words 1]]} {
+        error "ECO: the cut's pin is not found by an earlier pin line: $line"
+      }
+      lappend cuts [lrange $words 1 2]
     }
     default {
       error "ECO: cannot read: $line"
@@ -133,8 +169,106 @@ proc anchor_of {pins} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc pin_label {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc register_flop {net_name} {
+  set flops {}
+  foreach iterm [[design_net $net_name] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {[llength $flops] != 1} {
+    error "ECO: net $net_name is driven by [llength $flops] flop outputs, not one"
+  }
+  return [lindex $flops 0]
+}
+
+# The search stops at flops, latches, clock gates and memories.
+proc reaches_data_input {iterm flop} {
+  set start [$iterm getInst]
+  if {[[$start getMaster] isSequential]} {
+    return [expr {$start eq $flop && [[$iterm getMTerm] getName] eq "D"}]
+  }
+  set seen [dict create $start 1]
+  set pending [list $start]
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set next [$load getInst]
+        if {$next eq $flop && [[$load getMTerm] getName] eq "D"} {
+          return 1
+        }
+        if {[[$next getMaster] isSequential] || [dict exists $seen $next]} {
+          continue
+        }
+        dict set seen $next 1
+        lappend pending $next
+      }
+    }
+  }
+  return 0
+}
+
+proc find_pins {query} {
+  set found {}
+  switch [lindex $query 0] {
+    scan_next {
+      set net_name [lindex $query 1]
+      if {![is_scan_flop [register_flop $net_name]]} {
+        error "ECO: $net_name is not the output of a scan flop"
+      }
+      foreach iterm [[design_net $net_name] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found $iterm
+        }
+      }
+    }
+    load {
+      lassign $query - net_name - register
+      set flop [register_flop $register]
+      foreach iterm [[design_net $net_name] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && [reaches_data_input $iterm $flop]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# pins of the change, found on the base before any change
+set found_pins {}
+set pin_lines {}
+dict for {name query} $pin_queries {
+  set found [find_pins $query]
+  if {[llength $found] != 1} {
+    error "ECO: pin $name ([join $query]) finds [llength $found] pins, not one: [lmap iterm $found {pin_label $iterm}]"
+  }
+  dict set found_pins $name [lindex $found 0]
+  lappend pin_lines "pin $name ([join $query]): [pin_label [lindex $found 0]]"
+  puts "ECO: [lindex $pin_lines end]"
+}
+
 # free spares by master
 set free_spares {}
+foreach {kind master} $spare_masters {
+  dict set free_spares $master {}
+}
 foreach inst [$block getInsts] {
   if {[is_spare $inst] && [spare_free $inst]} {
     dict lappend free_spares [[$inst getMaster] getName] $inst
@@ -148,6 +282,10 @@ set eco_nets {}
 set touched {}
 set used {}
 set stream [open $report_dir/metal_eco.rpt w]
+foreach line $pin_lines {
+  puts $stream $line
+}
+puts $stream ""
 puts $stream [format "%-16s %-6s %-34s %9s %9s %9s" gate kind spare x y distance]
 set placed_points {}
 set total_distance 0.0
@@ -236,17 +374,14 @@ foreach pick $picks {
 }
 
 foreach cut $cuts {
-  lassign $cut inst_name pin net_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    error "ECO: no pin $inst_name/$pin in the base layout"
-  }
-  set iterm [$inst findITerm $pin]
+  lassign $cut name net_name
+  set iterm [dict get $found_pins $name]
+  set old [$iterm getNet]
   set net [expr {[dict exists $eco_nets $net_name] ? [dict get $eco_nets $net_name] : [design_net $net_name]}]
-  lappend touched [$iterm getNet] $net
+  lappend touched $old $net
   $iterm disconnect
   $iterm connect $net
-  puts $stream "cut $inst_name/$pin onto [$net getName]"
+  puts $stream "cut $name [pin_label $iterm] from [plain_name $old] onto [plain_name $net]"
 }
 
 # The touched nets lose their wires and are routed again, all others keep theirs.

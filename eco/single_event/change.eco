@@ -1,15 +1,19 @@
 # Single-event groups in the packet decoder, on spare cells of the 120 MHz base
 # (PSA engine interface, section "Trial: single-event groups")
 #
-#   gate KIND NAME PIN=NET ...   a new gate on the nearest free spare of KIND
-#   cut INSTANCE PIN NET         an existing input pin taken off its net and put on NET
+#   gate KIND NAME PIN=NET ...       a new gate on the nearest free spare of KIND
+#   pin NAME scan_next NET           the scan-data input that follows the flop of NET in its chain
+#   pin NAME load NET to REGISTER    the input on NET whose logic reaches the D input of REGISTER
+#   cut NAME NET                     the pin found as NAME taken off its net and put on NET
 #
 # Nets named eco_* are new. A flop's Q keeps its scan-chain net, which the name
-# given for Q then stands for.
+# given for Q then stands for. Existing nets are named as in the RTL, and the
+# cut pins are found on the base (flow/metal_eco.tcl).
 
 # state[0] is at the fanout limit of 8, so its scan-chain load moves behind a buffer that also feeds the change
 gate buf   state0_copy     A=u_packet.state[0] X=eco_state0
-cut u_ingest.chain[374]$_DFF_P_ SCD eco_state0
+pin  state0_next     scan_next u_packet.state[0]
+cut  state0_next     eco_state0
 
 # mode load: state DECODE, the grid-size type alone, no open group
 gate nor2  state_low       A=u_packet.state[1] B=u_packet.state[2] Y=eco_state_low
@@ -27,6 +31,8 @@ gate nor2  mode_next       A=u_reset.rst[1] B=eco_mode_hold_n Y=eco_mode_next
 gate flop  mode            D=eco_mode_next Q=eco_mode
 
 # close flag: the group-end flag or the mode, into the decoder's close term
+# The RTL reads the group-end flag only in the close term, so its one load that reaches group_open is that term.
 gate nor2  close_flag_n    A=u_packet.header_flag B=eco_mode Y=eco_close_flag_n
 gate inv   close_flag      A=eco_close_flag_n Y=eco_close_flag
-cut u_packet._0450_ A2 eco_close_flag
+pin  close_term      load u_packet.header_flag to u_packet.group_open
+cut  close_term      eco_close_flag
