@@ -239,14 +239,15 @@ trial:
 	@test "$(PRODUCT)" = psa || { echo "make trial qualifies the ECO stage on the six-lane block alone (PRODUCT=psa)"; exit 1; }
 	$(MAKE) --no-print-directory eco GRADE=120
 	$(MAKE) --no-print-directory synth GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)"
-	$(MAKE) --no-print-directory metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \
+	$(MAKE) --no-print-directory -o $(TRIAL_BASE)/$(DESIGN).odb metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \
 	  METAL_ECO_BASE=$(TRIAL_BASE)/$(DESIGN).odb METAL_ECO_FILE=eco/$(TRIAL)/change.eco
 	$(MAKE) --no-print-directory trial-checks
-	$(TRIAL_SIGNOFF)
+	$(TRIAL_SIGNOFF) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) --no-print-directory eco-paths GRADE=120 ECO_PATHS_LAYOUT=$(TRIAL_LAYOUT) \
 	  ECO_PATHS_PARASITICS=build/signoff/$(DESIGN)-120-$(TRIAL)/parasitics
 
-# the trial's own checks: masks below Metal1, spares, equivalence with the trial RTL, and its bench case
+# the trial's own checks: masks below Metal1, spares, equivalence with the trial RTL, scan shift through the
+# trial's netlist, and its bench case
 trial-checks:
 	@status=0; \
 	$(or $(PYTHON_EXE),python3) scripts/check_base_layers.py $(TRIAL_BASE)/$(DESIGN).gds $(TRIAL_LAYOUT)/$(DESIGN).gds \
@@ -256,7 +257,9 @@ trial-checks:
 	  --used $$(cat $(TRIAL_LAYOUT)/reports/spares_used.txt) --table $(TRIAL_BUILD)/spares.txt || status=1; \
 	$(MAKE) --no-print-directory equiv GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)" \
 	  EQUIV_NETLIST=$(TRIAL_LAYOUT)/$(DESIGN).v || status=1; \
-	$(MAKE) --no-print-directory sim-trial sim-trial-base || status=1; \
+	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(TRIAL_LAYOUT)/$(DESIGN).v CHECKS_DIR=$(TRIAL_BUILD)/checks \
+	  || status=1; \
+	$(MAKE) --no-print-directory sim-trial sim-trial-base SIM_BUILD=$(TRIAL_BUILD)/tb || status=1; \
 	exit $$status
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
