@@ -14,18 +14,19 @@ psa-120,synth_cells,39049
 psa-120,timed_endpoints,31952
 psa-120,wire_length_um,2.90625e+06
 psa-120-single_event,bench_event_cycles,6000
-psa-120-single_event,cell_area_um2,861121
+psa-120-single_event,cell_area_um2,867980
 psa-120-single_event,core_area_um2,3.46022e+06
 psa-120-single_event,die_area_um2,3.54296e+06
+psa-120-single_event,energy_per_cycle_pj,423.064
 psa-120-single_event,excepted_endpoints,0
 psa-120-single_event,exceptions,2
-psa-120-single_event,hold_slack_ns,0.038611
+psa-120-single_event,hold_slack_ns,0.027556
 psa-120-single_event,period_ns,8.333
-psa-120-single_event,power_mw,72.7434
-psa-120-single_event,setup_slack_ns,0.976618
-psa-120-single_event,synth_cells,38867
-psa-120-single_event,timed_endpoints,31718
-psa-120-single_event,wire_length_um,2.8721e+06
+psa-120-single_event,power_mw,50.7698
+psa-120-single_event,setup_slack_ns,1.06438
+psa-120-single_event,synth_cells,39052
+psa-120-single_event,timed_endpoints,31954
+psa-120-single_event,wire_length_um,2.9086e+06
 psa-140,bench_event_cycles,6000
 psa-140,cell_area_um2,867124
 psa-140,core_area_um2,3.46022e+06
