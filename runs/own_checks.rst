@@ -152,3 +152,35 @@ outside the repository, and the commands below repeat them.
    * - ``make sim-trial-base`` (passes only when the released RTL fails the trial case)
      - the trial RTL's bench binary in place of the released one
      - ``FAIL ... the released RTL does not fail the trial case as expected``, exit 1
+   * - ``scripts/check_reads.py`` with ``tb/psa_reads_monitor.sv`` (``make reads``)
+     - the model's release-1.4 counts against the release-1.5 RTL; an RTL copy of commit 58d20cc against the
+       release-1.5 counts; the planted faults of ``tests/cases/read_faults`` (``make reads-faults``)
+     - 343, 10,415, 392 and 10,488 differences on ``stops``, ``workload``, ``stops_l7`` and ``workload_l7``
+       (first: ``bank0 round 4 (event 0, chunk 0, slot 1): RTL 8 reads, model 60``); 10,415 differences on
+       ``workload``; every fault ``KILL``, seven of them with the port bench passing
+   * - ``tb/psa_lane_tb.sv`` stage-clock and live-word checks (``make sim-lane``)
+     - an RTL copy whose capture live bit is set by reset (the surviving mutant of release 1.5); an RTL copy
+       whose capture stage loads every valid word
+     - ``cycle 4: residual gate pulsed 1 times for 0 live words`` and ``LANE FAIL, 3 errors``; ``LANE FAIL``
+   * - ``scripts/power_breakdown.py`` (``make power-report``)
+     - one instance's power scaled by 1.5; a bank macro's row deleted; a lane register renamed
+     - a sum 2.758% off, over the 0.1% limit; the netlist instance missing from the table; no stage for the
+       name; each ``POWER BREAKDOWN FAIL``
+   * - ``scripts/macro_power.py`` (``make power-report``)
+     - the release-1.4 runs (shared enable nets); a counts file without ``bank5``; bank 3's reads cut by 10%;
+       the release-1.5 counts on a run of the one-enable wrapper alone
+     - ``MACRO POWER FAIL psa-120: 1 of 7 within 5.0%; outside: bank0 ... bank5`` (ratios 0.81); a missing
+       memory; a ratio of 1.096; ratios of 1.8 to 2.2
+   * - ``make scan-sim`` on the trial's netlist (``make trial-checks``)
+     - the trial change with the spare flop's ``SCE`` on ``eco_mode_load``; the trial netlist with the ``SCD``
+       after ``u_packet.state[0]`` tied to 0
+     - ``chain 0: length 1303, 402 bits compared, 58 wrong`` and ``SCAN FAIL 1 of 6 chains``; ``chain 1 is open or
+       forks after 39 flops`` and ``CHAINS FAIL``
+   * - the cut queries of ``flow/metal_eco.tcl``
+     - a register that the net does not reach; a net with three loads that reach the register; a chain link
+       through a hold buffer; a net that no flop drives; a pin named twice
+     - ``finds 0 pins``, ``finds 3 pins`` and the stage stopped in each case
+   * - ``scripts/reference_pin.py``
+     - the 140 MHz grade's release-1.5 arrivals with the former limit of 6 ps
+     - ``REFERENCE PIN FAIL g_lane[1].u_lane.partial_first$_DFF_P_/CLK lies 6.30 ps from the helper's pick at
+       some corner, limit 6.00 ps``

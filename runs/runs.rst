@@ -236,6 +236,16 @@ Runs
      - 
      - 
      - ``r18_power.rst``
+   * - r19
+     - metal-only ECO trial moved to the release-1.5 base of the 120 MHz grade, cut pins found by query, scan
+       shift among the trial's checks, sign-off ``psa-120-single_event`` (FAIL on record alone, then recorded)
+     - +1.064
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 867,980
+     - ``r19_trial_15.rst``
    * - r20
      - fresh clones of commit 300d434, make signoff of both grades and psa7 (release-1.5 layouts); record renewed
      - +1.064 / +0.304 / +0.516
@@ -251,4 +261,4 @@ copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``
 ``layout_140.png`` and ``layout_psa7.png`` are of the release-1.5 databases of run r20 (their ECO stage), drawn by
 ``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
 (``psa-120`` and ``psa-140``), one for the trial (``psa-120-single_event``) and one for the seven-lane derivative
-(``psa7``), renewed for release 1.5 after run r20 on its layouts.
+(``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20.
