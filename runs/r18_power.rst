@@ -53,6 +53,128 @@ reads were also charged at the square of their duty (0.926 instead of 0.962 at 1
 fails on every released run (banks at 0.81 of the expected energy) and passes on the wrapper-only and 1.5 runs
 (within 1.5% and 2.6%).
 
+The released designs and the wrapper alone
+------------------------------------------
+
+``make power-report`` on each run, in pJ per cycle (the sign-off's groups, then units; the lane front end is the
+capture, residual, partial-square and square stages of all lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - psa-120 released
+     - psa-140 released
+     - psa7 released
+     - psa-120 wrapper only
+     - psa-140 wrapper only
+     - psa7 wrapper only
+   * - clock
+     - 93.0
+     - 94.8
+     - 104.2
+     - 94.1
+     - 92.8
+     - 104.4
+   * - sequential
+     - 215.6
+     - 216.3
+     - 239.0
+     - 216.0
+     - 216.5
+     - 239.3
+   * - combinational
+     - 45.5
+     - 45.9
+     - 54.2
+     - 45.7
+     - 45.9
+     - 52.8
+   * - macro
+     - 252.1
+     - 252.1
+     - 285.5
+     - 310.5
+     - 310.4
+     - 354.7
+   * - banks
+     - 220.3
+     - 220.3
+     - 254.9
+     - 276.5
+     - 276.8
+     - 321.3
+   * - trace buffer
+     - 33.4
+     - 33.4
+     - 33.0
+     - 35.7
+     - 35.7
+     - 35.5
+   * - lane front end
+     - 95.8
+     - 95.8
+     - 111.2
+     - 95.8
+     - 95.8
+     - 111.2
+   * - lane loop, round best, result, read stage, gates
+     - 34.7
+     - 34.9
+     - 41.3
+     - 34.9
+     - 35.0
+     - 41.3
+   * - clock tree
+     - 92.8
+     - 94.6
+     - 104.0
+     - 93.9
+     - 92.6
+     - 104.3
+   * - reduction
+     - 42.4
+     - 42.4
+     - 43.9
+     - 42.4
+     - 42.4
+     - 43.9
+   * - loader
+     - 20.3
+     - 21.1
+     - 26.1
+     - 20.9
+     - 21.0
+     - 25.2
+   * - sequencer
+     - 17.2
+     - 17.2
+     - 18.2
+     - 17.1
+     - 17.0
+     - 17.8
+   * - inputs
+     - 31.7
+     - 31.9
+     - 32.3
+     - 31.8
+     - 32.0
+     - 32.8
+   * - ingest, packet, result, reset, spares
+     - 17.4
+     - 17.5
+     - 18.0
+     - 17.4
+     - 17.4
+     - 18.0
+   * - total
+     - 606.2
+     - 609.2
+     - 682.9
+     - 666.3
+     - 665.6
+     - 751.2
+
 Where the energy went (psa-120)
 -------------------------------
 
