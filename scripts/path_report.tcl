@@ -76,10 +76,41 @@ if {[llength $faults]} {
   finish
 }
 
+# reference register of the sign-off's session
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival. Several registers lie within a fraction of a picosecond of that
+# mean, with early and late arrivals several picoseconds apart, and this
+# timer's pick can differ from the sign-off's. The port delays therefore take
+# the register that the sign-off's own session chose, from its effective SDC.
+set effective_sdc [file join [file dirname $signoff_report] timing $mode $cell_corner effective.sdc]
+if {![file isfile $effective_sdc]} {
+  lappend faults "no effective SDC of the sign-off $effective_sdc"
+  finish
+}
+set stream [open $effective_sdc]
+set effective [read $stream]
+close $stream
+if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $effective -> signoff_reference]} {
+  lappend faults "no reference pin in $effective_sdc"
+  finish
+}
+
+proc with_reference {arguments} {
+  set index [lsearch -exact $arguments -reference_pin]
+  if {$index >= 0} {
+    lset arguments $index+1 [get_pins $::signoff_reference]
+  }
+  return $arguments
+}
+
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::own_$command
+  proc ::$command {args} [format {uplevel 1 [list ::own_%s {*}[with_reference $args]]} $command]
+}
+
 # libraries, layout, parasitics and constraints
-# The SDC sets the port budgets from the register nearest the mean clock
-# arrival. It finds that register only once the parasitics are read and the
-# tree is marked as built, as in the sign-off's own timing session.
+# The SDC finds its register only once the parasitics are read and the tree is
+# marked as built, as in the sign-off's own timing session.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 if {[catch {
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
@@ -149,16 +180,12 @@ set period [get_property $clock period]
 say [format "clock %s, period %.3f ns" [get_full_name $clock] $period]
 
 # The port slacks depend on this register through the clock reconvergence
-# credit, so it is named here for comparison with the sign-off's ports.
-set reference ""
+# credit, so it is named here, beside this session's own pick.
+set own_reference ""
 if {[info commands at_mean_arrival] ne ""} {
-  set reference [lindex [at_mean_arrival [get_full_name $clock]] 3]
+  set own_reference [get_full_name [lindex [at_mean_arrival [get_full_name $clock]] 3]]
 }
-if {$reference ne ""} {
-  say "port delays from the clock arrival at [get_full_name $reference]"
-} else {
-  say "port delays from the clock edge"
-}
+say "port delays from the clock arrival at $signoff_reference, the sign-off's pick (this session's: $own_reference)"
 
 # Arrival at the clock pin that launches from this output pin, or empty for a port.
 proc launch_arrival {pin} {

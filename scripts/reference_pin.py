@@ -55,11 +55,12 @@ def pick(corners):
     return best
 
 
-def table(corners, pin, distance):
+def table(corners, pin, distance, held):
+    where = "every corner" if len(held) == len(corners) else f"the {' and '.join(held)} corners"
     lines = [
         "reference pin of the hand-off SDCs, whose port budgets count from its clock arrival:",
         f"  {pin}",
-        "the flop clock pin whose early and late arrival lie nearest, at every corner, those of the pin that the",
+        f"the flop clock pin whose early and late arrival lie nearest, at {where}, those of the pin that the",
         "sign-off's helper takes (nearest the mean arrival); arrivals in ns after the clk port with its driving",
         "cell and the 5% derate, rising edge, each in a session of one corner:",
         f"{'corner':6} {'mean':>7} {'early':>7} {'late':>7} {'helper early':>12} {'late':>7} {'diff':>7}  helper's pick",
@@ -72,7 +73,7 @@ def table(corners, pin, distance):
         diff = max(abs(early - target_early), abs(late - target_late))
         lines.append(f"{name:6} {mean:7.4f} {early:7.4f} {late:7.4f} {target_early:12.4f} {target_late:7.4f} "
                      f"{diff:7.4f}  {helper}")
-    lines.append(f"largest difference {distance * 1000:.2f} ps over {len(corners[0][1])} flop clock pins")
+    lines.append(f"largest difference {distance * 1000:.2f} ps at {where} over {len(corners[0][1])} flop clock pins")
     return lines
 
 
@@ -85,16 +86,27 @@ def main(argv=None):
     # About the spread of the helper's own pick over the corners. The views' SDC check stays the binding one: it
     # holds each hand-off SDC's worst slack to the sign-off's within 2% of that slack, 3 ps at least. At 140 MHz
     # no single flop lies within 3 ps of the helper's three picks (4.6 ps at best without spare cells, 5.5 ps with
-    # them, 6.3 ps once the lanes' stage gates came in with release 1.5), so the limit is 7 ps.
-    parser.add_argument("--limit-ns", type=float, default=0.007)
+    # them), so the limit is 6 ps.
+    parser.add_argument("--limit-ns", type=float, default=0.006)
+    # The SDC check holds setup at slow and hold at fast. Where no flop lies within the limit at every corner
+    # (6.3 ps at best at 140 MHz once the lanes' stage gates came in), the pin is taken at these corners alone,
+    # and the table still gives its distance at the others.
+    parser.add_argument("--held", nargs="+", default=["slow", "fast"], metavar="CORNER")
     args = parser.parse_args(argv)
     try:
         corners = [(name, *read_arrivals(path)) for name, path in args.corner]
+        held = [name for name, _, _ in corners]
         pin, distance = pick(corners)
+        if distance > args.limit_ns:
+            unknown = set(args.held) - set(held)
+            if unknown:
+                raise ValueError(f"no arrivals for the held corners {', '.join(sorted(unknown))}")
+            held = [name for name in held if name in args.held]
+            pin, distance = pick([corner for corner in corners if corner[0] in held])
     except (OSError, ValueError) as error:
         print(f"REFERENCE PIN FAIL {error}")
         return 1
-    lines = table(corners, pin, distance)
+    lines = table(corners, pin, distance, held)
     with open(args.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     if distance > args.limit_ns:
@@ -104,7 +116,7 @@ def main(argv=None):
     with open(args.pin_file, "w") as stream:
         stream.write(pin + "\n")
     print(f"REFERENCE PIN PASS {pin}, within {distance * 1000:.2f} ps of the helper's pick at "
-          f"{len(corners)} corners")
+          f"{len(held)} corners ({', '.join(held)})")
     return 0
 
 
