@@ -446,7 +446,9 @@ database and fails on one that moved or is no longer free.
      - 247 / 195 um
      - 418 / 407 um
 
-The figures come from the final layouts of run r12. The farthest cells lie at the edges of the logic (the basis
+The figures come from the final layouts of run r12. The layouts of release 1.5 (run r20) keep 40 clusters by the
+same rule, placed as 23 west, 14 in the lane channels and 3 at the loader in both grades, and 24, 16 and 3 in
+``psa7``. The farthest cells lie at the edges of the logic (the basis
 input near the north pins, buffers at the die's east edge). The trial fix of run r13 took spares up to 144 um from
 the pins they join and kept 5.0 ns of setup slack through the changed logic. The starting utilization of 52.95%
 counts the synthesized cells alone. The spares add 0.35% of the core, so the placed utilization is 54.4% at 120 MHz
