@@ -255,6 +255,16 @@ Runs
      - 0
      - 867,980 / 867,124 / 931,172
      - ``r20_signoff_15.rst``
+   * - r21
+     - fresh clones of commit b56d7d6, make signoff of both grades and psa7 to the end, release 1.5, and make
+       trial in the 120 MHz clone (a first set of clones of cb73305 failed two own checks)
+     - +1.064 / +0.304 / +0.516
+     - 0
+     - +0.028 / +0.054 / +0.035
+     - 0
+     - 0
+     - 867,980 / 867,124 / 931,172
+     - ``r21_release.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
