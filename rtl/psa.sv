@@ -5,7 +5,8 @@
 // result formatter sends one beat per event.
 // The lane count is the block's size parameter. The six-lane grades build the default; the seven-lane
 // derivative psa7 defines PSA_LANES as 7 in its design description, since the bench instantiates the top with
-// its defaults.
+// its defaults. The single-port derivative psa-sp defines PSA_SRAM_SP, which builds each memory from two
+// single-port SRAMs (psa_sram.sv).
 `ifndef PSA_LANES
 `define PSA_LANES 6
 `endif
@@ -177,6 +178,11 @@ module psa #(
 
   psa_sram u_trace_buffer (
     .clk       (clk),
+`ifdef PSA_SRAM_SP
+    .rst_write (rst[UNIT_INGEST]),
+    .rst_read  (rst[UNIT_SEQUENCER]),
+    .scan_en   (scan_en),
+`endif
     .write     (tbuf_write),
     .write_addr(tbuf_write_addr),
     .write_data(tbuf_write_data),
@@ -350,6 +356,11 @@ module psa #(
 
     psa_sram u_bank (
       .clk       (clk),
+`ifdef PSA_SRAM_SP
+      .rst_write (rst[UNIT_LOADER]),
+      .rst_read  (rst[UNIT_LANE + lane]),
+      .scan_en   (scan_en),
+`endif
       .write     (bank_write[lane]),
       .write_addr(bank_write_addr[lane]),
       .write_data(bank_write_data[lane]),
