@@ -82,7 +82,7 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEW_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 VIEW_LEF_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+                  $(KIT_LIBS)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 SIGNOFF_SPEF_slow := $(PARASITICS_DIR)/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ := $(PARASITICS_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast := $(PARASITICS_DIR)/fast_1p32V_m40C.spef

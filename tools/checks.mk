@@ -13,7 +13,9 @@ KIT_CELLS_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SCAN_MODELS := $(KIT_CELLS_VERILOG)/sg13g2_udp.v $(KIT_CELLS_VERILOG)/sg13g2_stdcell.v \
                $(KIT_SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-               $(KIT_SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+               $(KIT_SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 # The netlist starts from X, and the kit's models run without their timing.
 SCAN_SIM ?= poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 4
 

@@ -3,17 +3,19 @@
 lassign $argv out sdc threads
 set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The SRAM of the product (SRAM_MASTER from the Makefile), the two-port 512x32 by default
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 
 set_thread_count $threads
 
 # Slow corner, standard cells first since the first library sets the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 
 # Without LEF the wire estimate falls back to the library's wire load model, which is far too heavy here.
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 
 # Barred cells
 # The layout swaps every sg13g2_dfrbpq flop for its scan twin, so synthesis maps to neither scan flops nor flops

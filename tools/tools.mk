@@ -11,7 +11,8 @@ EQUIV_BUDGET_S ?= 1800
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MASTER ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # Synthesis
 # The script writes the netlist, reports and the stages that guide the equivalence check into run/. The
