@@ -2,11 +2,12 @@
 
 DESIGN := psa
 
-# Products of the one RTL: the six-lane block (PRODUCT=psa, the default) in two speed grades, and the seven-lane
-# derivative (PRODUCT=psa7) at 120 MHz. The lane count comes from the product's design description (the macro
-# PSA_LANES, default 6), and each product has its own sign-off configuration, build folder and sign-off name.
+# Products of the one RTL: the six-lane block (PRODUCT=psa, the default) in two speed grades, the seven-lane
+# derivative (PRODUCT=psa7) at 120 MHz, and the single-port derivative (PRODUCT=psa-sp) at 120 MHz. The lane
+# count and the memory build come from the product's design description (the macros PSA_LANES, default 6, and
+# PSA_SRAM_SP), and each product has its own sign-off configuration, build folder and sign-off name.
 PRODUCT ?= psa
-PRODUCTS := psa psa7
+PRODUCTS := psa psa7 psa-sp
 ifneq ($(words $(filter $(PRODUCT),$(PRODUCTS))),1)
 $(error PRODUCT=$(PRODUCT) is not one of $(PRODUCTS))
 endif
@@ -20,6 +21,17 @@ DESIGN_JSON := designs/psa7.json
 BUILD := build/psa7
 SIGNOFF_CONFIG := signoff/psa7.toml
 SIGNOFF_NAME := psa7
+SIGNOFF := signoff run $(SIGNOFF_CONFIG)
+else ifeq ($(PRODUCT),psa-sp)
+# The single-port derivative: six lanes, each memory two single-port 256x32 SRAMs, 120 MHz, its own floorplan
+# and limits
+override GRADE := 120
+LANES := 6
+SRAM_SP := 1
+DESIGN_JSON := designs/psa-sp.json
+BUILD := build/psa-sp
+SIGNOFF_CONFIG := signoff/psa-sp.toml
+SIGNOFF_NAME := psa-sp
 SIGNOFF := signoff run $(SIGNOFF_CONFIG)
 else
 # Speed grade: 120 MHz (the default) or 140 MHz, chosen by GRADE alone (make GRADE=140 ..., and
@@ -41,15 +53,20 @@ endif
 export GRADE
 export LANES
 
+# The SRAM that builds the memories: one two-port 512x32 per memory, or two single-port 256x32 in psa-sp. The
+# layout scripts read it as SRAM_MASTER.
+SRAM_MASTER := $(if $(SRAM_SP),RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist)
+export SRAM_MASTER
+
 # Cores of each sign-off run (the command's -j), pinned for runs side by side; unset, the command chooses
 SIGNOFF_JOBS ?=
 SIGNOFF += $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 STAMPS := $(BUILD)/stamps
 STAMP := python3 scripts/stamp.py
 
-# Macros of the RTL for synthesis, simulation and the equivalence reference: the lane count alone, and only
-# where it differs from the RTL's default
-RTL_DEFINES := $(if $(filter-out 6,$(LANES)),PSA_LANES=$(LANES))
+# Macros of the RTL for synthesis, simulation and the equivalence reference: the lane count where it differs
+# from the RTL's default, and the single-port memory build
+RTL_DEFINES := $(if $(filter-out 6,$(LANES)),PSA_LANES=$(LANES)) $(if $(SRAM_SP),PSA_SRAM_SP=1)
 export SYNTH_DEFINES := $(RTL_DEFINES)
 
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -187,7 +204,7 @@ check-spares: $(ECO_DB)
 # which its tree's rule on rail ends is there for (flow/rail_ends.tcl).
 EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 EM_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
 EM_IR_DIR ?= $(SIGNOFF_DIR)/ir
 EM_DEF ?= $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
 EM_LIMIT ?= 0.8

@@ -29,7 +29,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # that the tree builder does not balance them with the flops, and get a
 # branch of their own once the tree stands.
 foreach memory [sram_instances] {
-  foreach name {A_CLK B_CLK} {
+  foreach name [memory_clock_names $memory] {
     [$memory findITerm $name] disconnect
   }
 }
@@ -78,10 +78,16 @@ proc add_buffer {master name x y input} {
 set branch_net [add_buffer $branch_master clkbuf_memory_root $root_x [expr {$root_y + [dbu 8]}] $port_net]
 set branch_lines {}
 foreach memory [sram_instances] {
-  lassign [iterm_point [$memory findITerm A_CLK]] ax ay
-  lassign [iterm_point [$memory findITerm B_CLK]] bx by
-  set mx [expr {($ax + $bx) / 2}]
-  set my [expr {($ay + $by) / 2}]
+  set clock_names [memory_clock_names $memory]
+  set mx 0
+  set my 0
+  foreach name $clock_names {
+    lassign [iterm_point [$memory findITerm $name]] px py
+    incr mx $px
+    incr my $py
+  }
+  set mx [expr {$mx / [llength $clock_names]}]
+  set my [expr {$my / [llength $clock_names]}]
   set distance [um [expr {abs($mx - $root_x) + abs($my - $root_y)}]]
   set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
   set net $branch_net
@@ -91,8 +97,9 @@ foreach memory [sram_instances] {
     set y [expr {round($root_y + ($my - $root_y) * $share)}]
     set net [add_buffer $branch_master clkbuf_memory_[llength $branch_lines]_$step $x $y $net]
   }
-  [$memory findITerm A_CLK] connect $net
-  [$memory findITerm B_CLK] connect $net
+  foreach name $clock_names {
+    [$memory findITerm $name] connect $net
+  }
   lappend branch_lines [format "%-32s %5.0f um from the root, %d buffers" [$memory getName] $distance $stages]
 }
 global_connect
@@ -144,7 +151,7 @@ puts $stream [join $branch_lines "\n"]
 puts $stream ""
 foreach memory [sram_instances] {
   set launch [launch_arrival $memory]
-  foreach name {A_CLK B_CLK} {
+  foreach name [memory_clock_names $memory] {
     set value [arrival [get_pins [$memory getName]/$name]]
     puts $stream [format "%-32s %s at %.3f ns, first launching flop at %.3f ns, lead %.3f ns" \
       [$memory getName] $name $value $launch [expr {$launch - $value}]]

@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # outline, memories, pins and lane limits of the product
+set memory_places {}
+set column_gaps {}
+set gap_screens {}
 source $flow_dir/floorplan_$product.tcl
 
 set site_width 0.48
@@ -64,6 +67,10 @@ make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # memories
+# A product script may place them by its own query (place_memories).
+if {[info procs place_memories] ne ""} {
+  place_memories
+}
 foreach {role place} $memory_places {
   lassign $place x y orientation
   if {$role eq "trace_buffer"} {
@@ -87,6 +94,10 @@ foreach {west east} $column_gaps {
   set screen [odb::dbBlockage_create $block \
     [expr {[$west_box xMax] + [dbu $halo]}] [$west_box yMin] \
     [expr {[$east_box xMin] - [dbu $halo]}] [$east_box yMax]]
+  $screen setMaxDensity 30
+}
+foreach box $gap_screens {
+  set screen [odb::dbBlockage_create $block {*}[lmap value $box {dbu $value}]]
   $screen setMaxDensity 30
 }
 
@@ -132,6 +143,23 @@ free_scan_outputs
 set region_fill 0.55
 set region_lines {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {[info procs lane_channel] ne ""} {
+    lassign [lane_channel $lane] x0 y0 x1 y1 members
+    set area 0.0
+    foreach inst $members {
+      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region lane$lane]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    lappend region_lines [format "region lane%d: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f, fill %.1f %%" \
+      $lane [llength $members] $area $x0 $x1 $y0 $y1 [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+    continue
+  }
   set bank [bank_instance $lane]
   set box [$bank getBBox]
   set members {}
@@ -175,7 +203,7 @@ puts $report [format "cell area after scan swap %.0f um2 (%d flops), memory area
 puts $report [format "starting utilization %.2f %%" [expr {100 * $utilization}]]
 puts $report [join $channel_lines "\n"]
 set west_box [[bank_instance 0] getBBox]
-set east_box [[bank_instance 1] getBBox]
+set east_box [[lindex [bank_instances [expr {$product eq "psa-sp" ? 2 : 1}]] 0] getBBox]
 puts $report [format "bank columns at x %.2f and %.2f, gap %.2f um, halo %.1f um" [um [$west_box xMin]] \
   [um [$east_box xMin]] [um [expr {[$east_box xMin] - [$west_box xMax]}]] $halo]
 foreach inst [sram_instances] {

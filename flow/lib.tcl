@@ -63,6 +63,35 @@ proc trace_buffer_instance {} {
   error "no memory instance matches $::trace_buffer_regexp"
 }
 
+# Every macro of a lane's bank: one, or the two halves in the single-port derivative
+proc bank_instances {lane} {
+  set found {}
+  foreach inst [sram_instances] {
+    if {[regexp $::bank_regexp [$inst getName] -> number] && $number == $lane} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no memory instance matches $::bank_regexp for lane $lane"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc trace_buffer_instances {} {
+  set found [lsearch -all -inline -regexp [lmap inst [sram_instances] {$inst getName}] $::trace_buffer_regexp]
+  return [lmap name [lsort $found] {[ord::get_db_block] findInst $name}]
+}
+
+# clock and read data pins of a memory macro: port A alone on a single-port macro
+proc memory_clock_names {memory} {
+  return [lsearch -all -inline -not -exact [lmap name {A_CLK B_CLK} {
+    expr {[[$memory getMaster] findMTerm $name] eq "NULL" ? "" : $name}}] ""]
+}
+
+proc memory_read_prefix {memory} {
+  return [expr {[[$memory getMaster] findMTerm B_CLK] eq "NULL" ? "A_DOUT" : "B_DOUT"}]
+}
+
 proc bank_instance {lane} {
   foreach inst [sram_instances] {
     if {[regexp $::bank_regexp [$inst getName] -> found] && $found == $lane} {
@@ -243,16 +272,31 @@ proc report_timing_groups {file} {
   set memories [get_cells [lmap inst [sram_instances] {$inst getName}]]
   set lane_set [get_cells $all_lane_registers]
   lappend groups "memory outputs" [list -from $memories]
+  # The single-port halves reach the flops through the read multiplexer.
   set broadcast {}
-  foreach iterm [[trace_buffer_instance] getITerms] {
-    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[[$sink getMTerm] getName] eq "D"} {
-          lappend broadcast [[$sink getInst] getName]
+  foreach memory [trace_buffer_instances] {
+    set prefix [memory_read_prefix $memory]
+    foreach iterm [$memory getITerms] {
+      if {[string match $prefix* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        foreach sink [[$iterm getNet] getITerms] {
+          if {[[$sink getMTerm] getName] eq "D"} {
+            lappend broadcast [[$sink getInst] getName]
+          } elseif {$prefix eq "A_DOUT" && [$sink isInputSignal]} {
+            foreach output [[$sink getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach next [[$output getNet] getITerms] {
+                  if {[[$next getMTerm] getName] eq "D"} {
+                    lappend broadcast [[$next getInst] getName]
+                  }
+                }
+              }
+            }
+          }
         }
       }
     }
   }
+  set broadcast [lsort -unique $broadcast]
   lappend groups "trace broadcast" [list -from [get_cells $broadcast] -to $lane_set]
   lappend groups "into lanes" [list -from [get_cells [lane_registers -1]] -to $lane_set]
   lappend groups "input ports" [list -from [all_inputs]]
@@ -280,37 +324,53 @@ proc report_timing_groups {file} {
 }
 
 # Distance from each memory read data pin to the cells it drives, and the
-# worst of them in um
+# worst of them in um. For the single-port halves, whose pins face each other
+# across the channel, a cell that takes both counts by its detour: the way
+# from one pin through the cell to the other, less the straight way.
 proc report_capture_distance {file} {
   set stream [open $file w]
   set limit [dbu 50]
   set worst_all 0
   for {set lane 0} {$lane < $::lanes} {incr lane} {
-    set bank [bank_instance $lane]
     set worst 0
     set total 0
     set far 0
     set count 0
-    for {set bit 0} {$bit < 32} {incr bit} {
-      set pin [$bank findITerm "B_DOUT\[$bit\]"]
-      set net [$pin getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      lassign [iterm_point $pin] px py
-      foreach sink [$net getITerms] {
-        if {$sink eq $pin} {
+    set banks [bank_instances $lane]
+    foreach bank $banks {
+      set prefix [memory_read_prefix $bank]
+      set other [lsearch -inline -not -exact $banks $bank]
+      for {set bit 0} {$bit < 32} {incr bit} {
+        set pin [$bank findITerm "$prefix\[$bit\]"]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
           continue
         }
-        lassign [iterm_point $sink] sx sy
-        set distance [expr {abs($sx - $px) + abs($sy - $py)}]
-        set worst [expr {max($worst, $distance)}]
-        set total [expr {$total + $distance}]
-        incr count
-        if {$distance > $limit} {
-          incr far
-          puts $stream [format "lane %d B_DOUT\[%d\] -> %s (%s) %.1f um" $lane $bit \
-            [[$sink getInst] getName] [[[$sink getInst] getMaster] getName] [um $distance]]
+        lassign [iterm_point $pin] px py
+        set other_net ""
+        if {$other ne ""} {
+          set other_pin [$other findITerm "$prefix\[$bit\]"]
+          set other_net [$other_pin getNet]
+          lassign [iterm_point $other_pin] qx qy
+        }
+        foreach sink [$net getITerms] {
+          if {$sink eq $pin} {
+            continue
+          }
+          lassign [iterm_point $sink] sx sy
+          set distance [expr {abs($sx - $px) + abs($sy - $py)}]
+          if {$other_net ne "" && $other_net ne "NULL" &&
+              [lsearch -exact [lmap iterm [$other_net getITerms] {$iterm getInst}] [$sink getInst]] >= 0} {
+            set distance [expr {$distance + abs($sx - $qx) + abs($sy - $qy) - abs($px - $qx) - abs($py - $qy)}]
+          }
+          set worst [expr {max($worst, $distance)}]
+          set total [expr {$total + $distance}]
+          incr count
+          if {$distance > $limit} {
+            incr far
+            puts $stream [format "lane %d %s\[%d\] -> %s (%s) %.1f um" $lane $prefix $bit \
+              [[$sink getInst] getName] [[[$sink getInst] getMaster] getName] [um $distance]]
+          }
         }
       }
     }

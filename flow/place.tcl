@@ -104,7 +104,10 @@ check_macros
 check_supplies
 check_constraints
 check_scan_chains
-if {$capture_distance > 50} {
+# In psa-sp the read data of each half crosses the lane channel to the read
+# multiplexer by design, so the distance is reported there and the memory
+# outputs are held by their slack alone.
+if {$capture_distance > 50 && $product ne "psa-sp"} {
   error "a bank read data flop lies [format %.1f $capture_distance] um from its pin"
 }
 

@@ -32,7 +32,9 @@ set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# The SRAM that builds the memories (SRAM_MASTER from the Makefile): the two-port 512x32 unless the product
+# is the single-port derivative
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 set lef_files [list \
   $platform_dir/lef/sg13g2_tech.lef \
   $platform_dir/lef/sg13g2_stdcell.lef \

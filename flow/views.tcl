@@ -16,7 +16,9 @@ set_thread_count [env_or LAYOUT_THREADS 4]
 
 set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# The SRAM that builds the memories (SRAM_MASTER from the Makefile): the two-port 512x32 unless the product
+# is the single-port derivative
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 set corner_files {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}

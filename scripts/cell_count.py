@@ -10,7 +10,8 @@ from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
-SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
+SRAM_MASTER = os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist")
+SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef", SRAM_MASTER + ".lef")
 
 # Units by instance name prefix; the first match wins
 UNITS = [

@@ -242,59 +242,8 @@ def driven_from_port(layout, net, port, inversions=0, depth=0):
     return False
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
-    parser.add_argument("--start", help="floorplan layout after the scan swap")
-    parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
-    parser.add_argument("--lef", nargs="*", help="cell and memory LEF files")
-    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES") or 0) or None,
-                        help="lanes of the design (default: LANES, else the lanes found in the layout)")
-    args = parser.parse_args()
-
-    setup = open(os.path.join(args.flow, "setup.tcl")).read()
-    pdn = open(os.path.join(args.flow, "pdn.tcl")).read()
-    halo = float(tcl_setting(setup, "halo"))
-    bank_pattern = re.compile(tcl_setting(setup, "bank_regexp"))
-    trace_pattern = re.compile(tcl_setting(setup, "trace_buffer_regexp"))
-    fill_cells = set(tcl_setting(setup, "fill_cells").split())
-    lef_files = args.lef or [
-        os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
-        os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
-    ]
-    sizes = read_lef_sizes(lef_files)
-    sizes.setdefault("CoreSite", (0.48, 3.78))
-    layout = Layout(args.placed, sizes)
-    report = Report()
-
-    # outline
-    core = core_of(layout)
-    die_width = layout.die[2] - layout.die[0]
-    die_height = layout.die[3] - layout.die[1]
-    aspect = die_width / die_height
-    report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline",
-                 "die %.2f x %.2f um (%.3f mm2, %.2f:1, target %.1f +- %.1f), core %.2f x %.2f um" % (
-                     die_width, die_height, die_width * die_height / 1e6, aspect, ASPECT, ASPECT_TOLERANCE,
-                     core[2] - core[0], core[3] - core[1]))
-
-    # utilization
-    if args.start:
-        start = utilization(Layout(args.start, sizes), fill_cells)
-        report.check(abs(start - UTILIZATION) <= START_TOLERANCE, "start utilization",
-                     "%.2f %% (target %.0f +- %.1f)" % (start, UTILIZATION, START_TOLERANCE))
-    placed = utilization(layout, fill_cells)
-    report.check(UTILIZATION - START_TOLERANCE <= placed <= UTILIZATION + PLACED_GROWTH, "placed utilization",
-                 "%.2f %% (%.0f to %.0f allowed after repair)" % (
-                     placed, UTILIZATION - START_TOLERANCE, UTILIZATION + PLACED_GROWTH))
-
-    # memories
-    # One bank a lane and the trace buffer. Without LANES the lanes are counted
-    # from the lane cells of the layout.
-    lane_pattern = re.compile(tcl_setting(setup, "lane_regexp"))
-    lanes = args.lanes
-    if lanes is None:
-        lanes = len({int(m.group(1)) for m in map(lane_pattern.search, layout.components) if m})
-    memories = {name: c for name, c in layout.components.items() if c[0] in sizes and sizes[c[0]][0] > 100}
+def check_banks(report, layout, sizes, memories, lanes, bank_pattern, trace_pattern, lane_pattern, halo, core):
+    """One two-port bank a lane and the trace buffer: orientation, columns, trace buffer and lane regions."""
     banks = {}
     trace = None
     for name in memories:
@@ -384,6 +333,151 @@ def main():
                 faults.append("lane %d has %d cells outside its region" % (lane, outside))
         report.check(not faults, "lane regions", "; ".join(faults) or
                      "every lane inside a region at its own bank's pins")
+    return found
+
+
+def check_stacks(report, layout, sizes, memories, lanes, bank_pattern, trace_pattern, lane_pattern, halo, core):
+    """Two single-port halves a memory, stacked: orientation, columns, trace buffer and lane channels."""
+    half_pattern = re.compile(r"g_half\\?\[(\d)\\?\]")
+    stacks = {}
+    for name in memories:
+        half = half_pattern.search(name)
+        bank = bank_pattern.search(name)
+        key = int(bank.group(1)) if bank else ("trace" if trace_pattern.search(name) else None)
+        if half and key is not None:
+            stacks.setdefault(key, {})[int(half.group(1))] = name
+    complete = [key for key, halves in stacks.items() if sorted(halves) == [0, 1]]
+    found = sorted(k for k in complete if k != "trace") == list(range(lanes)) and "trace" in complete
+    report.check(found, "memories found", "stacks of two halves for banks %s%s, %d memories for %d lanes" % (
+        sorted(k for k in complete if k != "trace"), " and the trace buffer" if "trace" in complete else "",
+        len(memories), lanes))
+    if not found:
+        return
+
+    # Half 0 stands above half 1 at the same x, its pins south and half 1's
+    # north, so that both face the channel between them.
+    wrong = []
+    channels = {}
+    for key in sorted(stacks, key=str):
+        upper, lower = layout.box(stacks[key][0]), layout.box(stacks[key][1])
+        edges = (PIN_EDGE.get(memories[stacks[key][0]][3]), PIN_EDGE.get(memories[stacks[key][1]][3]))
+        if edges != ("south", "north") or abs(upper[0] - lower[0]) > 0.01 or upper[1] <= lower[3]:
+            wrong.append("%s (half 0 pins %s at %.2f %.2f, half 1 pins %s at %.2f %.2f)" % (
+                key, edges[0], upper[0], upper[1], edges[1], lower[0], lower[1]))
+        channels[key] = (lower[0], lower[3], lower[2], upper[1])
+    report.check(not wrong, "memory orientation", ", ".join(wrong) or
+                 "%d stacks, half 0 above with pins south, half 1 below mirrored with pins north" % len(stacks))
+
+    boxes = {lane: (channels[lane][0], layout.box(stacks[lane][1])[1], channels[lane][2],
+                    layout.box(stacks[lane][0])[3]) for lane in range(lanes)}
+    columns = columns_of(boxes)
+    gaps = [min(boxes[lane][0] for lane in east) - max(boxes[lane][2] for lane in west)
+            for west, east in zip(columns, columns[1:])]
+    report.check(all(gap >= MIN_COLUMN_GAP for gap in gaps) and len(columns) >= 2, "bank columns",
+                 "%d columns of %s stacks, gaps %s um (at least %.0f)" % (
+                     len(columns), "/".join(str(len(c)) for c in columns),
+                     ", ".join("%.1f" % gap for gap in gaps) or "none", MIN_COLUMN_GAP))
+
+    # The trace buffer's stack stands west of every bank, between the lowest
+    # and the highest lane channel.
+    trace_box = (channels["trace"][0], layout.box(stacks["trace"][1])[1], channels["trace"][2],
+                 layout.box(stacks["trace"][0])[3])
+    west = all(trace_box[2] <= box[0] for box in boxes.values())
+    low = min(channels[lane][1] for lane in range(lanes))
+    high = max(channels[lane][3] for lane in range(lanes))
+    between = low <= trace_box[1] and trace_box[3] <= high
+    report.check(west and between, "trace buffer", "stack at %.2f %.2f %.2f %.2f, %s the banks, %s the lane channels" % (
+        *trace_box, "west of" if west else "not west of", "between" if between else "outside"))
+
+    # Each lane's region is its channel, and every lane cell lies inside it.
+    # The rows run on through the column gaps, and the placer's own check
+    # lets a cell at a region's east or west edge stand one site over it.
+    site = 0.48
+    faults = []
+    for lane in range(lanes):
+        channel = channels[lane]
+        fronts = [r for r in layout.regions.values() if channel[0] - 1 <= r[0] and r[2] <= channel[2] + 1
+                  and channel[1] <= r[1] and r[3] <= channel[3]]
+        if not fronts:
+            faults.append("lane %d has no region in its channel" % lane)
+            continue
+        region = fronts[0]
+        outside = []
+        for inst, (master, x, y, orient) in layout.components.items():
+            match = lane_pattern.search(inst)
+            if match and int(match.group(1)) == lane and x is not None:
+                width, height = sizes[master]
+                if not (region[0] - site <= x and x + width <= region[2] + site and region[1] <= y
+                        and y + height <= region[3]):
+                    outside.append("%s at %.2f %.2f" % (inst, x, y))
+        if outside:
+            faults.append("lane %d has %d cells outside its region (%s)" % (lane, len(outside), ", ".join(outside[:2])))
+    report.check(not faults, "lane regions", "; ".join(faults) or
+                 "every lane inside a region in its own bank's channel")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
+    parser.add_argument("--start", help="floorplan layout after the scan swap")
+    parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--lef", nargs="*", help="cell and memory LEF files")
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES") or 0) or None,
+                        help="lanes of the design (default: LANES, else the lanes found in the layout)")
+    args = parser.parse_args()
+
+    setup = open(os.path.join(args.flow, "setup.tcl")).read()
+    pdn = open(os.path.join(args.flow, "pdn.tcl")).read()
+    halo = float(tcl_setting(setup, "halo"))
+    bank_pattern = re.compile(tcl_setting(setup, "bank_regexp"))
+    trace_pattern = re.compile(tcl_setting(setup, "trace_buffer_regexp"))
+    fill_cells = set(tcl_setting(setup, "fill_cells").split())
+    lef_files = args.lef or [
+        os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
+        os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/")
+        + os.environ.get("SRAM_MASTER", "RM_IHPSG13_2P_512x32_c2_bm_bist") + ".lef",
+    ]
+    sizes = read_lef_sizes(lef_files)
+    sizes.setdefault("CoreSite", (0.48, 3.78))
+    layout = Layout(args.placed, sizes)
+    report = Report()
+
+    # outline
+    core = core_of(layout)
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    aspect = die_width / die_height
+    report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline",
+                 "die %.2f x %.2f um (%.3f mm2, %.2f:1, target %.1f +- %.1f), core %.2f x %.2f um" % (
+                     die_width, die_height, die_width * die_height / 1e6, aspect, ASPECT, ASPECT_TOLERANCE,
+                     core[2] - core[0], core[3] - core[1]))
+
+    # utilization
+    if args.start:
+        start = utilization(Layout(args.start, sizes), fill_cells)
+        report.check(abs(start - UTILIZATION) <= START_TOLERANCE, "start utilization",
+                     "%.2f %% (target %.0f +- %.1f)" % (start, UTILIZATION, START_TOLERANCE))
+    placed = utilization(layout, fill_cells)
+    report.check(UTILIZATION - START_TOLERANCE <= placed <= UTILIZATION + PLACED_GROWTH, "placed utilization",
+                 "%.2f %% (%.0f to %.0f allowed after repair)" % (
+                     placed, UTILIZATION - START_TOLERANCE, UTILIZATION + PLACED_GROWTH))
+
+    # memories
+    # One bank a lane and the trace buffer. Without LANES the lanes are counted
+    # from the lane cells of the layout.
+    lane_pattern = re.compile(tcl_setting(setup, "lane_regexp"))
+    lanes = args.lanes
+    if lanes is None:
+        lanes = len({int(m.group(1)) for m in map(lane_pattern.search, layout.components) if m})
+    memories = {name: c for name, c in layout.components.items() if c[0] in sizes and sizes[c[0]][0] > 100}
+    if len(memories) == 2 * (lanes + 1):
+        check_stacks(report, layout, sizes, memories, lanes, bank_pattern, trace_pattern, lane_pattern, halo, core)
+        found = False
+    else:
+        found = check_banks(report, layout, sizes, memories, lanes, bank_pattern, trace_pattern, lane_pattern,
+                            halo, core)
+    stacked = len(memories) == 2 * (lanes + 1)
+    columns = columns_of({name: layout.box(name) for name in memories if not trace_pattern.search(name)})
 
     # keep-outs
     # Every gap between bank columns holds a partial blockage.
@@ -400,10 +494,10 @@ def main():
             if overlap((x, y, x + width, y + height), keep_out):
                 cells_in_halo += 1
     open_gaps = 0
-    if found:
+    if found or stacked:
         for west, east in zip(columns, columns[1:]):
-            x0 = max(boxes[lane][2] for lane in west)
-            x1 = min(boxes[lane][0] for lane in east)
+            x0 = max(layout.box(name)[2] for name in west)
+            x1 = min(layout.box(name)[0] for name in east)
             if not any(x0 <= b[0] and b[2] <= x1 for b in layout.partial_boxes):
                 open_gaps += 1
     report.check(rows_in_halo == 0 and cells_in_halo == 0 and len(layout.partial_boxes) >= 2 and not open_gaps,
@@ -420,7 +514,10 @@ def main():
         if use in ("POWER", "GROUND") or point is None:
             continue
         edge = edge_of(layout, point)
-        if name.startswith("bas_"):
+        if name.startswith("bas_") and stacked:
+            ok = edge == "north" and min(layout.box(n)[0] for n in sum(columns, [])) <= point[0] <= max(
+                layout.box(n)[2] for n in sum(columns, []))
+        elif name.startswith("bas_"):
             ok = edge == "north" and point[0] < layout.die[0] + width / 2
         elif name in ("clk", "rst_n"):
             ok = edge == "west" and abs(point[1] - height / 2) < 0.1 * height
@@ -434,7 +531,8 @@ def main():
         if name.startswith("scan_") and point and clock_y is not None and point[1] >= clock_y:
             misplaced.append("%s above clk" % name)
     report.check(not misplaced, "pin sides", ", ".join(misplaced[:8]) or
-                 "event, result, clk, rst_n and scan west; basis north over the west half")
+                 "event, result, clk, rst_n and scan west; basis north over the %s" % (
+                     "bank columns" if stacked else "west half"))
 
     # scan chains
     def is_scan_flop(master):

@@ -147,8 +147,8 @@ if {$over} {
 }
 
 # memories
-# A bank for each lane and the trace buffer. Without LANES the lanes are
-# counted in the design.
+# A bank for each lane and the trace buffer, each one two-port macro or two
+# single-port halves. Without LANES the lanes are counted in the design.
 if {$lanes eq ""} {
   set lanes [design_lanes]
 }
@@ -159,8 +159,11 @@ foreach inst [$block getInsts] {
   }
 }
 set memories [lsort -dictionary $memories]
-if {[llength $memories] != $lanes + 1} {
-  lappend faults "[llength $memories] instances of $sram_master, [expr {$lanes + 1}] expected for $lanes lanes"
+set single_port [string match *_1P_* $sram_master]
+set expected [expr {($single_port ? 2 : 1) * ($lanes + 1)}]
+set sides [expr {$single_port ? {A} : {A B}}]
+if {[llength $memories] != $expected} {
+  lappend faults "[llength $memories] instances of $sram_master, $expected expected for $lanes lanes"
 }
 
 # Each memory port is compared with the flops that launch into its inputs.
@@ -172,7 +175,7 @@ set memory_max 0.0
 foreach name $memories {
   set cell [get_cells $name]
   set name [get_full_name $cell]
-  foreach side {A B} {
+  foreach side $sides {
     set clock_pin [get_pins -quiet -of_objects $cell -filter "name == ${side}_CLK"]
     set value [expr {[llength $clock_pin] ? [arrival $clock_pin] : ""}]
     if {$value eq ""} {

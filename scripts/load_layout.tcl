@@ -7,7 +7,9 @@ proc setting {name default} {
   return $default
 }
 
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# The SRAM that builds the memories (SRAM_MASTER from the Makefile): the two-port 512x32 unless the product
+# is the single-port derivative
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 
 # Prints each fault and the verdict line, and exits with the verdict.
 proc finish_check {label faults summary} {

@@ -42,3 +42,7 @@ built = "build/psa-$grade/views/*.lib"
 [[rebuilt]]
 committed = "handoff/psa-$grade/*.sdc"
 built = "build/psa-$grade/views/*.sdc"
+
+# the memory macro: one two-port 512x32 per memory
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

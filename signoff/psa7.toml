@@ -45,3 +45,7 @@ built = "build/psa7/views/*.lib"
 committed = "handoff/psa7/*.sdc"
 built = "build/psa7/views/*.sdc"
 
+
+# the memory macro: one two-port 512x32 per memory
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

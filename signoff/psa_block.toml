@@ -1,8 +1,6 @@
 # Sign-off settings of the PSA block that every configuration of it shares: the release grades
-# (signoff/psa.toml) and the metal-only ECO trial (signoff/psa_single_event.toml)
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# (signoff/psa.toml), the derivatives (signoff/psa7.toml, signoff/psa-sp.toml) and the metal-only ECO trial
+# (signoff/psa_single_event.toml). Each names its own memory macro.
 
 [[mode]]
 name = "func"

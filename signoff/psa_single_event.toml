@@ -28,3 +28,7 @@ reason = "a metal-only ECO on the spare cells of the base: cells, places, pins a
 top = "psa_tb"
 files = ["tb/psa_tb.sv"]
 plusargs = ["+test=trial_single_event"]
+
+# the memory macro: one two-port 512x32 per memory
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
