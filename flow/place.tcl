@@ -25,6 +25,20 @@ set start [clock seconds]
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# In psa-sp both halves of a bank face the lane channel, whose region keeps
+# other cells out. The ties of a bank's macro pins (the BIST inputs) join the
+# lane's group, or they land beyond the macro and their long wires break the
+# antenna rule at the macro gates.
+if {$product eq "psa-sp"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} &&
+        [regexp $lane_cells_regexp [$inst getName] -> lane]} {
+      [$block findGroup lane$lane] addInst $inst
+    }
+  }
+}
+
 # memory pin flops
 # Memory outputs arrive 6.6 to 6.9 ns after the clock, so every read data
 # flop is put next to its pin, just outside the halo. So is every flop that
