@@ -79,8 +79,11 @@ module psa_sram (
   logic write_reset_seen = 1'b0;
   logic read_reset_seen = 1'b0;
 
+  // Once armed, an unknown enable counts as a fault too, since it could be either.
   always @(posedge clk) begin
     if (write_reset_seen && read_reset_seen && !scan_en) begin
+      if ($isunknown({write_half, read_half}))
+        $error("psa_sram %m: unknown enable after reset (write %b, read %b)", write_half, read_half);
       for (int half = 0; half < 2; half++) begin
         if (write_half[half] && read_half[half])
           $error("psa_sram %m: half %0d read and written in one cycle (write address %0d, read address %0d)",
