@@ -393,9 +393,10 @@ def count_table(names):
     return {name: {"reads": 0, "writes": 0} for name in names}
 
 
-def accesses(run, behaviour="live", case=None):
+def accesses(run, behaviour="live", case=None, halves=False):
     """Reads and writes of every memory in total, per event, per group and per round, as plain data for JSON.
-    A group's bank writes belong to its basis pass, so they are listed with the group and never with an event."""
+    A group's bank writes belong to its basis pass, so they are listed with the group and never with an event.
+    With halves, every count is also split by memory half (address bit 8), as the single-port build sees it."""
     if behaviour not in BEHAVIOURS:
         raise ValueError("behaviour must be one of %s" % ", ".join(BEHAVIOURS))
     lanes = run.lanes
@@ -463,8 +464,53 @@ def accesses(run, behaviour="live", case=None):
         "bank_read_fraction": all_bank_reads / words if words else 0.0,
         "trace_read_fraction": totals["trace"]["reads"] / (rounds * WORDS) if rounds else 0.0,
     }
-    return {"case": case, "lanes": lanes, "behaviour": behaviour, "words_per_round": WORDS, "summary": summary,
-            "memories": totals, "events": list(events.values()), "groups": group_rows, "rounds": round_rows}
+    document = {"case": case, "lanes": lanes, "behaviour": behaviour, "words_per_round": WORDS, "summary": summary,
+                "memories": totals, "events": list(events.values()), "groups": group_rows, "rounds": round_rows}
+    if halves:
+        split_by_half(document, names)
+    return document
+
+
+# Groups alternate trace-buffer halves and chunks alternate bank halves, both from half 0 after reset, and
+# the chunk count runs on across group boundaries. Event e of a group is written to slot e of its half.
+def split_by_half(document, names):
+    banks = names[1:]
+    halves = {name: {"reads": [0, 0], "writes": [0, 0]} for name in names}
+
+    first_chunk = []
+    chunk_rows = []
+    for row in document["groups"]:
+        first_chunk.append(len(chunk_rows))
+        for chunk in range(row["chunks"]):
+            half = len(chunk_rows) % 2
+            chunk_rows.append({"chunk": len(chunk_rows), "group": row["group"], "group_chunk": chunk, "half": half,
+                               "writes": SLOTS * WORDS})
+            for bank in banks:
+                halves[bank]["writes"][half] += SLOTS * WORDS
+
+    slot_of = {}
+    for row in document["groups"]:
+        for slot, event in enumerate(row["events"]):
+            slot_of[event] = slot
+    for row in document["events"]:
+        row["trace_half"] = row["group"] % 2
+        row["slot"] = slot_of[row["event"]]
+        halves["trace"]["writes"][row["trace_half"]] += row["memories"]["trace"]["writes"]
+
+    for row in document["rounds"]:
+        row["trace_half"] = row["group"] % 2
+        row["bank_half"] = (first_chunk[row["group"]] + row["chunk"]) % 2
+        counts = {"trace": (row["trace_half"], row["trace_reads"])}
+        counts.update((bank, (row["bank_half"], reads)) for bank, reads in zip(banks, row["bank_reads"]))
+        row["reads_by_half"] = {}
+        for name, (half, reads) in counts.items():
+            split = [0, 0]
+            split[half] = reads
+            row["reads_by_half"][name] = split
+            halves[name]["reads"][half] += reads
+
+    document["chunks"] = chunk_rows
+    document["halves"] = halves
 
 
 # case folders
@@ -522,6 +568,18 @@ def summary_line(document):
                figures["trace_reads"], 100 * figures["trace_read_fraction"]))
 
 
+def halves_line(document):
+    halves = document["halves"]
+    banks = [name for name in halves if name != "trace"]
+
+    def pair(kind, names):
+        return "%d/%d" % tuple(sum(halves[name][kind][half] for name in names) for half in (0, 1))
+
+    return ("%-7s by half: %d chunks; trace reads %s, writes %s; bank reads %s, writes %s"
+            % ("", len(document["chunks"]), pair("reads", ["trace"]), pair("writes", ["trace"]),
+               pair("reads", banks), pair("writes", banks)))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Reference model of the PSA engine")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -531,6 +589,8 @@ def main(argv=None):
     command.add_argument("--behaviour", choices=BEHAVIOURS, default="live",
                          help="before: every word read (release 1.4), live: stopped lanes read nothing")
     command.add_argument("--json", help="write the counts of the chosen behaviour to this file")
+    command.add_argument("--halves", action="store_true",
+                         help="split the counts by memory half, for the single-port build (psa-sp)")
     options = parser.parse_args(argv)
 
     try:
@@ -539,10 +599,12 @@ def main(argv=None):
         print("model: %s" % error, file=sys.stderr)
         return 1
     name = os.path.basename(os.path.normpath(options.case))
-    documents = {behaviour: accesses(result, behaviour, name) for behaviour in BEHAVIOURS}
+    documents = {behaviour: accesses(result, behaviour, name, options.halves) for behaviour in BEHAVIOURS}
     print("case %s, LANES = %d, %d events" % (name, result.lanes, documents["live"]["summary"]["events"]))
     for behaviour in BEHAVIOURS:
         print(summary_line(documents[behaviour]))
+        if options.halves:
+            print(halves_line(documents[behaviour]))
     if options.json:
         with open(options.json, "w") as handle:
             json.dump(documents[options.behaviour], handle, indent=1)

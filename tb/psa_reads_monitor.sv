@@ -1,13 +1,16 @@
 // Access log of every SRAM and of the sequencer's round starts, for scripts/check_reads.py
 // The monitors are bound into the design, so the locked top-level bench runs unchanged beside them. With
 // +reads_log=PATH every macro port access and every round start goes to PATH, one line each:
-//   memory ID PATH        one per SRAM, before its first access
+//   memory ID PATH        one per SRAM macro, before its first access
 //   R ID EDGE ADDRESS     B_MEN high at rising edge EDGE (read)
 //   W ID EDGE ADDRESS     A_MEN high at rising edge EDGE (write)
 //   X ID EDGE PORT        MEN unknown at rising edge EDGE
 //   S EDGE                read_first of the sequencer's read stage seen at rising edge EDGE
 //   end ID EDGE           written at the end of the run, ID "rounds" for the sequencer
 // Edges are counted from the first rising edge of the clock, as 0.
+// With PSA_SRAM_SP each memory is two single-port macros, one per half, and every macro is logged on its own:
+// its path names the half (g_half[H].u_macro), ADDRESS is the macro's 8-bit address, a read is A_MEN and
+// A_REN high, a write A_MEN and A_WEN high (MEN is tied high), and PORT is the enable that is unknown.
 
 package psa_reads_log;
 
@@ -35,12 +38,14 @@ package psa_reads_log;
 
 endpackage
 
-module psa_sram_monitor (
-  input logic       clk,
-  input logic       read,
-  input logic [8:0] read_addr,
-  input logic       write,
-  input logic [8:0] write_addr
+module psa_sram_monitor #(
+  parameter int ADDRESS_BITS = 9
+) (
+  input logic                    clk,
+  input logic                    read,
+  input logic [ADDRESS_BITS-1:0] read_addr,
+  input logic                    write,
+  input logic [ADDRESS_BITS-1:0] write_addr
 );
 
   int handle;
@@ -108,6 +113,15 @@ module psa_round_monitor (
 endmodule
 
 // The enables are taken at the macro's own pins.
+`ifdef PSA_SRAM_SP
+bind RM_IHPSG13_1P_256x32_c2_bm_bist psa_sram_monitor #(.ADDRESS_BITS(8)) u_access_monitor (
+  .clk       (A_CLK),
+  .read      (A_MEN & A_REN),
+  .read_addr (A_ADDR),
+  .write     (A_MEN & A_WEN),
+  .write_addr(A_ADDR)
+);
+`else
 bind psa_sram psa_sram_monitor u_access_monitor (
   .clk       (clk),
   .read      (u_macro.B_MEN),
@@ -115,6 +129,7 @@ bind psa_sram psa_sram_monitor u_access_monitor (
   .write     (u_macro.A_MEN),
   .write_addr(u_macro.A_ADDR)
 );
+`endif
 
 bind psa_sequencer psa_round_monitor u_round_monitor (
   .clk  (clk),
