@@ -1,16 +1,19 @@
 # Simulation: top-level testbench in Verilator and Poppy, lane-count builds, four-state X check, trial decoder
 
 # The product's design description gives the runs and the RTL macros: design.json for the six-lane block,
-# designs/psa7.json for the seven-lane derivative (PRODUCT=psa7, its own build folder).
+# designs/psa7.json for the seven-lane derivative (PRODUCT=psa7) and designs/psa-sp.json for the single-port
+# derivative (PRODUCT=psa-sp), each derivative with its own build folder.
 PRODUCT ?= psa
-SIM_DESIGN ?= $(if $(filter psa7,$(PRODUCT)),designs/psa7.json,design.json)
-SIM_BUILD ?= $(if $(filter psa7,$(PRODUCT)),build/tb-l7,build/tb)
+SIM_DESIGN ?= $(if $(filter psa7 psa-sp,$(PRODUCT)),designs/$(PRODUCT).json,design.json)
+SIM_BUILD ?= $(if $(filter psa7,$(PRODUCT)),build/tb-l7,$(if $(filter psa-sp,$(PRODUCT)),build/tb-sp,build/tb))
 SIM_RTL ?= rtl
 SIM_JOBS ?= 4
 
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
              $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+             $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(wildcard tb/models/*.sv)
 SIM_SOURCES = $(wildcard $(SIM_RTL)/*.sv)
 BENCH_SOURCES = $(wildcard tb/psa_tb*.sv)
@@ -61,7 +64,7 @@ define run_bench
 	exit $$status
 endef
 
-.PHONY: sim sim-build sim-run sim-psa7 sim-4state sim-lanes sim-trial sim-trial-base xcheck sim-defines
+.PHONY: sim sim-build sim-run sim-psa7 sim-sp sim-4state sim-lanes sim-trial sim-trial-base xcheck sim-defines
 sim-build: $(SIM_BUILD)/obj/Vpsa_tb
 
 sim-run: $(SIM_BUILD)/obj/Vpsa_tb
@@ -73,6 +76,11 @@ sim: sim-run
 sim-psa7:
 	$(MAKE) --no-print-directory -f tools/sim.mk sim-run PRODUCT=psa7 SIM_DESIGN=designs/psa7.json \
 	  SIM_BUILD=build/tb-l7
+
+# the single-port derivative's twelve runs, in build/tb-sp
+sim-sp:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-run PRODUCT=psa-sp SIM_DESIGN=designs/psa-sp.json \
+	  SIM_BUILD=build/tb-sp
 
 # the same runs in four states
 sim-4state:
@@ -188,6 +196,53 @@ reads:
 	done; \
 	exit $$status
 
+# Read counts of the single-port derivative
+# The locked bench runs the workload, stops and random cases of designs/psa-sp.json in four states, with a
+# monitor bound into each of the fourteen single-port macros, and every macro is held to the model's counts by
+# half: reads per round, bank writes per chunk (240 words) and trace-buffer writes per event (60 words). Writes
+# are not counted per round, since the basis stream's timing against the search is free.
+SP_DESIGN = designs/psa-sp.json
+SP_DEFINES = $(shell python3 -c 'import json; \
+  print(*("%s=%s" % d for d in (json.load(open("$(SP_DESIGN)")).get("defines") or {}).items()))')
+# runs of the design whose test is one of $(1), or every run
+sp_runs = $(shell python3 -c 'import json; \
+  runs = [p.split() for p in json.load(open("$(SP_DESIGN)"))["bench"]["plusargs"]]; \
+  print(*(",".join(a.lstrip("+") for a in r) for r in runs if not "$(1)" or r[0].split("=")[1] in "$(1)".split()))')
+
+READS_SP_BUILD ?= $(READS_BUILD)-sp
+READS_SP_RTL ?= $(READS_RTL)
+READS_SP_TESTS ?= workload stops random
+
+.PHONY: reads-sp
+reads-sp:
+	@mkdir -p $(READS_SP_BUILD); \
+	status=0; \
+	for run in $(call sp_runs,$(READS_SP_TESTS)); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  case=$$(echo " $$args " | sed -n 's/.* +case=\([^ ]*\) .*/\1/p'); \
+	  [ -n "$$case" ] || case=$$(echo " $$args " | sed -n 's/.* +test=\([^ ]*\) .*/\1/p'); \
+	  out=$(READS_SP_BUILD)/$$(echo "$$run" | tr '=,' '-_'); \
+	  rm -f $$out.reads; \
+	  start=$$(date +%s%N); \
+	  $(READS_SIM) $(addprefix +define+,$(SP_DEFINES)) $(SIM_MODELS) $(wildcard $(READS_SP_RTL)/*.sv) \
+	    $(READS_BENCH) $$args +period_ns=$(SIM_PERIOD) +reads_log=$$out.reads > $$out.log 2>&1; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  if [ "$$(grep -v '^- ' $$out.log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q -e "BENCH FAIL" -e "ERROR" -e "FATAL" $$out.log; then \
+	    printf "PASS  bench %-40s %6s s\n" "$$run" "$$seconds"; \
+	  else \
+	    printf "FAIL  bench %-40s %6s s  %s\n" "$$run" "$$seconds" \
+	      "$$(grep -m 1 -e 'BENCH FAIL' -e 'ERROR' -e 'FATAL' $$out.log)"; \
+	    status=1; \
+	  fi; \
+	  python3 model/psa_model.py accesses tests/cases/$$case --lanes 6 --behaviour $(READS_BEHAVIOUR) --halves \
+	    --json $$out.$(READS_BEHAVIOUR).json > $$out.model.txt 2>&1 || { cat $$out.model.txt; status=1; }; \
+	  python3 scripts/check_reads.py --halves --model $$out.$(READS_BEHAVIOUR).json --log $$out.reads \
+	    --case $$run > $$out.$(READS_BEHAVIOUR).check.txt 2>&1 || status=1; \
+	  cat $$out.$(READS_BEHAVIOUR).check.txt; \
+	done; \
+	exit $$status
+
 # Unit bench of one lane, in four states
 LANE_RTL ?= rtl
 LANE_BUILD ?= $(SIM_BUILD)/lane
@@ -255,5 +310,211 @@ reads-faults:
 	    "$$lane"; \
 	  grep -m 1 "^DIFF" $$dir/reads.txt | sed 's/^/      /'; \
 	  grep -m 1 -e "ERROR" $$dir/lane.log | sed 's/^/      /'; \
+	done; \
+	$(MAKE) --no-print-directory -f tools/sim.mk reads-faults-sp || status=1; \
+	exit $$status
+
+# The single-port part: the before counts must fail against the logs of the release RTL, and every deliberate
+# test bug in tests/cases/read_faults_sp must fail the read counts by half, the bench or its collision
+# assertion. Each column is shown, since the assertion alone catches a bug whose counts and results are right.
+READ_FAULTS_SP ?= $(basename $(notdir $(wildcard tests/cases/read_faults_sp/*.patch)))
+COLLISION_MESSAGE = half [01] read and written in one cycle
+
+.PHONY: reads-faults-sp
+reads-faults-sp:
+	@mkdir -p $(READS_SP_BUILD); \
+	status=0; \
+	$(MAKE) --no-print-directory -f tools/sim.mk reads-sp > $(READS_SP_BUILD)/reads.txt 2>&1 || \
+	  { cat $(READS_SP_BUILD)/reads.txt; echo "FAIL  the release RTL does not pass its own read counts at psa-sp"; \
+	    status=1; }; \
+	for log in $(READS_SP_BUILD)/*.reads; do \
+	  out=$${log%.reads}; run=$$(basename $$out); \
+	  case=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["case"])' $$out.$(READS_BEHAVIOUR).json); \
+	  python3 model/psa_model.py accesses tests/cases/$$case --lanes 6 --behaviour before --halves \
+	    --json $$out.before.json > /dev/null || status=1; \
+	  if python3 scripts/check_reads.py --halves --model $$out.before.json --log $$log --case $$run \
+	       > $$out.before.check.txt 2>&1; then \
+	    printf "FAIL  %-40s the before counts pass\n" "sp $$run"; status=1; \
+	  else \
+	    printf "KILL  %-40s %s differences, the first: %s\n" "sp $$run, before" \
+	      "$$(tail -n 1 $$out.before.check.txt | sed -n 's/.*: \([0-9]*\) differences$$/\1/p')" \
+	      "$$(grep -m 1 '^DIFF' $$out.before.check.txt | cut -c 6-)"; \
+	  fi; \
+	done; \
+	for fault in $(READ_FAULTS_SP); do \
+	  dir=$(READS_SP_BUILD)/faults/$$fault; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(READS_SP_RTL) $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < tests/cases/read_faults_sp/$$fault.patch > $$dir/patch.log 2>&1; then \
+	    printf "FAIL  sp %-25s the patch does not apply\n" "$$fault"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f tools/sim.mk reads-sp READS_SP_BUILD=$$dir READS_SP_RTL=$$dir/rtl \
+	    > $$dir/reads.txt 2>&1; \
+	  runs=$$(grep -c "^[A-Z]*  bench " $$dir/reads.txt); \
+	  bench=PASS; assertion=silent; \
+	  for log in $$dir/*.log; do \
+	    [ "$$log" = $$dir/patch.log ] && continue; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "FATAL" $$log || \
+	       grep "ERROR" $$log | grep -q -v "$(COLLISION_MESSAGE)"; then bench=FAIL; fi; \
+	    grep -q "$(COLLISION_MESSAGE)" $$log && assertion=fired; \
+	  done; \
+	  if [ "$$(grep -c '^READS [A-Z]* ' $$dir/reads.txt)" != "$$runs" ] || [ "$$runs" = 0 ] || \
+	     grep -q -e "^READS FAIL.*: no access log" -e "^READS FAIL.*did not finish" $$dir/reads.txt; then \
+	    reads="did not run"; \
+	  elif grep -q "^READS FAIL" $$dir/reads.txt; then reads=FAIL; \
+	  else reads=PASS; fi; \
+	  if [ "$$reads" = FAIL ] || [ "$$bench" = FAIL ] || [ "$$assertion" = fired ]; then verdict=KILL; \
+	  else verdict=FAIL; status=1; fi; \
+	  [ "$$reads" != "did not run" ] || { verdict=FAIL; status=1; }; \
+	  printf "%-5s sp %-25s port bench %s, collision assertion %s, read counts by half %s\n" $$verdict "$$fault" \
+	    "$$bench" "$$assertion" "$$reads"; \
+	  grep -m 1 "^DIFF" $$dir/reads.txt | sed 's/^/      /'; \
+	  grep -h -m 1 "$(COLLISION_MESSAGE)" $$dir/*.log | head -n 1 | sed 's/^/      /'; \
+	done; \
+	exit $$status
+
+# Collision assertion of the single-port derivative
+# The wrapper's assertion that no macro is read and written in one cycle must stay silent in the design's
+# twelve runs, in Verilator, in four states and from random start states, and must fire on every deliberate
+# test bug in tests/cases/collision in both simulators. The four-state and random-start runs bind
+# tb/psa_collision_monitor.sv, and each must show every memory armed. The random starts must also make the
+# assertion fire once its arming is taken out (tests/cases/collision/random_start), or they prove nothing.
+COLLISION_BUILD ?= build/tb-sp/collision
+COLLISION_RTL ?= rtl
+COLLISION_THREADS ?= 4
+COLLISION_MEMORIES ?= 7
+COLLISION_STARTS ?= 1 2 3 4 5 6 7 8
+COLLISION_PATCHES ?= $(wildcard tests/cases/collision/*.patch)
+COLLISION_CONTROL ?= tests/cases/collision/random_start/unarmed.patch
+COLLISION_FAULT_RUN ?= test=workload
+COLLISION_SIM = poppy sim +define+FUNCTIONAL $(addprefix +define+,$(SP_DEFINES)) --timescale 1ns/1ps --seed 1 \
+                --threads $(COLLISION_THREADS) --build-threads $(COLLISION_THREADS) --top psa_tb $(SIM_MODELS)
+COLLISION_START = --two-state=random:$(1) --two-state-module psa
+COLLISION_UNKNOWN_PATCHES ?= $(wildcard tests/cases/collision/unknown/*.patch)
+COLLISION_UNKNOWN_MESSAGE = unknown enable after reset
+
+.PHONY: collision collision-runs collision-control collision-faults collision-unknown
+collision:
+	@status=0; \
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-sp || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk collision-runs || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk collision-control || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk collision-faults || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk collision-unknown || status=1; \
+	exit $$status
+
+# An enable that is still unknown once the assertion is armed is a fault of its own, which only the four-state
+# run can show: every deliberate test bug in tests/cases/collision/unknown must raise it there.
+collision-unknown:
+	@status=0; \
+	[ -n "$(strip $(COLLISION_UNKNOWN_PATCHES))" ] || { echo "FAIL  no deliberate test bug in tests/cases/collision/unknown"; exit 1; }; \
+	for patch in $(COLLISION_UNKNOWN_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(COLLISION_BUILD)/unknown/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(COLLISION_RTL) $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    printf "FAIL  %-24s the patch does not apply\n" "$$name"; status=1; continue; \
+	  fi; \
+	  $(COLLISION_SIM) $$dir/rtl/*.sv tb/psa_tb.sv $$(echo "+$(COLLISION_FAULT_RUN)" | sed 's/,/ +/g') \
+	    +period_ns=$(SIM_PERIOD) > $$dir/four_state.log 2>&1; \
+	  if grep -q "$(COLLISION_UNKNOWN_MESSAGE)" $$dir/four_state.log; then \
+	    printf "KILL  %-24s the unknown-enable check fires in four states on %s\n" "$$name" "$(COLLISION_FAULT_RUN)"; \
+	  else \
+	    printf "FAIL  %-24s no unknown-enable message in four states\n" "$$name"; status=1; \
+	  fi; \
+	  grep -h -m 1 "$(COLLISION_UNKNOWN_MESSAGE)" $$dir/four_state.log | sed 's/^/      /'; \
+	done; \
+	exit $$status
+
+# A run passes on BENCH PASS as its last bench line, no error, and an ARMED line for every memory that no
+# DISARMED line follows.
+collision-runs:
+	@status=0; \
+	for start in x $(COLLISION_STARTS); do \
+	  if [ $$start = x ]; then label=four-state; options=; \
+	  else label="start $$start"; options="$(call COLLISION_START,$$start)"; fi; \
+	  mkdir -p $(COLLISION_BUILD)/start-$$start; \
+	  for run in $(call sp_runs); do \
+	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	    log=$(COLLISION_BUILD)/start-$$start/$$(echo "$$run" | tr '=,' '-_').log; \
+	    begin=$$(date +%s%N); \
+	    $(COLLISION_SIM) $$options $(wildcard $(COLLISION_RTL)/*.sv) tb/psa_tb.sv tb/psa_collision_monitor.sv \
+	      $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$begin) / 1e9 }"); \
+	    armed=$$(grep "^COLLISION CHECK ARMED" $$log | awk '{ print $$4 }' | sort -u | wc -l); \
+	    last=$$(grep "^COLLISION CHECK ARMED" $$log | awk '{ print $$NF }' | sort -n | tail -n 1); \
+	    if [ "$$(grep -v -e '^- ' -e '^COLLISION CHECK ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	       ! grep -q -e "BENCH FAIL" -e "ERROR" -e "FATAL" -e "Assertion failed" $$log && \
+	       [ "$$armed" = $(COLLISION_MEMORIES) ] && ! grep -q "^COLLISION CHECK DISARMED" $$log; then \
+	      printf "PASS  %-10s %-36s %6s s  armed %s of %s, the last at edge %s\n" "$$label" "$$run" "$$seconds" \
+	        "$$armed" $(COLLISION_MEMORIES) "$$last"; \
+	    else \
+	      printf "FAIL  %-10s %-36s %6s s  armed %s of %s: %s\n" "$$label" "$$run" "$$seconds" "$$armed" \
+	        $(COLLISION_MEMORIES) "$$(grep -m 1 -e 'BENCH FAIL' -e 'ERROR' -e 'FATAL' -e 'DISARMED' $$log)"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+collision-control:
+	@dir=$(COLLISION_BUILD)/control; \
+	rm -rf $$dir && mkdir -p $$dir && cp -r $(COLLISION_RTL) $$dir/rtl; \
+	if ! patch -s -p1 -d $$dir < $(COLLISION_CONTROL) > $$dir/patch.log 2>&1; then \
+	  printf "FAIL  control   %s does not apply\n" "$(COLLISION_CONTROL)"; exit 1; \
+	fi; \
+	runs=0; fired=0; starts=; \
+	for start in $(COLLISION_STARTS); do \
+	  for run in $(call sp_runs); do \
+	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	    log=$$dir/start-$$start-$$(echo "$$run" | tr '=,' '-_').log; \
+	    $(COLLISION_SIM) $(call COLLISION_START,$$start) $$dir/rtl/*.sv tb/psa_tb.sv $$args \
+	      +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    runs=$$((runs + 1)); \
+	    if grep -q "$(COLLISION_MESSAGE)" $$log; then \
+	      fired=$$((fired + 1)); \
+	      echo " $$starts " | grep -q " $$start " || starts="$$starts $$start"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$fired -gt 0 ]; then \
+	  printf "KILL  control   arming taken out (%s): the assertion fires in %d of %d random-start runs, starts%s\n" \
+	    "$$(basename $(COLLISION_CONTROL))" $$fired $$runs "$$starts"; \
+	  grep -h -m 1 "$(COLLISION_MESSAGE)" $$dir/*.log | head -n 1 | sed 's/^/      /'; \
+	else \
+	  printf "FAIL  control   arming taken out (%s): the assertion fires in none of %d random-start runs\n" \
+	    "$$(basename $(COLLISION_CONTROL))" $$runs; \
+	  exit 1; \
+	fi
+
+# Each bug must bring the assertion's own message, not merely some other failure of the bench.
+collision-faults:
+	@status=0; \
+	[ -n "$(strip $(COLLISION_PATCHES))" ] || { echo "FAIL  no deliberate test bug in tests/cases/collision"; exit 1; }; \
+	for patch in $(COLLISION_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(COLLISION_BUILD)/faults/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(COLLISION_RTL) $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    printf "FAIL  %-24s the patch does not apply\n" "$$name"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f tools/sim.mk sim-run PRODUCT=psa-sp SIM_DESIGN=$(SP_DESIGN) \
+	    SIM_BUILD=$$dir/verilator SIM_RTL=$$dir/rtl SIM_RUNS=$(COLLISION_FAULT_RUN) > $$dir/verilator.txt 2>&1; \
+	  verilator_log=$$dir/verilator/$$(echo "$(COLLISION_FAULT_RUN)" | tr '=,' '-_').log; \
+	  four_state_log=$$dir/four_state.log; \
+	  $(COLLISION_SIM) $$dir/rtl/*.sv tb/psa_tb.sv $$(echo "+$(COLLISION_FAULT_RUN)" | sed 's/,/ +/g') \
+	    +period_ns=$(SIM_PERIOD) > $$four_state_log 2>&1; \
+	  missing=; \
+	  grep -q "$(COLLISION_MESSAGE)" $$verilator_log 2>/dev/null || missing="$$missing Verilator"; \
+	  grep -q "$(COLLISION_MESSAGE)" $$four_state_log || missing="$$missing four-state"; \
+	  if [ -z "$$missing" ]; then \
+	    printf "KILL  %-24s the assertion fires in Verilator and in four states on %s\n" "$$name" \
+	      "$(COLLISION_FAULT_RUN)"; \
+	  else \
+	    printf "FAIL  %-24s no collision message in:%s; the bench: %s\n" "$$name" "$$missing" \
+	      "$$(grep -h -m 1 -e 'BENCH FAIL' -e 'ERROR' -e 'BENCH PASS' $$verilator_log $$four_state_log 2>/dev/null \
+	         | head -n 1)"; \
+	    status=1; \
+	  fi; \
+	  grep -h -m 1 "$(COLLISION_MESSAGE)" $$verilator_log $$four_state_log 2>/dev/null | sed 's/^/      /'; \
 	done; \
 	exit $$status
