@@ -238,7 +238,7 @@ power-report:
 signoff: $(ECO_DB)
 	$(MAKE) --no-print-directory views
 	$(SIGNOFF)
-	$(MAKE) READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane equiv-final views-check checks xcheck sim-lanes reads sim-lane check-floorplan check-spares path-report \
+	$(MAKE) READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane COLLISION_BUILD=$(BUILD)/collision equiv-final views-check checks xcheck sim-lanes $(if $(SRAM_SP),reads-sp collision,reads) sim-lane check-floorplan check-spares path-report \
 	  antenna-strict density-report em-bound power-report
 
 # Metal-only ECO trial

@@ -77,17 +77,31 @@ proc add_buffer {master name x y input} {
 
 set branch_net [add_buffer $branch_master clkbuf_memory_root $root_x [expr {$root_y + [dbu 8]}] $port_net]
 set branch_lines {}
+
+# The two single-port halves of a memory face each other across their lane
+# channel and share the chain's last buffer, which keeps the root's fanout at
+# one a memory.
+set branch_groups {}
 foreach memory [sram_instances] {
-  set clock_names [memory_clock_names $memory]
+  regsub {g_half\\?\[\d\\?\]\.} [$memory getName] {} key
+  dict lappend branch_groups $key $memory
+}
+foreach {key memories} $branch_groups {
+  set clock_pins {}
+  foreach memory $memories {
+    foreach name [memory_clock_names $memory] {
+      lappend clock_pins [$memory findITerm $name]
+    }
+  }
   set mx 0
   set my 0
-  foreach name $clock_names {
-    lassign [iterm_point [$memory findITerm $name]] px py
+  foreach pin $clock_pins {
+    lassign [iterm_point $pin] px py
     incr mx $px
     incr my $py
   }
-  set mx [expr {$mx / [llength $clock_names]}]
-  set my [expr {$my / [llength $clock_names]}]
+  set mx [expr {$mx / [llength $clock_pins]}]
+  set my [expr {$my / [llength $clock_pins]}]
   set distance [um [expr {abs($mx - $root_x) + abs($my - $root_y)}]]
   set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
   set net $branch_net
@@ -97,10 +111,10 @@ foreach memory [sram_instances] {
     set y [expr {round($root_y + ($my - $root_y) * $share)}]
     set net [add_buffer $branch_master clkbuf_memory_[llength $branch_lines]_$step $x $y $net]
   }
-  foreach name $clock_names {
-    [$memory findITerm $name] connect $net
+  foreach pin $clock_pins {
+    $pin connect $net
   }
-  lappend branch_lines [format "%-32s %5.0f um from the root, %d buffers" [$memory getName] $distance $stages]
+  lappend branch_lines [format "%-32s %5.0f um from the root, %d buffers" $key $distance $stages]
 }
 global_connect
 detailed_placement
@@ -160,7 +174,7 @@ foreach memory [sram_instances] {
 close $stream
 
 # repair
-repair_design
+repair_design {*}$design_margins
 set time_design [expr {[clock seconds] - $start - $time_tree}]
 
 estimate_parasitics -placement

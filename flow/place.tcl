@@ -89,7 +89,7 @@ set time_global [expr {[clock seconds] - $start}]
 # has built the port's tree, and only -case_ports lets repair buffer a port
 # net that the SDC holds by case analysis.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports {*}$design_margins
 detailed_placement
 set time_repair_design [expr {[clock seconds] - $start - $time_global}]
 

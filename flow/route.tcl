@@ -42,7 +42,7 @@ mark global_route
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_extra}] $memory_clock_pin_list
 repair_timing -hold -hold_margin $hold_margin

@@ -68,6 +68,13 @@ set scan_chains 6
 # keep-out around each memory, in um
 set halo 10.0
 
+# Margins of the design repairs before routing. In psa-sp the single-port
+# read data crosses the lane channel to its multiplexer, so the macro
+# outputs (64 fF limit) and the lanes' long result wires come close to their
+# limits on the estimates and over them at the sign-off's maximum RC, 12%
+# above the nominal extraction.
+set design_margins [expr {$product eq "psa-sp" ? {-cap_margin 15 -slew_margin 10} : {}}]
+
 # layers
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
