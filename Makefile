@@ -299,9 +299,11 @@ ci-model:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-# each memory's reads and writes in the RTL against the model's, the planted read faults, and the lane's own bench
+# each memory's reads and writes in the RTL against the model's (by half in psa-sp), the planted read faults,
+# the lane's own bench, and the single-port collision assertion in the psa-sp runs
 ci-reads:
-	$(MAKE) --no-print-directory reads-faults sim-lane READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane
+	$(MAKE) --no-print-directory reads-faults sim-lane collision READS_BUILD=$(BUILD)/reads LANE_BUILD=$(BUILD)/lane \
+	  READS_SP_BUILD=$(BUILD)/reads-sp COLLISION_BUILD=$(BUILD)/collision
 
 # the placed, stitched netlist against the RTL
 ci-equiv: $(PLACE_DB)

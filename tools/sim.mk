@@ -185,11 +185,14 @@ define run_reads
 	exit $$status
 endef
 
-.PHONY: reads $(addprefix reads-l,$(READS_LANES))
+.PHONY: reads reads-two-port $(addprefix reads-l,$(READS_LANES))
 $(addprefix reads-l,$(READS_LANES)): reads-l%:
 	$(call run_reads,$*)
 
-reads:
+# make reads PRODUCT=psa-sp counts by half (reads-sp)
+reads: $(if $(filter psa-sp,$(PRODUCT)),reads-sp,reads-two-port)
+
+reads-two-port:
 	@status=0; \
 	for lanes in $(READS_LANES); do \
 	  $(MAKE) --no-print-directory -f tools/sim.mk reads-l$$lanes || status=1; \
@@ -270,7 +273,7 @@ READ_FAULTS ?= $(basename $(notdir $(wildcard tests/cases/read_faults/*.patch)))
 reads-faults:
 	@mkdir -p $(READS_BUILD); \
 	status=0; \
-	$(MAKE) --no-print-directory -f tools/sim.mk reads > $(READS_BUILD)/reads.txt 2>&1 || \
+	$(MAKE) --no-print-directory -f tools/sim.mk reads-two-port > $(READS_BUILD)/reads.txt 2>&1 || \
 	  { cat $(READS_BUILD)/reads.txt; echo "FAIL  the release RTL does not pass its own read counts"; status=1; }; \
 	for lanes in $(READS_LANES); do \
 	  for log in $(READS_BUILD)/l$$lanes/*.reads; do \
@@ -293,7 +296,7 @@ reads-faults:
 	  if ! patch -s -p1 -d $$dir < tests/cases/read_faults/$$fault.patch > $$dir/patch.log 2>&1; then \
 	    printf "FAIL  %-22s the patch does not apply\n" "$$fault"; status=1; continue; \
 	  fi; \
-	  $(MAKE) --no-print-directory -f tools/sim.mk reads READS_BUILD=$$dir READS_RTL=$$dir/rtl READS_LANES=6 \
+	  $(MAKE) --no-print-directory -f tools/sim.mk reads-two-port READS_BUILD=$$dir READS_RTL=$$dir/rtl READS_LANES=6 \
 	    > $$dir/reads.txt 2>&1; \
 	  $(MAKE) --no-print-directory -f tools/sim.mk sim-lane LANE_BUILD=$$dir LANE_RTL=$$dir/rtl > $$dir/lane.txt 2>&1; \
 	  bench=$$(grep -q "^FAIL  bench" $$dir/reads.txt && echo FAIL || echo PASS); \
