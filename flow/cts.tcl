@@ -34,6 +34,43 @@ foreach memory [sram_instances] {
   }
 }
 
+# clock gates at their registers
+# The placer leaves clock nets out, so a clock gate stands by the logic of its
+# enable. In psa-sp the lanes' gates stood up to 300 um from their registers,
+# and their weak outputs then drove a long wire into a subtree one level
+# deeper: the flops behind them came 0.45 ns after the rest (run r23). Each
+# lane gate goes to the middle of its registers and is legalized there.
+if {$product eq "psa-sp"} {
+  set moved_gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate || ![regexp $lane_cells_regexp [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [iterm_point $sink] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    incr moved_gates
+  }
+  detailed_placement
+  puts "$moved_gates lane clock gates moved to the middle of their registers"
+}
+
 # tree
 # The kit's fanout limit of 8 holds on clock nets too. The root and the
 # trunk take the large buffers.

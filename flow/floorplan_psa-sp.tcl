@@ -20,15 +20,17 @@ set core_right [expr {$core_x + $core_width}]
 # south, half 1 below it turned (MX) with its pins north, so that bit i of
 # both halves lies at the same x and the read multiplexer sits between them.
 # A lane fills the channel between its bank's halves. The six bank stacks
-# stand in three columns of two east of the west region, with 60 um routing
-# gaps between the columns, since only Metal5 crosses a macro. The loader
+# stand in three columns of two east of the west region, with 80 um routing
+# gaps between the columns, since only Metal5 crosses a macro: every north to
+# south wire takes a gap. With 60 um gaps the trial global route put 1.0% of
+# the die over 100% at the gaps' ends (run r23). The loader
 # strip runs along the north edge and the band between the stack rows is left
 # to the reduction and the broadcast. The trace buffer's stack stands in the
 # west region at the mouths of the first column's channels, with ingest west
 # of it.
 set macro_width [um [[$db findMaster $sram_master] getWidth]]
 set macro_height [um [[$db findMaster $sram_master] getHeight]]
-set column_gap 60.48
+set column_gap 80.64
 set east_gap 20.16
 set north_strip 75.60
 set south_gap 18.90
@@ -57,8 +59,15 @@ proc trace_macros {} {
   return [list [dict get $halves 0] [dict get $halves 1]]
 }
 
-# A lane's cells are its generate block (lane, read stage and the bank's
-# multiplexers) and the loader flops that feed its bank's inputs.
+# A lane's cells are its generate block (lane and read stage), the cells on
+# its bank's pins (the read and address multiplexers and the enables, which
+# synthesis flattens into the top) and the loader flops that feed them. The
+# one tie cell of each kind that synthesis leaves holds every macro's BIST
+# pins and stays out.
+proc is_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
 proc lane_members {lane} {
   set block [ord::get_db_block]
   set members {}
@@ -67,22 +76,40 @@ proc lane_members {lane} {
       lappend members $inst
     }
   }
-  set fed [lane_macros $lane]
-  foreach inst $members {
-    if {[string match *u_bank* [$inst getName]]} {
-      lappend fed $inst
+  set pin_cells {}
+  foreach macro [lane_macros $lane] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+          continue
+        }
+        if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+          lappend pin_cells $inst
+        }
+      }
     }
   }
-  foreach inst $fed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+  foreach inst [lsort -unique $pin_cells] {
+    if {$inst ni $members} {
+      lappend members $inst
+    }
+    if {[is_flop $inst]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {$net eq "NULL" || ![$input isInputSignal]} {
         continue
       }
       foreach driver [$net getITerms] {
         set source [$driver getInst]
-        if {[$driver isOutputSignal] && [string match u_loader.* [$source getName]] &&
-            [[$source getMaster] findMTerm CLK] ne "NULL" && $source ni $members} {
+        if {[$driver isOutputSignal] && [string match u_loader.* [$source getName]] && [is_flop $source] &&
+            $source ni $members} {
           lappend members $source
         }
       }
@@ -157,15 +184,21 @@ proc lane_channel {lane} {
 }
 
 # routing gaps west of each column, screened to 30% beside the macros
-# The channel mouths stay open: the checker takes a screened site for a
-# blocked one, and the lanes' clock buffers land there.
+# The channel mouths stay open, and the screens end on row and site lines:
+# the placement check takes a cell that stands in a screen, or across its
+# edge, for one off its rows, and the lanes' and ingest's clock buffers land
+# there.
 set upper_offset [expr {$macro_height + 2 * $halo + $channel_height}]
 foreach column {0 1 2} {
   set x1 [expr {[lindex $column_x $column] - $halo}]
   set x0 [expr {[lindex $column_x $column] - $column_gap + $halo}]
   foreach y [list $bottom_stack_y $top_stack_y] {
     foreach offset [list 0 $upper_offset] {
-      lappend gap_screens [list $x0 [expr {$y + $offset}] $x1 [expr {$y + $offset + $macro_height}]]
+      set y0 [expr {$y + $offset}]
+      set y1 [expr {$y0 + $macro_height}]
+      lappend gap_screens [list [snap $x0 $site_width $core_x] \
+        [expr {$core_y + ceil(($y0 - $core_y) / $row_height - 1e-6) * $row_height}] \
+        [snap $x1 $site_width $core_x] [expr {$core_y + floor(($y1 - $core_y) / $row_height + 1e-6) * $row_height}]]
     }
   }
 }

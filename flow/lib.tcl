@@ -92,6 +92,27 @@ proc memory_read_prefix {memory} {
   return [expr {[[$memory getMaster] findMTerm B_CLK] eq "NULL" ? "A_DOUT" : "B_DOUT"}]
 }
 
+# Read data pins of the two single-port halves of each memory, bit by bit, as
+# pairs of half 0 and half 1 pins; none for two-port macros
+proc read_pin_pairs {} {
+  set pairs {}
+  foreach memory [sram_instances] {
+    if {[memory_read_prefix $memory] ne "A_DOUT" ||
+        ![regexp {^(.*g_half\\?\[)0(\\?\].*)$} [$memory getName] -> head tail]} {
+      continue
+    }
+    set other [[ord::get_db_block] findInst ${head}1$tail]
+    for {set bit 0} {$bit < 32} {incr bit} {
+      set pin0 [$memory findITerm "A_DOUT\[$bit\]"]
+      set pin1 [$other findITerm "A_DOUT\[$bit\]"]
+      if {[$pin0 getNet] ne "NULL" && [$pin1 getNet] ne "NULL"} {
+        lappend pairs $pin0 $pin1
+      }
+    }
+  }
+  return $pairs
+}
+
 proc bank_instance {lane} {
   foreach inst [sram_instances] {
     if {[regexp $::bank_regexp [$inst getName] -> found] && $found == $lane} {

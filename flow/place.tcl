@@ -69,6 +69,30 @@ foreach memory [sram_instances] {
 }
 puts "[llength $anchored] flops placed at memory pins"
 
+# In psa-sp each read data bit comes from the two halves of a stack, whose
+# pins face each other across the channel. The cell that takes both (the read
+# multiplexer) goes midway between them and is held like the flops, so that
+# neither macro output, limited to 64 fF, drives a wire beyond the channel.
+set placed_muxes 0
+foreach {half0 half1} [read_pin_pairs] {
+  lassign [iterm_point $half0] x0 y0
+  lassign [iterm_point $half1] x1 y1
+  set others [lmap iterm [[$half1 getNet] getITerms] {$iterm getInst}]
+  foreach sink [[$half0 getNet] getITerms] {
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock] || $inst ni $others || $inst in $anchored} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}] \
+      [expr {($y0 + $y1) / 2 - [$master getHeight] / 2}]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    incr placed_muxes
+  }
+}
+puts "$placed_muxes read multiplexer cells placed between the halves"
+
 global_placement -timing_driven -density $placement_density
 foreach flop $anchored {
   $flop setPlacementStatus PLACED
