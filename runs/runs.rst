@@ -265,6 +265,24 @@ Runs
      - 0
      - 867,980 / 867,124 / 931,172
      - ``r21_release.rst``
+   * - r22
+     - synthesis of psa-sp (single-port memories), outline from 53% starting utilization
+     - +0.15 (synthesis estimate)
+     - 0
+     - not timed
+     - 
+     - 
+     - 676,735 (789,518 with scan flops)
+     - ``r22_sp_first_synthesis.rst``
+   * - r23
+     - psa-sp floorplan, placements and five whole flow runs (tries A to E), E kept
+     - +0.839 (E, flow's report)
+     - 0
+     - see record
+     - 0.0% of the die over 100% (E)
+     - 0
+     - see record
+     - ``r23_sp_first_placement.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
