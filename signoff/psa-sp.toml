@@ -30,3 +30,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/tready_late_in_reset.patch"
 fails = "bench"
+
+# Hand-off views that a top reads, committed by `make handoff PRODUCT=psa-sp` from a release run and compared here
+# with the views that `make views` has just built from this layout
+[[rebuilt]]
+committed = "handoff/psa-sp/psa.lef"
+built = "build/psa-sp/views/psa.lef"
+
+[[rebuilt]]
+committed = "handoff/psa-sp/*.lib"
+built = "build/psa-sp/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/psa-sp/*.sdc"
+built = "build/psa-sp/views/*.sdc"
