@@ -215,7 +215,8 @@ em-bound:
 
 # The workload's power by sign-off group, unit and lane stage, and each SRAM's power against the model's read and
 # write counts times the macro's Liberty energies, from the sign-off's power run. POWER_BEFORE names an earlier
-# run folder to put beside it, and POWER_BEHAVIOUR=before counts the reads of a release-1.4 layout.
+# run folder to put beside it, and POWER_BEHAVIOUR=before counts the reads of a release-1.4 layout. The single-port
+# build's counts are split by memory half, one pair of figures for each of its macros.
 POWER_RUN ?= $(SIGNOFF_DIR)
 POWER_BEFORE ?=
 POWER_BEHAVIOUR ?= live
@@ -224,7 +225,7 @@ POWER_CASE := tests/cases/$(if $(filter 7,$(LANES)),workload_l7,workload)
 power-report:
 	@mkdir -p $(POWER_DIR)
 	python3 model/psa_model.py accesses $(POWER_CASE) --lanes $(LANES) --behaviour $(POWER_BEHAVIOUR) \
-	  --json $(POWER_DIR)/accesses.json
+	  $(if $(SRAM_SP),--halves )--json $(POWER_DIR)/accesses.json
 	@status=0; \
 	python3 scripts/power_breakdown.py $(POWER_BEFORE) $(POWER_RUN) --json $(POWER_DIR)/breakdown.json \
 	  --csv $(POWER_DIR)/breakdown.csv || status=1; \

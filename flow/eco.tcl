@@ -19,6 +19,22 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 # The repairs need free sites, so the fill goes and comes back at the end.
 remove_fillers
 
+# Port paths' hold in psa-sp
+# The port budgets count from the flop that the sign-off's helper picks near
+# the mean clock arrival in each session, and the hand-off SDCs from one fixed
+# flop. Flops with the same mean arrival differ by up to 7 ps in their early
+# arrival here, and a scan input path left at the 0.05 ns repair margin made
+# the hand-off SDC's worst hold 6.5 ps short of the sign-off's (run r24). In
+# psa-sp the repairs below take the input ports' hold budget 0.05 ns early, so
+# that no port path decides the worst hold.
+set port_hold_extra 0.05
+proc port_hold_margin {} {
+  if {$::product eq "psa-sp"} {
+    set_input_delay {*}$::outside -min [expr {-$::port_hold_extra}] [all_inputs -no_clocks]
+  }
+}
+port_hold_margin
+
 # Each round repairs on extracted wires, routes the changed nets in detail
 # and extracts again, and a round that makes timing worse is taken back.
 # Extraction here is nominal at both corners, where sign-off takes 12 %
@@ -30,6 +46,7 @@ repair_on_routed_wires $hold_margin $rules
 # scan paths in shift mode
 read_sdc_strict constraints/psa_shift.sdc
 set_propagated_clock [all_clocks]
+port_hold_margin
 repair_on_routed_wires $hold_margin $rules -skip_design
 
 # scan_en as a signal in shift mode. Both modes' SDCs hold it by case analysis, so no repair above sees its

@@ -57,6 +57,9 @@ PHYSICAL_PREFIXES = ("FILLER", "ANTENNA", "TAP", "DECAP", "PHY")
 
 PORT_UNITS = {"clk": ("clock tree", "main tree"), "rst_n": ("reset", "")}
 
+# memory macros: one per memory, or one per half in the single-port build
+MEMORY_MACRO = re.compile(r"(g_lane\[\d+\]\.u_bank|u_trace_buffer)(\.g_half\[\d+\])?\.u_macro")
+
 
 # Liberty
 
@@ -477,7 +480,8 @@ def majority(counter):
 
 
 def group_instances(run):
-    """Label of every instance of the table, and how the flow's repair buffers were charged."""
+    """Label of every instance of the table, how the flow's repair buffers were charged, and the read
+    multiplexers of the single-port memories."""
     connectivity = run.connectivity
     labels = {}
     comb = []
@@ -504,8 +508,30 @@ def group_instances(run):
             return ("clock tree", "other clock cells")
         return labels[instance]
 
+    # A single-port memory's read multiplexer is unnamed logic between its halves' outputs and the registers
+    # that capture the word. It goes with the memory rather than with the unit of those registers.
+    owners = collections.defaultdict(set)
+    for name in labels:
+        if not MEMORY_MACRO.fullmatch(name):
+            continue
+        seen = set()
+        frontier = list(connectivity.outputs[name])
+        while frontier:
+            net = frontier.pop()
+            for instance, _pin in connectivity.loads.get(net, []):
+                if instance in pending and instance not in seen:
+                    seen.add(instance)
+                    frontier.extend(connectivity.outputs[instance])
+        for instance in seen.intersection(comb):
+            owners[instance].add(labels[name])
+    multiplexers = sorted(name for name, found in owners.items() if len(found) == 1)
+    for name in multiplexers:
+        labels[name] = next(iter(owners[name]))
+
     # Unnamed logic goes with the registers, gates and macros that its outputs reach.
     for name in comb:
+        if name in labels:
+            continue
         reached = collections.Counter()
         seen = {name}
         frontier = list(connectivity.outputs[name])
@@ -566,7 +592,7 @@ def group_instances(run):
         else:
             labels[name] = labels[driver[0]]
             charged["by its source"] += 1
-    return labels, charged
+    return labels, charged, multiplexers
 
 
 def group_rank(group):
@@ -577,7 +603,7 @@ def group_rank(group):
 
 
 def summarize(run):
-    labels, charged = group_instances(run)
+    labels, charged, multiplexers = group_instances(run)
     totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     repair_totals = collections.defaultdict(lambda: [0, 0.0])
     for name, _cell, internal, switching, leakage, total in run.rows:
@@ -612,6 +638,14 @@ def summarize(run):
             "unit": unit, "lane": lane, "part": stage, "instances": count, "internal_mw": internal,
             "switching_mw": switching, "leakage_mw": leakage, "total_mw": total, "energy_pj": total * run.period})
     summary["groups"].sort(key=group_rank)
+    if multiplexers:
+        power_of = {row[0]: row[5] for row in run.rows}
+        units = collections.defaultdict(lambda: [0, 0.0])
+        for name in multiplexers:
+            units[labels[name][0]][0] += 1
+            units[labels[name][0]][1] += power_of[name] * 1e3
+        summary["read_multiplexers"] = {unit: {"instances": count, "total_mw": power}
+                                        for unit, (count, power) in sorted(units.items())}
     table_sum = sum(group["total_mw"] for group in summary["groups"])
     power = float(run.figures["power_mw"])
     difference = (table_sum - power) / power if power else float("inf")
@@ -694,6 +728,10 @@ def print_report(summary, out):
     charged = ", ".join(f"{count} {how}" for how, count in sorted(repair["charged"].items()))
     print(f"repair buffers: {kinds}", file=out)
     print(f"charged to units: {charged or 'none'}", file=out)
+    if "read_multiplexers" in summary:
+        units = ", ".join(f"{unit} {entry['instances']} ({entry['total_mw']:.3f} mW)"
+                          for unit, entry in summary["read_multiplexers"].items())
+        print(f"read multiplexers of the single-port memories, charged to their memories: {units}", file=out)
     left = [group for group in summary["groups"] if group["unit"] == "unattributed"]
     for group in left:
         print(f"unattributed {group['part']}: {group['instances']} cells, {group['total_mw']:.3f} mW, which the "
