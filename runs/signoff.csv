@@ -42,19 +42,19 @@ psa-140,synth_cells,39078
 psa-140,timed_endpoints,31952
 psa-140,wire_length_um,2.86735e+06
 psa-sp,bench_event_cycles,6000
-psa-sp,cell_area_um2,876578
+psa-sp,cell_area_um2,877538
 psa-sp,core_area_um2,2.79684e+06
 psa-sp,die_area_um2,2.8713e+06
-psa-sp,energy_per_cycle_pj,394.52
+psa-sp,energy_per_cycle_pj,394.742
 psa-sp,excepted_endpoints,0
 psa-sp,exceptions,2
-psa-sp,hold_slack_ns,0.056445
+psa-sp,hold_slack_ns,0.057654
 psa-sp,period_ns,8.333
-psa-sp,power_mw,47.3443
-psa-sp,setup_slack_ns,0.922992
+psa-sp,power_mw,47.3709
+psa-sp,setup_slack_ns,0.92373
 psa-sp,synth_cells,39794
 psa-sp,timed_endpoints,32428
-psa-sp,wire_length_um,3.12797e+06
+psa-sp,wire_length_um,3.12943e+06
 psa7,bench_event_cycles,5280
 psa7,cell_area_um2,931172
 psa7,core_area_um2,3.83746e+06

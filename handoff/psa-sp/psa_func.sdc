@@ -31,7 +31,7 @@ set_load 0.010 [get_ports {evt_tready res_tdata* res_tvalid scan_out*}]
 
 # Port budgets from the mean clock arrival
 # flop clock pin nearest the mean clock arrival at the slow, typical and fast corner
-set outside [list -clock clk -reference_pin [get_pins {u_ingest.g_coef_beat[2].word[2][14]$_SDFF_PP0_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_reduce.node_sum[1][0][21]$_DFF_P_/CLK}]]
 
 # Trigger block, west edge
 # res_tready steers the result flops and rst_n clears the tready flops without a pin register. Both keep the full

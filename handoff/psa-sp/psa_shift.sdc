@@ -29,7 +29,7 @@ set_load 0.010 [get_ports {evt_tready res_tdata* res_tvalid scan_out*}]
 
 # Port budgets from the mean clock arrival, 40% of the test clock on every port
 # flop clock pin nearest the mean clock arrival at the slow, typical and fast corner
-set outside [list -clock clk -reference_pin [get_pins {u_ingest.g_coef_beat[2].word[2][14]$_SDFF_PP0_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_reduce.node_sum[1][0][21]$_DFF_P_/CLK}]]
 set budget [expr {0.4 * $period}]
 
 set inputs [get_ports {evt_tdata* evt_tvalid evt_tlast bas_tdata* bas_tvalid bas_tlast res_tready rst_n scan_en scan_in*}]
