@@ -296,3 +296,71 @@ ordinary operation, at limits and mode changes, and against the energy budget.
      - The trial moves to the 1.5 base of the 120 MHz grade, its change file finds its pins by query, and a
        scan-shift simulation of the trial's netlist is among its checks.
      - ``make trial``, run r19
+
+Review of the single-port derivative plan
+-----------------------------------------
+
+The plan for release 1.6 (the derivative ``psa-sp``, whose memories are two single-port macros each) was read
+before the memory wrapper was changed, hunting faults in ordinary operation, at limits and mode changes, and
+against the budgets. The reading traced both halves of every memory through the RTL and found no cycle in which a
+half is read and written. Its rows reuse the letter S of the second reading above, so the documents cite them as
+findings of the review of the single-port plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With ``MEN`` = read or write, ``WEN`` = write and ``REN`` = read, a bank macro has a read duty of 0.147 and
+       a write duty of 0.125, but the sign-off weighs its read group at 0.272 x 0.875 x 0.147 = 0.035 and its
+       write group at 0.029. The fourteen macros show 29.8 pJ per cycle against 110.3 pJ from the counts. A
+       gating fault that reads every word costs about 494 pJ per cycle, over the 458 pJ goal, yet the sign-off
+       shows about 398 pJ and passes, and a check on the model's counts alone would pass too.
+     - serious
+     - ``MEN`` is tied high, ``WEN`` is the write and ``REN`` the read, so an edge with neither makes no access
+       and costs nothing. The sign-off then shows about 105.5 against 110.3 pJ, and the fault case about 478 pJ,
+       which fails. The goal stays on the sign-off's figure, and the macro report states the difference.
+     - ``make power-report PRODUCT=psa-sp``: the macro report holds the sign-off's energy of every macro and of
+       all fourteen within 5% of the model's counts times the Liberty energies (run r24: 108.1 against 106.2 pJ
+       per cycle, +1.8%, 14 of 14 macros), and fails on counts with every bank write in one half
+       (``tests/cases/macro_power/make_wrong_half.py``); the planted read faults at ``psa-sp`` (``make -f
+       tools/sim.mk reads-faults``)
+   * - S2
+     - The reset reaches the units three edges after ``rst_n`` is sampled low. Before that the read and write
+       enables and both half bits are arbitrary (unknown in the four-state run), so each memory shows a read and
+       a write of one half with a probability of 1/8 per edge, and over seven memories and three edges about 94%
+       of the runs from a random start state would report a design error.
+     - serious
+     - The collision assertion is armed from the first edge after the reset has reached the units that drive
+       both ports of its memory, checks only while ``scan_en`` is low, and is disarmed by a scan shift until the
+       next reset. The specification states the rule (``doc/interface.rst``, Single-port derivative psa-sp).
+     - ``make -f tools/sim.mk collision``: the locked bench's runs at ``psa-sp`` in four states and from random
+       start states, its mid-traffic reset runs (``reset_event``, ``reset_pass``, ``reset_result``) among them,
+       passing with the assertion armed in every memory; planted faults that write the half being read
+       (``tests/cases/collision``), which the assertion reports; the same random starts with the arming taken
+       out, in which it fires; a read enable left unknown after reset (``tests/cases/collision/unknown``), which
+       the armed assertion reports in four states; run r24
+   * - S3
+     - Loader writes follow the basis stream, whose timing against the search is free. One idle beat, as in the
+       ``random`` run, moves a chunk's writes between rounds, so a write count per round matches only a model
+       that copies the loader's cycle timing.
+     - moderate
+     - Reads are compared per round and half, bank writes per chunk and half (240 a bank), trace-buffer writes
+       per event and half (60).
+     - ``make -f tools/sim.mk reads-sp`` on the ``workload``, ``stops`` and ``random`` cases; the planted fault
+       that writes the wrong half (``sram_write_half_inverted``), caught by ``make -f tools/sim.mk
+       reads-faults``
+   * - S4
+     - The block's requirement names seven two-port 512 x 32 macros and the insertion cap at their clock pins.
+       ``psa-sp`` has fourteen single-port 256 x 32 macros, so it cannot be held to that text.
+     - moderate
+     - The derivative's requirement is the plan's section on it and its own limits file
+       (``signoff/psa-sp.limits.toml``). The specification has a section that names the fourteen macros, their
+       fourteen clock pins under the 2.7 ns cap, and the outline.
+     - the insertion report over all fourteen macro clock pins (``make checks PRODUCT=psa-sp``,
+       ``insertion-delay``), runs r23 (outline) and r24; ``doc/interface.rst``, Single-port derivative psa-sp

@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-The PSA engine is one hardened block of 2,297.28 x 1,542.24 um, with one clock, one synchronous reset, three
-AXI4-Stream ports and six scan chains. It sits between the trigger block on its west side and the basis fetch
-block to the north. The ports, packets and results are specified in ``doc/interface.rst``, and the plan with its
-floorplan and budgets is in ``doc/plan.rst``.
+The PSA engine is one hardened block of 2,297.28 x 1,542.24 um in the six-lane grades (``psa7`` and ``psa-sp``
+have outlines of their own), with one clock, one synchronous reset, three AXI4-Stream ports and six scan chains.
+It sits between the trigger block on its west side and the basis fetch block to the north. The ports, packets
+and results are specified in ``doc/interface.rst``, and the plan with its floorplan and budgets is in
+``doc/plan.rst``.
 
 Release 1.5 changes the RTL of all three products for power. A lane that has stopped no longer reads its bank or
 loads its front-end stages, and each SRAM port has one changing enable. Every product was laid out again with the
@@ -12,6 +13,9 @@ same outline, macro placement, pins and supply grid, so its cells, clock tree an
 those of the release-1.5 layouts, from run r20 (``runs/r20_signoff_15.rst``, ``make signoff`` from a fresh clone of
 commit 300d434 for each product), unless another run is named. A figure that names an older run is of an older
 layout and was not measured again.
+
+Release 1.6 adds the single-port derivative ``psa-sp``, whose figures stand in its own section (Single-port
+derivative psa-sp). The other three products are those of release 1.5.
 
 Views
 -----
@@ -383,9 +387,9 @@ known to stop as early as the workload case.
 Memory enables
 ~~~~~~~~~~~~~~
 
-All memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist``, written through port A and read through port B. Since
-release 1.5 each port has one changing enable, and every other control pin is tied inside the block
-(``rtl/psa_sram.sv``):
+In ``psa-120``, ``psa-140`` and ``psa7`` all memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist``, written through
+port A and read through port B (``psa-sp`` has its own section below). Since release 1.5 each port has one
+changing enable, and every other control pin is tied inside the block (``rtl/psa_sram.sv``):
 
 .. list-table::
    :header-rows: 1
@@ -648,6 +652,135 @@ spread of 11.0 ns at slow is wider than in the grades, but the enable is still a
 test clock (Test, above). The metal-only ECO stage was qualified on the 120 MHz six-lane base (``make trial``)
 and has not been run on ``psa7``.
 
+Single-port derivative psa-sp
+-----------------------------
+
+``psa-sp`` has the ports, clock, reset, modes, port budgets and six scan chains of the six-lane block at 120 MHz,
+and everything above applies to it unless this section says otherwise. Each of its seven memories is two
+single-port ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros, one for each half of the memory, in an outline of its own
+(``doc/plan.rst``, Single-port derivative psa-sp). Its views are under ``handoff/psa-sp/`` (``make views handoff
+PRODUCT=psa-sp``), with headers that name the derivative. Figures are from runs r24 and r25.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - psa-sp
+   * - outline
+     - die 2,069.76 x 1,387.26 um (2,871,295 um2, 1.49:1), supply pins on TopMetal1, nothing on TopMetal2
+   * - pins, west edge (y)
+     - event 852 to 1,167, clk 693.84 and rst_n 699.72, scan 604 to 630, result 231 to 420
+   * - pins, north edge (x)
+     - basis 630 to 1,557, over the bank columns
+   * - flops, clock arrival min / mean / max, slow and fast (ns)
+     - 1.686 / 1.824 / 2.099 at slow, 0.713 / 0.783 / 0.915 at fast
+   * - 14 macro clock pins, min / mean / max, slow and fast (ns)
+     - 0.617 / 0.748 / 0.903 at slow, 0.274 / 0.333 / 0.408 at fast
+   * - macro lead over the flops that drive them, slow / fast (ns)
+     - 0.86 to 1.36 ns / 0.34 to 0.56
+   * - mean arrival that the budgets count from, slow / typical / fast (ns), and skew at slow (sign-off)
+     - 1.716 / 1.092 / 0.732, skew 0.387
+   * - reference flop of the hand-off SDCs, and its largest distance from the helper's pick
+     - ``u_reduce.node_sum[1][0][21]$_DFF_P_/CLK``, 5.21 ps
+   * - ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` at slow, smallest input slew (ns)
+     - 1.77 / 0.34
+   * - worst setup slack at slow / hold slack at fast, functional mode (ns)
+     - +0.924 / +0.058 ns, worst lane loop +1.053 ns (lane 2)
+   * - scan
+     - 6 chains of 1,305 flops, 42 clock gates
+   * - ``scan_en`` after the port, slow / fast
+     - 0.38 to 7.75 ns (+15.26 ns of setup) / 0.12 to 2.30 ns (+0.118 ns of hold)
+   * - spare cells
+     - 40 clusters, 880 cells
+   * - basis port
+     - busy 75% at G = 600 in groups of four, as in the six-lane block
+
+Macros
+~~~~~~
+
+The fourteen macros are ``u_trace_buffer.g_half[0|1].u_macro`` and ``g_lane[N].u_bank.g_half[0|1].u_macro``
+(N = 0 to 5), half 0 holding addresses 0 to 255 of its memory and half 1 addresses 256 to 511. Each has one clock
+pin, and the insertion report lists all fourteen. Every control pin is tied or driven inside the block
+(``rtl/psa_sram.sv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Connection
+   * - ``A_MEN``
+     - tied high
+   * - ``A_WEN``
+     - the write of this half, high for one cycle for each word written
+   * - ``A_REN``
+     - the read of this half, high only for the words that the read rules select (``doc/interface.rst``, Memory
+       reads)
+   * - ``A_BM``
+     - all ones
+   * - ``A_DLY``
+     - tied high, as the memory's datasheet asks
+   * - ``A_BIST_*``
+     - tied low, so the BIST port is inactive
+
+A macro is never written and read in the same cycle (``doc/interface.rst``, Single-port derivative psa-sp). With
+``MEN`` high and neither ``WEN`` nor ``REN`` it makes no access, and its Liberty charges nothing for that edge. A
+power tool that weighs a Liberty group by the product of its pins' duties, as the sign-off does, then departs from
+the access counts only by the cross terms of the two enables, about 4% low on the macros' clock pins (finding S1
+of the review of the single-port plan). The macros' address, data and enable pins add about 6% at their toggle
+rates, so the sign-off's macro energy of the released layout lies 1.8% above the counts times the Liberty
+energies (run r24, ``make power-report``). Memory test belongs to the top, which has no access to the macros through the
+block's pins, and the macros are not on the scan chains.
+
+Power and energy per event
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off measures the power as for the other products: the bench's workload case on the final netlist at
+8.333 ns, at the typical corner. A single-port macro reads for 26.0 pJ and writes for 33.4 pJ at the typical
+corner (the macro's Liberty), against 36.0 and 42.3 pJ for the two-port macro of the other products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - psa-sp (8.333 ns)
+   * - workload power
+     - 47.37 mW
+   * - supply current at 1.2 V
+     - 39.5 mA
+   * - energy per cycle
+     - 394.7 pJ
+   * - cycles per event, G = 600, groups of four
+     - 6,000
+   * - energy per event
+     - 2.368 uJ
+   * - workload run: cycles, and its whole energy divided by its 16 events
+     - 99,781 cycles, 39.39 uJ, 2.462 uJ per event
+   * - macro energy, sign-off against the model's counts times the Liberty energies
+     - 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5%
+   * - every word read: energy per cycle, current at 1.2 V
+     - not measured; by the model's counts with every word read the macros alone would take 223.8 pJ per cycle instead of 106.2
+
+The power depends on the data as in the other products (Power, Workload power and energy), and a top sizes its
+supply for the bound with every word read unless its own data are known to stop as early as the workload case.
+
+Supply, drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - psa-sp
+   * - static drop, top straps every 100 um
+     - 0.045% (``signoff/psa-sp_power.toml`` holds its feed points)
+   * - worst share of the current bound
+     - 35.8%
+
+The top's TopMetal2 straps feed the block where they cross its TopMetal1 straps, as for the other products.
+
 Known limits that concern the top
 ---------------------------------
 
@@ -659,6 +792,8 @@ Known limits that concern the top
   within 6 ps at all three corners (6.30 ps at best), so its pin is taken at the slow and fast corners, where
   setup and hold are held: 5.61 ps there, and 12.9 ps at typical.
 * The 140 MHz SDCs' fast hold slack lies 2.8 ps from the sign-off's, against the SDC check's 3 ps (run r21).
+* The views of ``psa-sp`` (outline, pins, models and SDCs) are its own and must not be mixed with those of the
+  six-lane grades.
 * The power, the static drop and the current bound rest on the assumed TopMetal2 pitch and on the workload case's
   activity, which leaves out glitch power and whose points stop early. Data whose points stop later draw up to the
   bound with every word read (Power).

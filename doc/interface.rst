@@ -231,6 +231,9 @@ Each lane has its own 512 x 32 bank. Word w of slot p in bank half h is at
 address 256h + 64p + w. Chunks alternate bank halves across group boundaries,
 starting with half 0 after reset.
 
+In ``psa-sp`` each memory is two single-port macros, one for each half, with the
+same maps (Single-port derivative psa-sp, below).
+
 Memory reads
 ------------
 
@@ -244,7 +247,8 @@ s + 8, so a lane that stops at word s reads words 0 to s + 7 of that round. A di
 The trace buffer reads a word when it is a round's first word, or when some bank read the word before it.
 Writes are not gated: each word of an ingested event is one trace-buffer write, and each basis word is one
 bank write. Every read or write is one cycle with the port's ``MEN`` high, and a port whose ``MEN`` is low
-does nothing.
+does nothing. In ``psa-sp`` a read is one cycle with the macro's ``A_REN`` high and a write one cycle with its
+``A_WEN`` high, and the counts below apply to the two macros of a memory together.
 
 ================== ===============================================================================
 memory             reads per round of 60 words
@@ -335,6 +339,7 @@ block             lanes  clock   cycles per event          time per    basis por
 psa-120           6      120 MHz 6,000                     50.0 us     75%
 psa-140           6      140 MHz 6,000                     42.9 us     75%
 psa7              7      120 MHz 5,280                     44.0 us     87.5%
+psa-sp            6      120 MHz 6,000                     50.0 us     75%
 ================= ====== ======= ========================= =========== ==========
 
 Steady state here means ``res_tready`` high, the basis source never idle while the
@@ -435,6 +440,111 @@ in step.
   Both sides then agree on grouping again from the next packet.
 * Neither stream carries a tag, so nothing in flight at a reset can be recovered
   and no stream can be resumed in the middle.
+
+Single-port derivative psa-sp
+-----------------------------
+
+``psa-sp`` is the six-lane block at 120 MHz with each of its seven memories built from two single-port
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros (256 x 32) instead of one two-port 512 x 32 macro. Address bit 8,
+the half of the memory maps above, picks the macro: half 0 holds addresses 0 to 255 and half 1 addresses 256 to
+511. A trace-buffer half therefore holds one group's four event slots, and a bank half one chunk of its lane's
+points. The ports, packets, results, throughput, reset, memory maps and read rules are those of the six-lane
+block, and everything else in this document applies unless this section says otherwise. The product's design
+description (``designs/psa-sp.json``) defines the macro ``PSA_SRAM_SP``, which selects the single-port build of
+the memory wrapper (``rtl/psa_sram.sv``), and the bench runs and cases of the six-lane block apply as they are.
+
+The derivative departs by design from the block's stated memories, seven two-port 512 x 32 macros with the
+insertion cap at their clock pins. Its requirement is the plan's section Single-port derivative psa-sp
+(``doc/plan.rst``) together with its own limits file, ``signoff/psa-sp.limits.toml`` (finding S4 of the review of
+the single-port plan). This section gives what verification needs from it.
+
+Macros and outline
+~~~~~~~~~~~~~~~~~~
+
+============================ ========================================== ==========================================
+memory                       half 0, addresses 0 to 255                 half 1, addresses 256 to 511
+============================ ========================================== ==========================================
+trace buffer                 ``u_trace_buffer.g_half[0].u_macro``       ``u_trace_buffer.g_half[1].u_macro``
+bank of lane N (0 to 5)      ``g_lane[N].u_bank.g_half[0].u_macro``     ``g_lane[N].u_bank.g_half[1].u_macro``
+============================ ========================================== ==========================================
+
+The fourteen macros have one clock pin each (``A_CLK``). The clock tree must reach all fourteen, as well as every
+flop, within the insertion cap of 2.7 ns at the slow corner. The die area is at most 2,950,000 um2 (the
+derivative's limit), and the outline fixed at its RTL freeze is a die of 2,069.76 x 1,387.26 um (2,871,295 um2,
+1.49:1) around a core of 2,049.60 x 1,364.58 um.
+
+Each macro's pins are tied or driven as below. ``write``, ``read`` and the addresses are the memory's own write
+and read requests, as in the two-port products.
+
+====================== ==========================================================================================
+pin                    connection
+====================== ==========================================================================================
+``A_MEN``              tied high
+``A_WEN``              ``write`` with write-address bit 8 equal to the macro's half
+``A_REN``              ``read`` with read-address bit 8 equal to the macro's half
+``A_ADDR``             write address bits [7:0] in a cycle with ``A_WEN`` high, else read address bits [7:0]
+``A_DIN``              write data
+``A_BM``               all ones
+``A_DLY``              tied high
+``A_BIST_*``           tied low
+====================== ==========================================================================================
+
+A macro makes an access only at an edge with ``A_WEN`` or ``A_REN`` high. At an edge with both low it does
+nothing, and its output holds the word of its last read.
+
+One access per macro and cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle each macro is written, read or idle, never written and read. The schedule guarantees it, because a
+memory is always read and written in different halves (Ordering and common resources): ingest writes the
+trace-buffer half that no round reads, and the loader writes the bank half that no lane reads. A group's first
+event header waits until the last round of the older group has read its trace-buffer half, and the loader waits
+until the last round of a chunk has read its bank half. The loader and the sequencer both start from bank half 0
+after reset and toggle together. The trace-word skip and the live bits only remove reads. In the RTL a loader
+write lands at least three edges after the last read of its half, and a group's first trace-buffer read at least
+five edges after ingest's last write to that half.
+
+A read and a write of one macro at the same edge would be a write-through: the macro takes the write address,
+stores the word and returns it as read data in place of the word at the read address. Such a cycle is therefore a
+design error.
+
+Collision assertion
+~~~~~~~~~~~~~~~~~~~
+
+Every memory's wrapper carries an assertion that reports an error at any edge where one of its macros has both
+``A_WEN`` and ``A_REN`` high. It runs in every simulation of the RTL, and the following rule arms it:
+
+* It is armed from the first edge after the reset has reached both units that drive the memory's ports: ingest
+  and the sequencer for the trace buffer, the loader and the bank's own lane for a bank. With ``rst_n`` first
+  sampled low at edge k (Reset), the units are reset at edge k + 3, so the check starts at edge k + 4.
+* It checks only edges at which ``scan_en`` is low.
+* A scan shift (``scan_en`` high) disarms it until the next reset.
+* Once armed, it also reports a write or read enable of either macro that is unknown (four-state runs).
+
+Before the reset has reached those units, and after a shift, their enables and address halves are arbitrary in a
+run from a random state (unknown in a four-state run), and a read and a write of one half there means nothing. A
+bench run that starts without a reset is therefore not checked until its first reset.
+
+Read data
+~~~~~~~~~
+
+The memory's read data is the output of the macro that the last read addressed. A flop loads address bit 8 at
+every read and selects between the two macro outputs, and each macro holds its output until its own next read.
+Read data is therefore valid in the cycle after the read and holds until the memory's next read, as with the
+two-port macro, whatever the other macro does meanwhile.
+
+Access counts
+~~~~~~~~~~~~~
+
+A test compares each macro's accesses in the RTL with the model's, split by half:
+
+* reads per round, by the rules of Memory reads,
+* bank writes per chunk, 240 words in one half of each bank,
+* trace-buffer writes per event, 60 words in one half.
+
+Writes are not compared per round, because the loader follows the basis stream, whose timing against the search
+is free (Ordering and common resources). One idle basis beat can move a chunk's writes from one round to the
+next.
 
 Trial: single-event groups
 --------------------------

@@ -61,7 +61,8 @@ Data flow
      - no
    * - wrappers
      - ``psa_sram``, ``psa_clock_gate``
-     - the two-port SRAM with BIST tied off, and the ``sg13g2_slgcp_1`` gate with its test enable on ``scan_en``
+     - the SRAM with BIST tied off (one two-port macro, or two single-port macros in ``psa-sp``), and the
+       ``sg13g2_slgcp_1`` gate with its test enable on ``scan_en``
      -
 
 Operation
@@ -164,7 +165,8 @@ per event. Nothing was padded or cut.
 Memories
 --------
 
-All seven memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um, every pin on one long edge).
+All seven memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um, every pin on one long edge),
+except in ``psa-sp``, which builds each from two single-port macros (Single-port derivative psa-sp, below).
 Port A writes and port B reads. The BIST inputs are tied inactive because memory test belongs to the top.
 Each port has one changing enable, its ``MEN``, and ``A_WEN`` and ``B_REN`` are tied high (``A_REN`` and
 ``B_WEN`` low). Up to release 1.4 ``A_WEN`` and ``B_REN`` shared the net of their port's ``MEN``. The macro
@@ -475,6 +477,10 @@ changing enable (commit 58d20cc), and a stopped lane reads nothing and loads not
 84f2d67). Nothing at the ports changes. The outlines, memory placement, pins and grid stay those of the frozen
 floorplans, and every product was laid out again from synthesis.
 
+Release 1.6 adds a single-port build of the memory wrapper and its connections in the top, both under the macro
+``PSA_SRAM_SP``, for the derivative ``psa-sp`` (Single-port derivative psa-sp, below). The three released products
+leave the macro undefined, so their logic is that of release 1.5.
+
 Speed grades
 ------------
 
@@ -619,6 +625,153 @@ Spare cells follow the base's rule: one cluster for every 21,500 um2 of logic pl
 ``psa7`` gets 43 (24 west, 3 loader, 16 in the lane regions). Run r15 showed that the 140 MHz grade's lane loops
 gained nothing when the clusters left the lane regions, while the farthest lane cells moved over 700 um from a
 spare, so the derivative keeps clusters in its lanes.
+
+Single-port derivative psa-sp
+-----------------------------
+
+``psa-sp`` is a fourth product of the same RTL: the six-lane block at 120 MHz with each of its seven memories built
+from two single-port ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros, one for each half (address bit 8). The reason is
+area. The seven two-port macros take 1.055 mm2 of the 1.832 mm2 that the 120 MHz grade places in its core, so they
+set most of its 3.543 mm2 die. The single-port 256 x 32 macro is 416.64 x 118.78 um (0.0495 mm2), a third of the
+two-port 512 x 32 (0.1507 mm2), and at the typical corner it reads for 26.0 pJ and writes for 33.4 pJ, against 36.0
+and 42.3 pJ. The specification already keeps every memory's reads and writes in different halves (interface
+specification, Ordering and common resources), so each memory can be two macros with no change to the schedule,
+the ports or the results.
+
+Only the memory wrapper differs. ``designs/psa-sp.json`` defines the macro ``PSA_SRAM_SP``, as ``psa7``'s
+description defines ``PSA_LANES``, so the bench and every tool build the same top with its defaults. ``make
+PRODUCT=psa-sp`` builds the derivative in ``build/psa-sp``, and ``signoff/psa-sp.toml`` signs it off as ``psa-sp``
+against its own limits, ``signoff/psa-sp.limits.toml``. The other products leave the macro undefined and the
+wrapper's two-port body is unchanged, so their netlists and layouts must stay byte for byte those of release 1.5.
+The lanes, the stop, the live bit and the read rules are unchanged, and the six-lane bench and cases apply as they
+are.
+
+The derivative departs by design from the block's stated memories, seven two-port 512 x 32 macros. Its
+requirement is this section together with its limits file (finding S4 of the review of the single-port plan), and
+the interface specification's section Single-port derivative psa-sp names its fourteen macros, their fourteen
+clock pins under the 2.7 ns insertion cap, and its outline.
+
+Memories
+~~~~~~~~
+
+Each memory is two macros, ``g_half[0].u_macro`` (addresses 0 to 255) and ``g_half[1].u_macro`` (256 to 511),
+under ``u_trace_buffer`` and under each ``g_lane[N].u_bank``. The wrapper splits the write and the read request by
+address bit 8 into one write enable and one read enable per macro, gives a macro the write address in a cycle that
+writes it and the read address otherwise, and loads the half of every read into a flop that steers a 2:1
+multiplexer between the two outputs. The multiplexer can take the half of the last read because each macro holds
+its output until its own next read. In every cycle a macro is written, read or idle, never written and read: the
+interface specification gives the reason from the schedule and the rule of the assertion that checks it in every
+RTL run.
+
+Each macro's ``MEN`` is tied high, ``WEN`` is the write and ``REN`` the read. The macro's Liberty charges nothing
+for an edge with ``MEN`` high and neither ``WEN`` nor ``REN`` (the macro makes no access), and the same energy per
+access as with ``MEN`` switching, so the macro itself does not care. The sign-off does. It weighs a Liberty power
+group by the product of its pins' duties, as if they were independent (finding P4 of the review of the power
+plan). With ``MEN`` tied high the weighting departs from the access counts only by the cross terms of two rare,
+exclusive enables, about 105.5 pJ per cycle against 110.3 pJ from the counts (4% low). Had ``MEN`` switched with
+``WEN`` and ``REN``, each group would carry the ``MEN`` duty once more. A bank macro with a read duty of 0.147 and
+a write duty of 0.125 would have its reads weighed at 0.272 x 0.875 x 0.147 = 0.035, and the fourteen macros
+would show about 30 pJ per cycle against 110. A gating fault that reads every word would then cost about 494 pJ
+per cycle, over the 458 pJ goal, while the sign-off showed about 398 pJ and passed. With ``MEN`` tied high the
+same fault shows about 478 pJ and fails (finding S1 of the review of the single-port plan). The energy goal stays
+on the sign-off's figure, and the macro report of ``make power-report`` compares the sign-off's macro energy with
+the model's counts times the Liberty energies and states the difference. On the released layout (run r24) the
+duty-product weighting of the clock pin gives 101.7 pJ per cycle against 106.2 pJ from the counts of the power
+run (4.2% low, as expected), but the macros' address, data and enable pins add 6.3 pJ at their toggle rates, mostly
+the write data that both halves see. The sign-off shows 108.1 pJ, 1.8% above the counts, and every macro lies
+within 0.4% to 2.4% of its own.
+
+Clocking
+~~~~~~~~
+
+The tree is built as in the grade, with the macro clock pins on a branch of their own so that each macro leads the
+flops that drive it. The fourteen macros have one clock pin each, as many clock pins as the grade's seven two-port
+macros have, and the 2.7 ns insertion cap at the slow corner must hold at all fourteen and at every flop. The
+insertion report of ``make checks PRODUCT=psa-sp`` lists every one of them.
+
+The single-port macro's ``DIN`` and ``ADDR`` need up to about 0.9 ns of hold at the slow corner (0.91 ns, and
+0.36 ns at the fast one), as in the grade, so the macro clocks lead their driving flops and delay cells cover the
+rest at the fast corner. ``WEN`` and ``REN`` need up to 0.97 ns of setup, and each comes from the write or read
+request through one gate on the half bit. On
+the read side the single-port macro's clock-to-output at the slow corner is about 1.4 ns shorter than the two-port
+macro's at the same slew and load (5.26 against 6.70 ns in the slow Liberty tables), which pays for the
+multiplexer in front of the capture flop. With the multiplexer and the lead the read path should keep more than
+2 ns at the slow corner.
+
+Both halves of a memory hang on one chain of the memory clock branch, whose last buffer stands between their
+pins in the channel, so the branch leaves the root with seven chains as in the grade. The lanes' clock gates are
+moved to the middle of their registers before the tree is built: the placer leaves clock nets out, and a gate left
+by its enable logic, up to 300 um away, drove a long wire into a deeper subtree and put its flops 0.45 ns after the
+rest (run r23).
+
+Floorplan
+~~~~~~~~~
+
+Each bank is a stack of its two macros with its lane's channel between them. Half 0 lies above, in R0 with its
+pins south, and half 1 below, mirrored (MX) with its pins north, so that data bit i of both halves lies at the
+same x and its multiplexer and capture flop sit between them:
+
+::
+
+    +---------------------------------------------+
+    | bank N, half 0, R0, pins south              |   g_lane[N].u_bank.g_half[0].u_macro
+    +---------------------------------------------+
+      channel: read flops, multiplexers, lane N
+    +---------------------------------------------+
+    | bank N, half 1, MX, pins north              |   g_lane[N].u_bank.g_half[1].u_macro
+    +---------------------------------------------+
+
+Six such stacks stand in three columns of two, east of the west region, with 80.64 um routing gaps between the
+columns, because the macros block Metal1 to Metal4 and every north to south wire of the columns takes a gap (60 um
+gaps left 1.0% of the die over 100% in the trial global route, run r23). The trace buffer's two macros form one more stack of the same kind at
+the west mouths of the lane channels, with ingest beside it, so the broadcast leaves from one place for every
+channel. The loader runs along the north edge under the basis pins. Each channel's height comes from its lane's
+area at 55% fill, as in the grade. Pins, their edges and the grid follow the six-lane block.
+
+Synthesis flattens the wrapper, so the read and address multiplexers and the enables carry no lane's name. The
+floorplan script finds them by the nets of each bank's pins and puts them, with the loader flops that feed them,
+into the lane's group, and the placement holds each read multiplexer midway between its bit's two pins through the
+first global placement. Left free, one multiplexer stood 270 um from its pin in a column gap, and the repairs of
+the macro output's 64 fF limit strung 24 buffers along a detour that missed setup at the sign-off (run r23). The
+ties of the macros' BIST pins join the lane's group too, or they land beyond the macro and their long wires break
+the antenna rule at the macro gates. The input ports' hold repair takes its budget 0.05 ns early in the ECO
+stage, so that no port path sits at the repair margin, where the hand-off SDC's fixed reference flop and the
+sign-off's own pick differ by a few picoseconds.
+
+At the 53% starting utilization the grade's 777,612 um2 of cells and fourteen macros of 49,489 um2 need a core of
+(777,612 + 14 x 49,489) / 0.53 = 2.774 mm2. With the grade's margins that is a die of about 2,060 x 1,380 um
+(2.85 mm2, 19% below the grade's). A stack is then 474 to 489 um high at 55% fill, two stacks and the loader strip
+fill a column, and the west region is a strip of about 620 um at about 41% fill. The outline is fixed at the
+derivative's RTL freeze from its own netlist, and the floorplan script (``flow/floorplan_psa-sp.tcl``) holds it as
+fixed figures from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,069.76 x 1,387.26 um
+   * - core
+     - 2,049.60 x 1,364.58 um
+   * - outline, as the limits hold it
+     - 2,871,295 um2 (1.49:1)
+   * - starting utilization
+     - 52.99%
+
+Budget
+~~~~~~
+
+The limits of ``psa-sp`` hold every target of the 120 MHz grade: the clock and its uncertainties, hold at the fast
+corner, insertion at every flop and macro clock pin, every lane's loop slack, the port budgets, the drop, 6,000
+cycles per event, scan, layers, the cell ceiling of 60,000 (the wrappers add 792 cells to the grade's count,
+run r22) and the energy goal of 458 pJ per cycle on the sign-off's figure. Its own limit is the die area: at most
+2,950,000 um2, 16.7% below the grade's 3.543 mm2 and above the estimate of the floorplan, until the RTL freeze
+fixes the outline.
+
+From the workload's counts per event in release 1.5 (10,605 bank reads, 9,000 bank writes, 3,199 trace-buffer
+reads and 60 trace-buffer writes in 6,000 cycles) and the single-port energies, the accesses cost about 110 pJ per
+cycle instead of 147 pJ, so the block should land near 390 pJ per cycle.
 
 Libraries
 ---------

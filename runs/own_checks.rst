@@ -184,3 +184,35 @@ outside the repository, and the commands below repeat them.
      - the 140 MHz grade's release-1.5 arrivals with the former limit of 6 ps
      - ``REFERENCE PIN FAIL g_lane[1].u_lane.partial_first$_DFF_P_/CLK lies 6.30 ps from the helper's pick at
        some corner, limit 6.00 ps``
+   * - ``scripts/check_reads.py --halves`` (``make reads PRODUCT=psa-sp``, ``make -f tools/sim.mk reads-sp``)
+     - model counts without halves; a missing, cut or unreadable log; a two-port log; a ``psa-sp`` log checked
+       without ``--halves``; the wrong case's counts; the before counts (every word read); the planted faults of
+       ``tests/cases/read_faults_sp`` (``make -f tools/sim.mk reads-faults``)
+     - ``READS FAIL`` in each case (1,519 differences for the wrong case; 10,310, 1,163, 1,163 and 266 on the four
+       runs for the before counts); every planted fault ``KILL``, two of them with the port bench passing
+   * - the collision assertion (``make -f tools/sim.mk collision``)
+     - the arming taken out (``tests/cases/collision/random_start/unarmed.patch``) from eight random start
+       states; a patch that makes no collision (``bank_read_not_live``) given as a collision fault; a read enable
+       left unknown after reset (``tests/cases/collision/unknown``); a non-colliding patch given as an unknown
+       one
+     - the assertion fires in 48 of 96 random-start runs (control ``KILL``); ``FAIL bank_read_not_live no
+       collision message``; ``unknown enable after reset (write 00, read xx)`` in four states (``KILL``); ``FAIL
+       bank_read_not_live no unknown-enable message in four states``
+   * - ``scripts/macro_power.py``, single-port halves (``make power-report PRODUCT=psa-sp``)
+     - counts without halves; the before counts; every bank write moved to half 0
+       (``tests/cases/macro_power/make_wrong_half.py``); a copy of a run with the fourteen macros' rows scaled
+       by 0.92
+     - ``the counts are not split by half``; ``-51.66%, 0 of 7 memories``; ``+1.82%, 7 of 7 memories and 2 of 14
+       macros within 5.0%``; ``-6.28%``; each ``MACRO POWER FAIL``
+   * - ``scripts/check_floorplan.py``, stacked memories (``make check-floorplan PRODUCT=psa-sp``)
+     - the first ``psa-sp`` placement before the stacked rules (14 macros for 6 lanes); the trace buffer's half 1
+       turned to R0 in a copy of the placed DEF; the placement of run r23 with the lane regions held to the
+       site exactly
+     - ``FAIL memories found``; ``FAIL memory orientation trace (half 0 pins south ..., half 1 pins south
+       ...)``; ``FAIL lane regions lane 0 has 1 cells outside its region`` (a cell one site over the region's
+       east edge, which the placer's own check accepts; the check now allows one site at the east and west
+       edges)
+   * - ``scripts/insertion_delay.tcl`` on single-port macros
+     - the first ``psa-sp`` layout before the script knew them
+     - ``g_lane[5].u_bank.g_half[1].u_macro/B_CLK is missing or has no clock arrival`` and ``INSERTION FAIL``
+       (15 faults)
