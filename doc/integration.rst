@@ -761,7 +761,8 @@ corner (the macro's Liberty), against 36.0 and 42.3 pJ for the two-port macro of
    * - macro energy, sign-off against the model's counts times the Liberty energies
      - 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5%
    * - every word read: energy per cycle, current at 1.2 V
-     - not measured; by the model's counts with every word read the macros alone would take 223.8 pJ per cycle instead of 106.2
+     - not measured on this layout; with every word read the model's counts put the macros at 223.8 pJ per
+       cycle instead of 106.2, so at least 512 pJ per cycle and 51 mA
 
 The power depends on the data as in the other products (Power, Workload power and energy), and a top sizes its
 supply for the bound with every word read unless its own data are known to stop as early as the workload case.
@@ -792,6 +793,11 @@ Known limits that concern the top
   within 6 ps at all three corners (6.30 ps at best), so its pin is taken at the slow and fast corners, where
   setup and hold are held: 5.61 ps there, and 12.9 ps at typical.
 * The 140 MHz SDCs' fast hold slack lies 2.8 ps from the sign-off's, against the SDC check's 3 ps (run r21).
+* In ``psa-sp`` the hand-off SDCs' reference flop lies 5.21 ps from the helper's picks in the views' sessions,
+  but the sign-off's own sessions picked other flops, whose early arrivals differ by up to about 7 ps among flops
+  of the same mean arrival. Its input ports' hold was therefore repaired with 0.05 ns in hand, and the SDCs'
+  worst slacks lie within 0.1 ps (hold) and 2.8 ps (setup) of the sign-off's (run r24). A port path's own hold
+  slack in the top's analysis can still differ by those few picoseconds.
 * The views of ``psa-sp`` (outline, pins, models and SDCs) are its own and must not be mixed with those of the
   six-lane grades.
 * The power, the static drop and the current bound rest on the assumed TopMetal2 pitch and on the workload case's
