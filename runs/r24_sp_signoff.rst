@@ -46,6 +46,14 @@ folder of its own (``checks``, ``xcheck``, ``sim-lanes``, ``reads-sp``, ``collis
     MACRO POWER PASS psa-sp: 108.11 pJ per cycle in the 14 macros against 106.17 pJ from the model's counts
       times the Liberty energies (+1.82%, limit 5.0%); 7 of 7 memories and 14 of 14 macros within 5.0%
 
+Worst paths of the sign-off (``timing/func/*/setup.rpt`` and ``hold.rpt``), second run::
+
+    slow, setup: u_ingest.sample_index[0]$_SDFFE_PP0P_ -> u_ingest.product[1][28]$_DFF_P_      0.9237 slack (MET)
+    fast, hold:  u_loader.bank_write_data[6]$_DFF_P_ -> g_lane[0].u_lane.square[0][16]$_DFF_P_ 0.0577 slack (MET)
+
+The worst setup path is ingest's multiplier. The flow's own report of the finishing stage gives the memory reads
++1.635 ns (lane 3).
+
 Figures
 -------
 

@@ -283,10 +283,31 @@ Runs
      - 0
      - see record
      - ``r23_sp_first_placement.rst``
+   * - r24
+     - make signoff PRODUCT=psa-sp in the main tree, twice (the views' hold check failed the first; ports' hold
+       margin), views and record renewed
+     - +0.924
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 877,538
+     - ``r24_sp_signoff.rst``
+   * - r25
+     - fresh clones of commit 77eaf92, make signoff of psa-sp, both grades and psa7 to the end, release 1.6 (four
+       SIGNOFF PASS), and make trial in the 120 MHz clone
+     - +0.924 / +1.064 / +0.304 / +0.516
+     - 0
+     - +0.058 / +0.028 / +0.054 / +0.035
+     - 0
+     - 0
+     - 877,538 / 867,980 / 867,124 / 931,172
+     - ``r25_release.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
 ``layout_140.png`` and ``layout_psa7.png`` are of the release-1.5 databases of run r20 (their ECO stage), drawn by
-``flow/picture.tcl`` with ``IMAGE_WIDTH=900``. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
+``flow/picture.tcl`` with ``IMAGE_WIDTH=900``; ``layout_psa-sp.png`` is the ECO stage of run r24 (the layout of
+release 1.6) and ``layout_psa-sp_placed.png`` its placement (run r23), drawn the same way. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
 (``psa-120`` and ``psa-140``), one for the trial (``psa-120-single_event``) and one for the seven-lane derivative
-(``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20.
+(``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20, and one for ``psa-sp`` (run r24).
