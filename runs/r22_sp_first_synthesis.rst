@@ -59,7 +59,7 @@ Outline
 
 From 789,518 um2 of cells with scan flops and 692,839 um2 of macros at 53% starting utilization, the core needs
 2,796,900 um2. A 3:2 core on the site and row grid is 2,049.60 x 1,364.58 um (2,796,843 um2, 53.00%), and with
-the grade's margins of 21 sites and 3 rows the die is 2,069.76 x 1,387.26 um, 2,871,307 um2 (1.49:1). That is
+the grade's margins of 21 sites and 3 rows the die is 2,069.76 x 1,387.26 um, 2,871,295 um2 (1.49:1). That is
 2.7% under the locked bar of 2,950,000 um2 and 19.0% under the grade's 3,542,956 um2. The outline is fixed in
 ``flow/floorplan_psa-sp.tcl`` (commit f6c285e), and the floorplan check holds the starting utilization of every
 later netlist to 53% within 0.5%.

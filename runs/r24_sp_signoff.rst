@@ -51,8 +51,8 @@ Worst paths of the sign-off (``timing/func/*/setup.rpt`` and ``hold.rpt``), seco
     slow, setup: u_ingest.sample_index[0]$_SDFFE_PP0P_ -> u_ingest.product[1][28]$_DFF_P_      0.9237 slack (MET)
     fast, hold:  u_loader.bank_write_data[6]$_DFF_P_ -> g_lane[0].u_lane.square[0][16]$_DFF_P_ 0.0577 slack (MET)
 
-The worst setup path is ingest's multiplier. The flow's own report of the finishing stage gives the memory reads
-+1.635 ns (lane 3).
+The worst setup path is ingest's multiplier. The flow's own report of the finishing stage gives the memory
+reads a slack of +1.635 ns (lane 3).
 
 Figures
 -------
