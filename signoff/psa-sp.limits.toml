@@ -61,11 +61,11 @@ load_ff = 10
 figure = "bench_event_cycles"
 max = 6000
 
-# outline: at most 2,950,000 um2 until the derivative's RTL freeze fixes it from 53% starting
-# utilization, 16.7% below the two-port block's 3,542,956 um2
+# outline fixed at the derivative's RTL freeze from 53% starting utilization: 2,069.76 x 1,387.26 um
 [[goal]]
 figure = "die_area_um2"
-max = 2950000
+min = 2871245
+max = 2871345
 
 # workload energy per clock cycle: at most 458 pJ, the six-lane grades' bar
 [[goal]]
