@@ -92,15 +92,18 @@ sim-lanes:
 # Trial decoder with single-event groups
 # The trial RTL is the released RTL with the packet decoder of the metal-only ECO stage in its place. The released
 # decoder ignores bit 16 of a grid-size packet and groups the case's events differently, so sim-trial-base passes
-# only when the bench fails there, on a wrong result or on the watchdog.
+# only when the bench fails there, on a wrong result or on the watchdog. The seven-lane derivative runs the case's
+# seven-lane copy.
 TRIAL_PACKET = eco/single_event/psa_packet.sv
 TRIAL_SOURCES = $(filter-out $(SIM_RTL)/psa_packet.sv,$(SIM_SOURCES)) $(TRIAL_PACKET)
 TRIAL_SIM_BUILD ?= $(SIM_BUILD)/trial
-TRIAL_RUN = test=trial_single_event
+TRIAL_RUN = test=trial_single_event$(if $(filter psa7,$(PRODUCT)),$(comma)lanes=7$(comma)case=trial_single_event_l7)
+comma := ,
 
-$(TRIAL_SIM_BUILD)/obj/Vpsa_tb: $(TRIAL_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv)
+$(TRIAL_SIM_BUILD)/obj/Vpsa_tb: $(TRIAL_SOURCES) $(BENCH_SOURCES) $(wildcard tb/models/*.sv) $(SIM_BUILD)/defines.txt
 	mkdir -p $(TRIAL_SIM_BUILD)/obj
-	$(VERILATOR_BENCH) -Mdir $(TRIAL_SIM_BUILD)/obj $(SIM_MODELS) $(TRIAL_SOURCES) $(BENCH_SOURCES) \
+	$(VERILATOR_BENCH) $(addprefix -D,$(SIM_DEFINES)) -Mdir $(TRIAL_SIM_BUILD)/obj $(SIM_MODELS) $(TRIAL_SOURCES) \
+	  $(BENCH_SOURCES) \
 	  > $(TRIAL_SIM_BUILD)/build.log 2>&1 || { tail -40 $(TRIAL_SIM_BUILD)/build.log; exit 1; }
 
 sim-trial: SIM_RUNS = $(TRIAL_RUN)
