@@ -243,18 +243,21 @@ signoff: $(ECO_DB)
 	  antenna-strict density-report em-bound power-report
 
 # Metal-only ECO trial
-# The trial decoder (eco/single_event) goes into the 120 MHz base on its spare cells, in metal alone. Its RTL is
-# the released RTL with that decoder in place of rtl/psa_packet.sv, synthesized by the same script for the
-# equivalence check, and its layout is judged against the base by its own sign-off configuration.
+# The trial decoder (eco/single_event) goes into a product's final layout on its spare cells, in metal alone: the
+# 120 MHz base for the six-lane block, the derivative's own base for psa7 and psa-sp. Its RTL is the released RTL
+# with that decoder in place of rtl/psa_packet.sv, synthesized by the same script with the product's macros for the
+# equivalence check, and its layout is judged against the base by the trial's own sign-off configuration.
 TRIAL := single_event
-TRIAL_BUILD := build/$(DESIGN)-120-$(TRIAL)
+TRIAL_PRODUCT := $(if $(filter psa,$(PRODUCT)),$(DESIGN)-120,$(PRODUCT))
+TRIAL_BUILD := build/$(TRIAL_PRODUCT)-$(TRIAL)
 TRIAL_RTL := $(patsubst rtl/psa_packet.sv,eco/$(TRIAL)/psa_packet.sv,$(RTL))
-TRIAL_BASE := build/$(DESIGN)-120/$(FINAL_STAGE)
+TRIAL_BASE_BUILD := build/$(TRIAL_PRODUCT)
+TRIAL_BASE := $(TRIAL_BASE_BUILD)/$(FINAL_STAGE)
 TRIAL_LAYOUT := $(TRIAL_BUILD)/8_metal_eco
-TRIAL_SIGNOFF := signoff run signoff/$(DESIGN)_$(TRIAL).toml
+TRIAL_CONFIG := signoff/$(if $(filter psa,$(PRODUCT)),$(DESIGN),$(PRODUCT))_$(TRIAL).toml
+TRIAL_SIGNOFF := signoff run $(TRIAL_CONFIG)
 
 trial:
-	@test "$(PRODUCT)" = psa || { echo "make trial qualifies the ECO stage on the six-lane block alone (PRODUCT=psa)"; exit 1; }
 	$(MAKE) --no-print-directory eco GRADE=120
 	$(MAKE) --no-print-directory synth GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)"
 	$(MAKE) --no-print-directory -o $(TRIAL_BASE)/$(DESIGN).odb metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \
@@ -262,22 +265,28 @@ trial:
 	$(MAKE) --no-print-directory trial-checks
 	$(TRIAL_SIGNOFF) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) --no-print-directory eco-paths GRADE=120 ECO_PATHS_LAYOUT=$(TRIAL_LAYOUT) \
-	  ECO_PATHS_PARASITICS=build/signoff/$(DESIGN)-120-$(TRIAL)/parasitics
+	  ECO_PATHS_PARASITICS=build/signoff/$(TRIAL_PRODUCT)-$(TRIAL)/parasitics
 
 # the trial's own checks: masks below Metal1, spares, equivalence with the trial RTL, scan shift through the
-# trial's netlist, and its bench case
+# trial's netlist, and its bench case; at psa-sp also the memory counts and the collision runs on the trial RTL
+TRIAL_RTL_DIR := $(TRIAL_BUILD)/rtl
 trial-checks:
 	@status=0; \
 	$(or $(PYTHON_EXE),python3) scripts/check_base_layers.py $(TRIAL_BASE)/$(DESIGN).gds $(TRIAL_LAYOUT)/$(DESIGN).gds \
 	  --top $(DESIGN) > $(TRIAL_BUILD)/base_layers.txt 2>&1 || status=1; \
 	tail -n 1 $(TRIAL_BUILD)/base_layers.txt; \
-	python3 scripts/check_spares.py $(TRIAL_LAYOUT)/$(DESIGN).def --start build/$(DESIGN)-120/3_place/$(DESIGN).def \
+	python3 scripts/check_spares.py $(TRIAL_LAYOUT)/$(DESIGN).def --start $(TRIAL_BASE_BUILD)/3_place/$(DESIGN).def \
 	  --used $$(cat $(TRIAL_LAYOUT)/reports/spares_used.txt) --table $(TRIAL_BUILD)/spares.txt || status=1; \
 	$(MAKE) --no-print-directory equiv GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)" \
 	  EQUIV_NETLIST=$(TRIAL_LAYOUT)/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(TRIAL_LAYOUT)/$(DESIGN).v CHECKS_DIR=$(TRIAL_BUILD)/checks \
 	  || status=1; \
 	$(MAKE) --no-print-directory sim-trial sim-trial-base SIM_BUILD=$(TRIAL_BUILD)/tb || status=1; \
+	if [ -n "$(SRAM_SP)" ]; then \
+	  rm -rf $(TRIAL_RTL_DIR) && mkdir -p $(TRIAL_RTL_DIR) && cp $(TRIAL_RTL) $(TRIAL_RTL_DIR)/ || status=1; \
+	  $(MAKE) --no-print-directory reads-sp collision READS_SP_RTL=$(TRIAL_RTL_DIR) COLLISION_RTL=$(TRIAL_RTL_DIR) \
+	    READS_SP_BUILD=$(TRIAL_BUILD)/reads-sp COLLISION_BUILD=$(TRIAL_BUILD)/collision || status=1; \
+	fi; \
 	exit $$status
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.

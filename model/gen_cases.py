@@ -709,36 +709,39 @@ def trial_group(stream, rng, count, shift, flag_last=False):
     stream.add_pass([shapes[(index + shift) % points] for index in range(points)])
 
 
-def case_trial_single_event():
-    """Single-event groups of the trial decoder. The reset in the first part must turn the mode off."""
+def case_trial_single_event(name="trial_single_event", lanes=6):
+    """Single-event groups of the trial decoder. The reset in the first part must turn the mode off. The grids
+    are one chunk (four points a lane) and one chunk and a quarter, at either lane count."""
     rng = random.Random(1013)
-    name = "trial_single_event"
     folder = case_folder(name)
+    grid = 4 * lanes
+    last_grid = 5 * lanes
 
-    first = Stream()
-    first.grid(24, single_event=True)
+    first = Stream(lanes)
+    first.grid(grid, single_event=True)
     trial_group(first, rng, 1, 0)
     run = simulate(name, first, single_event=True)
     # reset after the grid-size packet, the event header and 9 payload beats
     write_part(folder, "", first, run, reset=(1, 11, 0))
 
-    second = Stream()
+    second = Stream(lanes)
     trial_group(second, rng, 2, 0, flag_last=True)
-    second.grid(24, single_event=True)
+    second.grid(grid, single_event=True)
     for shift in (5, 10, 15):
         trial_group(second, rng, 1, shift)
-    second.grid(30)
+    second.grid(last_grid)
     trial_group(second, rng, 2, 7, flag_last=True)
     run_two = simulate(name + " part two", second, single_event=True)
-    assert [(len(g.events), g.points) for g in run_two.groups] == [(2, 24), (1, 24), (1, 24), (1, 24), (2, 30)]
+    assert [(len(g.events), g.points) for g in run_two.groups] == \
+        [(2, grid), (1, grid), (1, grid), (1, grid), (2, last_grid)]
 
     # The released decoder keeps the three events in one group, takes fewer passes and gives other results.
     base = model.run(second.events, second.basis, second.lanes)
     assert [len(g.events) for g in base.groups] == [2, 3, 2]
-    assert base.basis_left == 1440
+    assert base.basis_left == 2 * model.pass_beats(grid, lanes)
     assert base.results != run_two.results
     write_part(folder, "2", second, run_two)
-    report(name, run, 6, extra=estimate_cycles(run_two, 6))
+    report(name, run, lanes, extra=estimate_cycles(run_two, lanes))
 
 
 # The seven-lane derivative runs every kind of case at LANES = 7, under the same seeds. Grid sizes, the reset
@@ -770,9 +773,10 @@ def print_summary():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trial", action="store_true",
-                        help="write only the case of the trial decoder, trial_single_event")
+                        help="write only the cases of the trial decoder, trial_single_event and its seven-lane copy")
     if parser.parse_args().trial:
         case_trial_single_event()
+        case_trial_single_event("trial_single_event_l7", 7)
         print_summary()
         return
 
