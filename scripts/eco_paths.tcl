@@ -51,6 +51,25 @@ set paths [find_timing_paths -path_delay $delay_type -through $nets -group_path_
 if {[llength $paths] == 0} {
   finish_check "ECO PATHS $corner" [list "no path through the change"] "no timing"
 }
+
+# routed length of each net of the change, longest first, with the worst path through it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lengths {}
+foreach net $nets {
+  set db_net [$block findNet [get_full_name $net]]
+  set wire [expr {$db_net eq "NULL" ? "NULL" : [$db_net getWire]}]
+  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
+  lappend lengths [list [get_full_name $net] $length]
+}
+puts [format "%-40s %10s %10s" net length_um slack_ns]
+foreach entry [lsort -real -decreasing -index 1 $lengths] {
+  lassign $entry name length
+  set through [find_timing_paths -path_delay $delay_type -through [get_nets $name] -group_path_count 1]
+  set net_slack [expr {[llength $through] ? [format %.3f [get_property [lindex $through 0] slack]] : "none"}]
+  puts [format "%-40s %10.1f %10s" $name $length $net_slack]
+}
+
 set slack [get_property [lindex $paths 0] slack]
 if {$slack < 0} {
   lappend faults "worst path through the change misses by [format %.3f [expr {-$slack}]] ns"
