@@ -125,3 +125,33 @@ eco-paths:
 	exit $$status
 
 .PHONY: eco-paths
+
+# Global route of the routing stage redone on a copy of the clock tree database, with the router's congestion
+# report, the use of every GCell by layer and the overflow by layer and region. The overflow must equal the
+# first congestion table of the stage's own log. CONGESTION_IMAGE draws the die with the overflowing GCells.
+CONGESTION_DIR ?= $(CHECKS_DIR)/congestion
+CONGESTION_STAGE_LOG ?= $(BUILD)/5_route/5_route.log
+CONGESTION_DEF ?= $(BUILD)/5_route/psa.def
+CONGESTION_IMAGE ?= $(CONGESTION_DIR)/congestion.png
+CONGESTION_THREADS ?= 4
+
+.PHONY: congestion-report
+
+congestion-report:
+	@mkdir -p $(CONGESTION_DIR)
+	@test -f $(BUILD)/4_cts/psa.odb || { echo "CONGESTION FAIL no database $(BUILD)/4_cts/psa.odb"; exit 1; }
+	@test -f $(CONGESTION_DEF) || { echo "CONGESTION FAIL no routed DEF $(CONGESTION_DEF)"; exit 1; }
+	cp $(BUILD)/4_cts/psa.odb $(CONGESTION_DIR)/cts.odb
+	@DATABASE=$(CONGESTION_DIR)/cts.odb OUT=$(CONGESTION_DIR) STAGE_LOG=$(CONGESTION_STAGE_LOG) \
+	  LAYOUT_THREADS=$(CONGESTION_THREADS) $(CHECK_PNR) -threads $(CONGESTION_THREADS) \
+	  -log $(CONGESTION_DIR)/global_route.log scripts/congestion_report.tcl > /dev/null 2>&1; \
+	  status=$$?; \
+	  sed -n '/Final congestion report/,/Total wirelength/p' $(CONGESTION_DIR)/global_route.log \
+	    > $(CONGESTION_DIR)/congestion.rpt; \
+	  cat $(CONGESTION_DIR)/congestion.rpt; \
+	  grep '^fault: ' $(CONGESTION_DIR)/global_route.log; \
+	  tail -n 1 $(CONGESTION_DIR)/global_route.log; \
+	  tail -n 1 $(CONGESTION_DIR)/global_route.log | grep -q '^CONGESTION PASS' && [ $$status -eq 0 ]
+	@cat $(CONGESTION_DIR)/overflow_by_layer.txt
+	$(CHECK_PYTHON) scripts/congestion_map.py $(CONGESTION_DIR) --def $(CONGESTION_DEF) \
+	  --image $(CONGESTION_IMAGE) --table $(CONGESTION_DIR)/overflow_by_region.txt
