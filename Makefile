@@ -233,6 +233,20 @@ power-report:
 	  --json $(POWER_DIR)/macro_power.json || status=1; \
 	exit $$status
 
+# The energy bound: the sign-off's power check on the case in which no lane stops (signoff/*_nostop.toml, run
+# r27), then the same report with the model's counts of that case. The grades' bound configuration cannot derive
+# the period from the grade, so it gets both.
+BOUND_CASE := tests/cases/$(if $(filter 7,$(LANES)),nostop_l7,nostop)
+BOUND_PERIOD := $(if $(filter 140,$(GRADE)),7.143,8.333)
+BOUND_SIGNOFF := signoff run $(if $(filter psa,$(PRODUCT)),signoff/$(DESIGN)_nostop.toml -D grade=$(GRADE) \
+  -D period=$(BOUND_PERIOD),signoff/$(PRODUCT)_nostop.toml)
+BOUND_RUN ?= build/nostop/signoff/$(SIGNOFF_NAME)
+BOUND_DIR ?= build/nostop/power/$(SIGNOFF_NAME)
+.PHONY: power-bound
+power-bound: $(ECO_DB)
+	$(BOUND_SIGNOFF) --only power --out $(BOUND_RUN) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) --no-print-directory power-report POWER_CASE=$(BOUND_CASE) POWER_RUN=$(BOUND_RUN) POWER_DIR=$(BOUND_DIR)
+
 # The hand-off views (which the sign-off compares with the committed ones under handoff/), the sign-off
 # command, then the equivalence of the final netlist, the checks of the views and the project's own checks of
 # what the command does not measure. The views and the own timing checks read the sign-off's extraction.

@@ -764,6 +764,46 @@ def seven_lane_cases():
     case_random("random_l7", lanes, 1010)
 
 
+# energy bound
+
+def case_nostop(name="nostop", lanes=6, tolerance=1):
+    """The workload's traffic with no lane stopping, for the energy bound. Every event is aimed at the last point of
+    the grid, and point i lies between a far shape and that point, at a squared distance that falls linearly with i.
+    Each round's sums therefore stay below every earlier sum of the event, and every point runs all 60 words."""
+    rng = random.Random(1014)
+    stream = Stream(lanes)
+
+    # Whole chunks, so that no lane is disabled: 600 points at six lanes, and at seven the 22 chunks of
+    # workload_l7 filled to 616 points.
+    points = model.chunks_for(600, lanes) * model.SLOTS * lanes
+    stream.grid(points)
+    stream.add(matrix_packet(plausible_matrix(rng)))
+    for group in range(4):
+        for e in range(4):
+            traces, gain = plausible_event(rng, points, aim=points - 1)
+            stream.add(event_packet(traces, gain))
+
+    # The last point's squared distance is 4% of the first's. The step between neighbours (about 1,800 in the
+    # sum) stays well above the rounding of the blend and the events' noise.
+    near = flatten(point_shape(points - 1, points))
+    far = flatten(point_shape(0, points))
+    grid = []
+    for index in range(points):
+        weight = math.sqrt(1.0 - 0.96 * index / (points - 1))
+        grid.append([clamp14(n + weight * (f - n)) for n, f in zip(near, far)])
+    stream.add_pass(grid)
+    run = simulate(name, stream, repeat=4)
+
+    assert [(len(group.events), group.points) for group in run.groups] == [(4, points)] * 4
+    assert all(stop is None for item in run.rounds for stop in item.stops)
+    assert len(run.points) == 16 * points
+    assert all(point.candidate and point.count == model.WORDS for point in run.points)
+
+    rates = [rate_check(run, 0, 3, lanes, tolerance)]
+    write_part(case_folder(name), "", stream, run, repeat=4, rates=rates)
+    report(name, run, lanes)
+
+
 def print_summary():
     print("%-14s %8s %7s %10s" % ("case", "results", "groups", "cycles"))
     for name, results, groups, cycles in SUMMARY:
@@ -774,6 +814,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trial", action="store_true",
                         help="write only the cases of the trial decoder, trial_single_event and its seven-lane copy")
+    parser.add_argument("--nostop", action="store_true",
+                        help="write only the cases in which no lane stops, nostop and nostop_l7")
+    if parser.parse_args().nostop:
+        case_nostop()
+        case_nostop("nostop_l7", 7, tolerance=0)
+        print_summary()
+        return
     if parser.parse_args().trial:
         case_trial_single_event()
         case_trial_single_event("trial_single_event_l7", 7)

@@ -375,3 +375,24 @@ def test_read_rule_example():
     reads = [model.bank_reads(stop, "live") for stop in (3, 5, 9, 14, 20, 58)]
     assert reads == [11, 13, 17, 22, 28, 60]
     assert model.trace_reads(reads, "live") == 60
+
+
+# cases with no stop
+
+# G fills whole chunks in both cases, so no lane is ever disabled
+NOSTOP_CASES = {"nostop": (6, 600), "nostop_l7": (7, 616)}
+
+
+def test_nostop_cases_read_every_word():
+    for name, (lanes, points) in NOSTOP_CASES.items():
+        run = model.run_case(os.path.join(CASES, name), lanes=lanes)
+        assert [(len(g.events), g.points) for g in run.groups] == [(4, points)] * 4, name
+        assert len(run.rounds) == 16 * points // lanes, name
+        assert all(stop is None for r in run.rounds for stop in r.stops), name
+        assert len(run.points) == 16 * points, name
+        assert all(p.candidate and p.count == 60 for p in run.points), name
+
+        live = model.accesses(run, "live", name)
+        assert all(r["bank_reads"] == [60] * lanes for r in live["rounds"]), name
+        assert all(r["trace_reads"] == 60 for r in live["rounds"]), name
+        assert live["memories"]["trace"]["reads"] == 60 * len(run.rounds), name
