@@ -363,10 +363,10 @@ energy per event is that times the cycles of one event in steady state (``doc/in
      - 99,781, 2.64 uJ
      - 99,783, 2.66 uJ
      - 88,380, 2.62 uJ
-   * - every word read (run r18): energy per cycle, current at 1.2 V
-     - 666 pJ, 66.6 mA
-     - 666 pJ, 77.7 mA
-     - 751 pJ, 75.1 mA
+   * - no lane stopping (run r27): energy per cycle, current at 1.2 V
+     - 682.3 pJ, 68.2 mA
+     - 685.2 pJ, 79.9 mA
+     - 772.4 pJ, 77.2 mA
 
 The workload run is about 3,800 cycles (3,900 in ``psa7``) longer than its 16 events at the steady rate, because
 it includes the cycles before the first search and after the last. Its whole energy (``workload_energy_nj`` of
@@ -379,10 +379,13 @@ case the lanes use 18.4% of the words that they are given, and by the model's co
 model/psa_model.py accesses``) the banks read 29.5% of their words and the trace buffer 53.3% (29.2% and 55.0% in
 ``psa7``). Events whose best point comes late in the grid, or whose points lie close to the best, stop later,
 read more and cost more. A bank read costs 36.0 pJ and a write 42.3 pJ at the typical corner, against 0.32 and
-0.54 pJ for a cycle in which the port is idle (the macro's Liberty). The bound is the block with every word read,
-as up to release 1.4: 666, 666 and 751 pJ a cycle, measured in run r18 on layouts of the release-1.4 RTL with the
-wrapper of one changing enable per port. A top should size its supply for that bound unless its own data are
-known to stop as early as the workload case.
+0.54 pJ for a cycle in which the port is idle (the macro's Liberty). The bound is the workload's traffic with data
+in which no lane ever stops, so that every bank and the trace buffer read every word of every round (the case
+``tests/cases/nostop``, at seven lanes ``nostop_l7``). The sign-off's power check measures it on the released
+layouts exactly as it measures the workload: 682.3 pJ a cycle (68.2 mA) in ``psa-120``, 685.2 pJ (79.9 mA) in
+``psa-140`` and 772.4 pJ (77.2 mA) in ``psa7`` (run r27). A top should size its supply for the bound of its
+product unless its own data are known to stop as early as the workload case. The bound replaces the 666, 666 and
+751 pJ of run r18, which were measured on the release-1.4 RTL with the workload's data.
 
 Memory enables
 ~~~~~~~~~~~~~~
@@ -760,12 +763,14 @@ corner (the macro's Liberty), against 36.0 and 42.3 pJ for the two-port macro of
      - 99,781 cycles, 39.39 uJ, 2.462 uJ per event
    * - macro energy, sign-off against the model's counts times the Liberty energies
      - 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5%
-   * - every word read: energy per cycle, current at 1.2 V
-     - not measured on this layout; with every word read the model's counts put the macros at 223.8 pJ per
-       cycle instead of 106.2, so at least 512 pJ per cycle and 51 mA
+   * - no lane stopping (run r27): energy per cycle, current at 1.2 V
+     - 598.3 pJ measured (71.80 mW); with the macros at the model's counts, 609.9 pJ (73.2 mW, 61.0 mA)
 
-The power depends on the data as in the other products (Power, Workload power and energy), and a top sizes its
-supply for the bound with every word read unless its own data are known to stop as early as the workload case.
+The power depends on the data as in the other products (Power, Workload power and energy). With no lane stopping,
+every macro is read at about twice the workload's duty, and the sign-off's weighting of the write and read enables
+as independent pins then charges the bank macros 5.7 to 6.2% below their counts (11.6 pJ a cycle in all, run r27).
+A top should therefore size its supply for 610 pJ a cycle (61.0 mA at 1.2 V) unless its own data are known to stop
+as early as the workload case.
 
 Supply, drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,4 +807,4 @@ Known limits that concern the top
   six-lane grades.
 * The power, the static drop and the current bound rest on the assumed TopMetal2 pitch and on the workload case's
   activity, which leaves out glitch power and whose points stop early. Data whose points stop later draw up to the
-  bound with every word read (Power).
+  bound with no lane stopping (Power, run r27).

@@ -303,11 +303,34 @@ Runs
      - 0
      - 877,538 / 867,980 / 867,124 / 931,172
      - ``r25_release.rst``
+   * - r27
+     - the sign-off's power check on the release-1.6 layouts of the four products with the case in which no lane
+       stops (nostop, nostop_l7): 682.3 / 685.2 / 772.4 / 598.3 pJ per cycle, psa-sp's macro report fails
+       (-5.19%)
+     - not timed
+     - 
+     - not timed
+     - 
+     - 
+     - 
+     - ``r27_nostop_energy.rst``
+   * - r28
+     - global route of the routing stage redone on the clock tree databases of psa-sp and psa-120 (no layout
+       change): where the overflow lies and why detailed routing takes it
+     - not timed
+     - 
+     - not timed
+     - 2,618 / 248, equal to the stages'
+     - 0 (the stages' detailed route)
+     - 
+     - ``r28_sp_overflow.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and
 ``layout_140.png`` and ``layout_psa7.png`` are of the release-1.5 databases of run r20 (their ECO stage), drawn by
 ``flow/picture.tcl`` with ``IMAGE_WIDTH=900``; ``layout_psa-sp.png`` is the ECO stage of run r24 (the layout of
-release 1.6) and ``layout_psa-sp_placed.png`` its placement (run r23), drawn the same way. ``signoff.csv`` holds the figures that the record check compares, one set for each grade
+release 1.6) and ``layout_psa-sp_placed.png`` its placement (run r23), drawn the same way. ``congestion_psa-sp.png``
+is the global-route overflow of run r28, drawn by ``scripts/congestion_map.py`` (``make congestion-report
+PRODUCT=psa-sp``). ``signoff.csv`` holds the figures that the record check compares, one set for each grade
 (``psa-120`` and ``psa-140``), one for the trial (``psa-120-single_event``) and one for the seven-lane derivative
 (``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20, and one for ``psa-sp`` (run r24).

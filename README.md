@@ -113,9 +113,9 @@ of release 1.5 byte for byte, so their figures are those of runs r20 and r21. Th
 
 None of these fails a target. [doc/release_notes.rst](doc/release_notes.rst), Known limits, explains each.
 
-* The workload energy depends on when the points stop. Data whose points stop later read more, up to 666, 666 and
-  751 pJ per cycle (`psa-120`, `psa-140`, `psa7`) when every word is read. For `psa-sp` that bound was not
-  measured; the model's counts put it at 512 pJ or more.
+* The workload energy depends on when the points stop. Data in which no lane stops read every word and draw 682,
+  685, 772 and 598 pJ per cycle (`psa-120`, `psa-140`, `psa7`, `psa-sp`, run r27). In `psa-sp` the sign-off
+  charges its macros 11.6 pJ under their counts there, so a top plans for 610 pJ.
 * Three mutants survive the sign-off's draws in every product (the same three since release 1.5). No port can
   tell them from the design, and the lane bench catches the one that costs power.
 * The saturation of the sum and the count cannot be reached with legal operands and is excluded from coverage.
