@@ -304,7 +304,7 @@ trial-checks:
 	exit $$status
 
 # What .ci/run calls. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-model ci-function ci-reads place check-floorplan ci-equiv ci-early
+CI_STEPS := ci-model ci-lock ci-function ci-reads place check-floorplan ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -318,6 +318,22 @@ ci:
 # the model's own tests
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+
+# the lock through the configuration of every product and of every trial, each of which must include its limits
+CI_LOCK_RUNS := psa:signoff/psa.toml psa-140:signoff/psa.toml,-D,grade=140 psa7:signoff/psa7.toml \
+  psa-sp:signoff/psa-sp.toml psa-120-single_event:signoff/psa_single_event.toml \
+  psa7-single_event:signoff/psa7_single_event.toml psa-sp-single_event:signoff/psa-sp_single_event.toml
+ci-lock:
+	@mkdir -p $(BUILD); \
+	status=0; \
+	for run in $(CI_LOCK_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo "$${run#*:}" | tr ',' ' '); \
+	  signoff run $$args --only lock --out $(BUILD)/signoff_lock/$$name > $(BUILD)/signoff_lock_$$name.log 2>&1; \
+	  result=$$(tail -n 1 $(BUILD)/signoff_lock_$$name.log); \
+	  echo "$$name: $${result%%;*}"; \
+	  echo "$$result" | grep -q "^SIGNOFF PARTIAL" && grep -q "^PASS  lock" $(BUILD)/signoff_lock_$$name.log || status=1; \
+	done; \
+	exit $$status
 
 # sources, bench, coverage and mutants
 ci-function:
