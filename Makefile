@@ -268,6 +268,8 @@ TRIAL_RTL := $(patsubst rtl/psa_packet.sv,eco/$(TRIAL)/psa_packet.sv,$(RTL))
 TRIAL_BASE_BUILD := build/$(TRIAL_PRODUCT)
 TRIAL_BASE := $(TRIAL_BASE_BUILD)/$(FINAL_STAGE)
 TRIAL_LAYOUT := $(TRIAL_BUILD)/8_metal_eco
+# The derivatives' netlists put the fanout limit on another decoder state bit, so their change buffers that one.
+TRIAL_ECO := eco/$(TRIAL)/$(if $(filter psa,$(PRODUCT)),change.eco,change_derivatives.eco)
 TRIAL_CONFIG := signoff/$(if $(filter psa,$(PRODUCT)),$(DESIGN),$(PRODUCT))_$(TRIAL).toml
 TRIAL_SIGNOFF := signoff run $(TRIAL_CONFIG)
 
@@ -275,7 +277,7 @@ trial:
 	$(MAKE) --no-print-directory eco GRADE=120
 	$(MAKE) --no-print-directory synth GRADE=120 BUILD=$(TRIAL_BUILD) RTL="$(TRIAL_RTL)"
 	$(MAKE) --no-print-directory -o $(TRIAL_BASE)/$(DESIGN).odb metal-eco GRADE=120 METAL_ECO_BUILD=$(TRIAL_BUILD) \
-	  METAL_ECO_BASE=$(TRIAL_BASE)/$(DESIGN).odb METAL_ECO_FILE=eco/$(TRIAL)/change.eco
+	  METAL_ECO_BASE=$(TRIAL_BASE)/$(DESIGN).odb METAL_ECO_FILE=$(TRIAL_ECO)
 	$(MAKE) --no-print-directory trial-checks
 	$(TRIAL_SIGNOFF) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) --no-print-directory eco-paths GRADE=120 ECO_PATHS_LAYOUT=$(TRIAL_LAYOUT) \

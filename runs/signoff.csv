@@ -55,6 +55,20 @@ psa-sp,setup_slack_ns,0.92373
 psa-sp,synth_cells,39794
 psa-sp,timed_endpoints,32428
 psa-sp,wire_length_um,3.12943e+06
+psa-sp-single_event,bench_event_cycles,6000
+psa-sp-single_event,cell_area_um2,877538
+psa-sp-single_event,core_area_um2,2.79684e+06
+psa-sp-single_event,die_area_um2,2.8713e+06
+psa-sp-single_event,energy_per_cycle_pj,394.749
+psa-sp-single_event,excepted_endpoints,0
+psa-sp-single_event,exceptions,2
+psa-sp-single_event,hold_slack_ns,0.057654
+psa-sp-single_event,period_ns,8.333
+psa-sp-single_event,power_mw,47.3718
+psa-sp-single_event,setup_slack_ns,0.92373
+psa-sp-single_event,synth_cells,39809
+psa-sp-single_event,timed_endpoints,32430
+psa-sp-single_event,wire_length_um,3.13167e+06
 psa7,bench_event_cycles,5280
 psa7,cell_area_um2,931172
 psa7,core_area_um2,3.83746e+06
@@ -69,3 +83,17 @@ psa7,setup_slack_ns,0.515749
 psa7,synth_cells,42099
 psa7,timed_endpoints,34140
 psa7,wire_length_um,3.34102e+06
+psa7-single_event,bench_event_cycles,5280
+psa7-single_event,cell_area_um2,931172
+psa7-single_event,core_area_um2,3.83746e+06
+psa7-single_event,die_area_um2,3.92458e+06
+psa7-single_event,energy_per_cycle_pj,474.144
+psa7-single_event,excepted_endpoints,0
+psa7-single_event,exceptions,2
+psa7-single_event,hold_slack_ns,0.034523
+psa7-single_event,period_ns,8.333
+psa7-single_event,power_mw,56.8996
+psa7-single_event,setup_slack_ns,0.515607
+psa7-single_event,synth_cells,42131
+psa7-single_event,timed_endpoints,34142
+psa7-single_event,wire_length_um,3.34346e+06
