@@ -303,6 +303,16 @@ Runs
      - 0
      - 877,538 / 867,980 / 867,124 / 931,172
      - ``r25_release.rst``
+   * - r26
+     - metal-only ECO trial on the release-1.6 bases of psa7 and psa-sp (``make trial PRODUCT=...``): the
+       grade's change fails the fanout limit on ``state[1]``, the derivatives' change passes, SIGNOFF PASS 30 each
+     - +0.516 / +0.924 (as the bases)
+     - 0
+     - +0.035 / +0.058
+     - 
+     - 0
+     - 
+     - ``r26_derivative_trials.rst``
    * - r27
      - the sign-off's power check on the release-1.6 layouts of the four products with the case in which no lane
        stops (nostop, nostop_l7): 682.3 / 685.2 / 772.4 / 598.3 pJ per cycle, psa-sp's macro report fails
@@ -333,4 +343,5 @@ release 1.6) and ``layout_psa-sp_placed.png`` its placement (run r23), drawn the
 is the global-route overflow of run r28, drawn by ``scripts/congestion_map.py`` (``make congestion-report
 PRODUCT=psa-sp``). ``signoff.csv`` holds the figures that the record check compares, one set for each grade
 (``psa-120`` and ``psa-140``), one for the trial (``psa-120-single_event``) and one for the seven-lane derivative
-(``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20, and one for ``psa-sp`` (run r24).
+(``psa7``), renewed for release 1.5 on the layouts of runs r19 and r20, one for ``psa-sp`` (run r24) and one
+for each derivative's trial (run r26).
