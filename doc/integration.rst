@@ -597,10 +597,15 @@ then judged as a new layout: its netlist against the changed RTL resynthesized, 
 the sign-off's ``[frozen]`` check (base layers, pins, pin order and outline), its masks below Metal1 against the
 base GDS (``scripts/check_base_layers.py``), a shift through every chain of its netlist, and the usual timing, DRC,
 LVS and antenna checks. ``eco/single_event`` holds the trial change that qualified the stage on the 120 MHz base of
-release 1.3 (run r13) and again on that of release 1.5 (run r19, ``runs/r19_trial_15.rst``). The farthest logic
-cells lie about 400 um from the nearest cluster, at the edges of the west region and of the loader's (404 and 411
-um at 120 MHz). A fix that needs more spares than a region holds, or a spare beyond the reach of its timing, needs
-a base respin.
+release 1.3 (run r13) and again on that of release 1.5 (run r19, ``runs/r19_trial_15.rst``). Since release 1.7 it
+is qualified on each derivative's own base as well (``make trial PRODUCT=psa7``, ``make trial PRODUCT=psa-sp``,
+run r26, ``runs/r26_derivative_trials.rst``), each trial with its own sign-off configuration. An ECO file is
+written for one netlist's loads, so the derivatives have their own copy of the change
+(``change_derivatives.eco``): their decoder puts 8 loads on ``state[1]`` instead of ``state[0]``, and the buffer
+that keeps a net at the fanout limit of 8 sits there. In every product the change took 14 spares from the west
+clusters and kept at least +5.0 ns of setup and +0.19 ns of hold on its paths. The farthest logic cells lie about
+400 um from the nearest cluster, at the edges of the west region and of the loader's (404 and 411 um at 120 MHz).
+A fix that needs more spares than a region holds, or a spare beyond the reach of its timing, needs a base respin.
 
 Seven-lane derivative psa7
 --------------------------
@@ -652,8 +657,8 @@ everything above applies to it unless this section says otherwise. Its views are
 
 The top's TopMetal2 straps feed the block where they cross its TopMetal1 straps, as for the grades. The enable
 spread of 11.0 ns at slow is wider than in the grades, but the enable is still a one-cycle signal at the 40 ns
-test clock (Test, above). The metal-only ECO stage was qualified on the 120 MHz six-lane base (``make trial``)
-and has not been run on ``psa7``.
+test clock (Test, above). The metal-only ECO stage is qualified on the derivative's own base (``make trial
+PRODUCT=psa7``, run r26).
 
 Single-port derivative psa-sp
 -----------------------------
@@ -697,7 +702,8 @@ Outline and pins
    * - ``scan_en`` after the port, slow / fast
      - 0.38 to 7.75 ns (+15.26 ns of setup) / 0.12 to 2.30 ns (+0.118 ns of hold)
    * - spare cells
-     - 40 clusters, 880 cells
+     - 40 clusters, 880 cells, qualified by the metal-only ECO trial on this base (``make trial PRODUCT=psa-sp``,
+       run r26)
    * - basis port
      - busy 75% at G = 600 in groups of four, as in the six-lane block
 
