@@ -22,36 +22,40 @@ products' pictures are in the release notes.
 
 ## Targets and results
 
-The figures of `psa-120`, `psa-140` and `psa7` are those of release 1.5, whose layouts release 1.6 must leave
-byte for byte as they are. They come from run r20 (`runs/r20_signoff_15.rst`, the release-1.5 layouts from fresh
-clones), run r21 (`runs/r21_release.rst`, release 1.5 from fresh clones of the release commit) and run r18
-(`runs/r18_power.rst`, energy). The figures of `psa-sp` come from runs r24 (its sign-off) and r25 (release 1.6),
-its starting utilization and outline from run r23 (its first placement). Every product's SDC and limits carry
+The layouts of `psa-120`, `psa-140` and `psa7` are those of release 1.5, and that of `psa-sp` is the one of
+release 1.6. Releases 1.6 and 1.7 leave them byte for byte as they are, so their figures come from the runs that
+first measured them: run r20 (`runs/r20_signoff_15.rst`, the release-1.5 layouts from fresh clones), run r21
+(`runs/r21_release.rst`, release 1.5 from fresh clones of the release commit) and run r18 (`runs/r18_power.rst`,
+energy) for the first three, and runs r23 (first placement: starting utilization and outline), r24 (sign-off) and
+r25 (release 1.6) for `psa-sp`. Run r26 ran the metal-only ECO trial on the derivatives, run r27 measured the
+energy with no lane stopping, and run r29 repeated all of it from fresh clones of release 1.7. Every product's SDC and limits carry
 the uncertainties (0.25 ns setup, 0.05 ns hold) and the port budgets (3.3 ns in and 3.7 ns out on the west edge,
 4.5 ns on the basis port, from the mean clock arrival), and the sign-off checks them.
 
-| Target | Specification | psa-120 (8.333 ns) | psa-140 (7.143 ns) | psa7 (8.333 ns) | psa-sp (8.333 ns) | Runs (1.5) |
+| Target | Specification | psa-120 (8.333 ns) | psa-140 (7.143 ns) | psa7 (8.333 ns) | psa-sp (8.333 ns) | Runs |
 |---|---|---|---|---|---|---|
-| clock at slow, 1.08 V, 125 C, 5% OCV: setup slack, func / shift | the product's period | +1.064 / +20.59 ns | +0.304 / +21.42 ns | +0.516 / +20.50 ns | +0.924 / +20.39 ns | r20, r21 |
-| hold, fast corner, both modes | >= 0 | +0.028 ns | +0.054 ns | +0.035 ns | +0.058 ns | r20, r21 |
-| insertion delay at slow: every flop / SRAM clock pins | <= 2.7 ns | 2.070 / 0.54 to 1.00 ns (14 pins) | 2.146 / 0.51 to 1.00 ns (14 pins) | 2.130 / 0.58 to 0.98 ns (16 pins) | 2.099 / 0.62 to 0.90 ns (14 pins) | r20, `make checks` |
-| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.79 to 1.35 ns | 0.75 to 1.37 ns | 0.80 to 1.38 ns | 0.86 to 1.36 ns | r20, `make views` |
-| every lane's loop slack, worst lane | >= 0 | +1.074 ns (lane 2) | +0.598 ns (lane 2) | +0.611 ns (lane 2) | +1.053 ns (lane 2) | r18, r20, `make checks` |
-| starting utilization | 53% | 52.95% | 52.97% | 53.02% | 52.99% | r12, d1, `make check-floorplan` |
-| outline | roughly 3:2; `psa-sp` at most 2,950,000 um2 | die 2,297.28 x 1,542.24 um (1.49:1) | the same | die 2,420.16 x 1,621.62 um (1.49:1) | die 2,069.76 x 1,387.26 um, 2,871,295 um2 (1.49:1) | r20, d1 |
-| static IR drop, top straps every 100 um | <= 3% per rail | 0.051% | 0.053% | 0.054% | 0.045% | r20 |
-| workload energy per clock cycle | <= 458 pJ (`psa7` 517 pJ) | 423.1 pJ (50.77 mW) | 426.4 pJ (59.70 mW) | 474.1 pJ (56.90 mW) | 394.7 pJ (47.37 mW) | r18, r20 |
-| macro energy, sign-off against the model's counts | within 5% per memory | 7 of 7 | 7 of 7 | 8 of 8 | 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5% | r21, `make power-report` |
+| clock at slow, 1.08 V, 125 C, 5% OCV: setup slack, func / shift | the product's period | +1.064 / +20.59 ns | +0.304 / +21.42 ns | +0.516 / +20.50 ns | +0.924 / +20.39 ns | r20, r21, r24 |
+| hold, fast corner, both modes | >= 0 | +0.028 ns | +0.054 ns | +0.035 ns | +0.058 ns | r20, r21, r24 |
+| insertion delay at slow: every flop / SRAM clock pins | <= 2.7 ns | 2.070 / 0.54 to 1.00 ns (14 pins) | 2.146 / 0.51 to 1.00 ns (14 pins) | 2.130 / 0.58 to 0.98 ns (16 pins) | 2.099 / 0.62 to 0.90 ns (14 pins) | r20, r24, `make checks` |
+| SRAM clock lead over driving flops, slow | about 0.8 ns (plan) | 0.79 to 1.35 ns | 0.75 to 1.37 ns | 0.80 to 1.38 ns | 0.86 to 1.36 ns | r20, r24, `make views` |
+| every lane's loop slack, worst lane | >= 0 | +1.074 ns (lane 2) | +0.598 ns (lane 2) | +0.611 ns (lane 2) | +1.053 ns (lane 2) | r18, r20, r24, `make checks` |
+| starting utilization | 53% | 52.95% | 52.97% | 53.02% | 52.99% | r12, d1, r23, `make check-floorplan` |
+| outline | roughly 3:2; `psa-sp` 2,871,245 to 2,871,345 um2 (its fixed outline) | die 2,297.28 x 1,542.24 um (1.49:1) | the same | die 2,420.16 x 1,621.62 um (1.49:1) | die 2,069.76 x 1,387.26 um, 2,871,295 um2 (1.49:1) | r20, d1, r24 |
+| static IR drop, top straps every 100 um | <= 3% per rail | 0.051% | 0.053% | 0.054% | 0.045% | r20, r24 |
+| workload energy per clock cycle | <= 458 pJ (`psa7` 517 pJ) | 423.1 pJ (50.77 mW) | 426.4 pJ (59.70 mW) | 474.1 pJ (56.90 mW) | 394.7 pJ (47.37 mW) | r18, r20, r24 |
+| energy per clock cycle with no lane stopping, the bound to plan the supply for | none (plan the supply) | 682.3 pJ (68.2 mA) | 685.2 pJ (79.9 mA) | 772.4 pJ (77.2 mA) | 598.3 pJ measured, 610 pJ to plan for (61.0 mA) | r27, `make power-bound` |
+| macro energy, sign-off against the model's counts | within 5% per memory | 7 of 7 | 7 of 7 | 8 of 8 | 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5% | r21, r24, `make power-report` |
 | throughput, G = 600, groups of four | <= 6,000 cycles per event (`psa7` 5,280) | 6,000 | 6,000 | 5,280 | 6,000 | bench run `workload` |
-| scan at 25 MHz | six chains, full scan | 6 chains of 1,303 to 1,304 flops, 42 clock gates | the same | 6 chains of 1,387 to 1,388 flops, 47 clock gates | 6 chains of 1,305 flops, 42 clock gates | r20, `make checks` |
-| cells after synthesis / placed | about 30,000, ceiling 60,000 (`psa7` 64,000) | 39,049 / 48,013 | 39,078 / 47,835 | 42,099 / 51,948 | 39,794 / 48,629 | r20 |
-| layers: signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | router Metal2 to Metal5, no TopMetal2 shape | the same | the same | router Metal2 to Metal5, no TopMetal2 shape | r20, sign-off, `make checks` |
-| spare cells | metal-only fixes | 40 clusters, 880 cells | 40 clusters, 880 cells | 43 clusters, 946 cells | 40 clusters, 880 cells | r20, `make check-spares` |
-| supply current, worst share of the Metal1 bound | <= 80% (finding R13-2) | 51.0% | 40.3% | 38.0% | 35.8% | r18, `make em-bound` |
-| function: bench, mutants caught (two draws) | 12 runs, coverage, mutants | 12 of 12, 28 of 30 and 19 of 20 | the same | 12 of 12, 28 of 30 and 19 of 20 | 12 of 12, 28 of 30 and 19 of 20 | r20 |
-| equivalence of the final netlist (`scan_en` low) | | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | r21, `make equiv-final` |
-| memory accesses against the model | every round of `workload` and `stops` | equal (bank reads 29.5% of the words, trace buffer 53.3%) | the same RTL | equal (29.2%, 55.0%) | equal by half on `workload`, `stops` and `random` (bank reads 29.5%, trace buffer 53.3%) | r18, `make reads` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `handoff/psa-120/` | `handoff/psa-140/` | `handoff/psa7/` | `handoff/psa-sp/` | r20, r21 |
+| scan at 25 MHz | six chains, full scan | 6 chains of 1,303 to 1,304 flops, 42 clock gates | the same | 6 chains of 1,387 to 1,388 flops, 47 clock gates | 6 chains of 1,305 flops, 42 clock gates | r20, r24, `make checks` |
+| cells after synthesis / placed | about 30,000, ceiling 60,000 (`psa7` 64,000) | 39,049 / 48,013 | 39,078 / 47,835 | 42,099 / 51,948 | 39,794 / 48,629 | r20, r24 |
+| layers: signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | router Metal2 to Metal5, no TopMetal2 shape | the same | the same | router Metal2 to Metal5, no TopMetal2 shape | r20, r24, sign-off, `make checks` |
+| spare cells | metal-only fixes | 40 clusters, 880 cells | 40 clusters, 880 cells | 43 clusters, 946 cells | 40 clusters, 880 cells | r20, r24, `make check-spares` |
+| metal-only ECO trial (`eco/single_event`) on the product's base: spares used, setup / hold through the change | a late fix on spares, in metal alone | 14 spares, +4.885 / +0.231 ns | the 120 MHz base serves | 14 spares, +5.201 / +0.241 ns | 14 spares, +5.061 / +0.193 ns | r19, r26, `make trial` |
+| supply current, worst share of the Metal1 bound | <= 80% (finding R13-2) | 51.0% | 40.3% | 38.0% | 35.8% | r18, r24, `make em-bound` |
+| function: bench, mutants caught (two draws) | 12 runs, coverage, mutants | 12 of 12, 28 of 30 and 19 of 20 | the same | 12 of 12, 28 of 30 and 19 of 20 | 12 of 12, 28 of 30 and 19 of 20 | r20, r24 |
+| equivalence of the final netlist (`scan_en` low) | | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | EQUIVALENT, exit 0 | r21, r25, `make equiv-final` |
+| memory accesses against the model | every round of `workload` and `stops` | equal (bank reads 29.5% of the words, trace buffer 53.3%) | the same RTL | equal (29.2%, 55.0%) | equal by half on `workload`, `stops` and `random` (bank reads 29.5%, trace buffer 53.3%) | r18, r24, `make reads` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `handoff/psa-120/` | `handoff/psa-140/` | `handoff/psa7/` | `handoff/psa-sp/` | r20, r21, r25 |
 
 ## Build and test
 
@@ -79,16 +83,19 @@ sign-off configuration and locked limits:
 | `reads`, `reads-faults` | each memory's accesses against the model's counts, and the planted gating faults that they must catch |
 | `make -f tools/sim.mk reads-sp`, `make -f tools/sim.mk collision` | `psa-sp`: each macro's accesses by half against the model's, and the collision assertion's runs and planted faults |
 | `power-report` | the sign-off's power by group and unit, and the macro energy against the model's counts |
+| `power-bound` | the same on the sign-off's power check of the case in which no lane stops, the energy bound (run r27) |
 | `views views-check`, `handoff` | the hand-off views and their checks, and the copy of the views that a top reads into `handoff/` |
-| `trial` | the qualification of the metal-only ECO stage on the 120 MHz base |
+| `trial` | the qualification of the metal-only ECO stage on the product's base (the 120 MHz one for the grades) |
+| `congestion-report` | the routing stage's global route again, with its overflow by layer and region and a picture (run r28) |
 
 `make signoff` also builds the path report, the power breakdown and the density table, and its own checks are the
 insertion delay, lane loop slack, TopMetal2, scan shift, scan-enable timing, the four-state X check, LANES = 4 and
 7, each memory's reads against the model, the lane bench, the floorplan and scan targets, the spare cells, the
 stricter antenna deck, the supply grid's current density bound and the macro power against the model's counts.
-`make trial` synthesizes the trial RTL, runs the metal-only ECO stage on the 120 MHz base with
-`eco/single_event/change.eco`, and checks the result as a new layout (base layers, spares, equivalence, scan
-shift, the trial's bench case, its own sign-off and the paths through the change).
+`make trial` synthesizes the trial RTL, runs the metal-only ECO stage on the product's base (`psa-120` for the
+grades) with `eco/single_event/change.eco` (`change_derivatives.eco` for `psa7` and `psa-sp`), and checks the
+result as a new layout (base layers, spares, equivalence, scan shift, the trial's bench case, at `psa-sp` the
+memory counts and collision runs, its own sign-off and the paths through the change).
 
 ## Test command
 
@@ -96,7 +103,7 @@ shift, the trial's bench case, its own sign-off and the paths through the change
 
 `.ci/run` installs what the tests need (pytest) and calls it with a new build folder. It runs the model's tests,
 the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement with
-its own checks, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the
+its own checks, the lock through the configuration of every product and trial, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, and the memory read counts with the planted read faults and the lane bench, and ends
 with a line counting the passed and failed steps.
 
@@ -115,7 +122,8 @@ None of these fails a target. [doc/release_notes.rst](doc/release_notes.rst), Kn
 
 * The workload energy depends on when the points stop. Data in which no lane stops read every word and draw 682,
   685, 772 and 598 pJ per cycle (`psa-120`, `psa-140`, `psa7`, `psa-sp`, run r27). In `psa-sp` the sign-off
-  charges its macros 11.6 pJ under their counts there, so a top plans for 610 pJ.
+  charges its macros 11.6 pJ under their counts there, so `make power-bound PRODUCT=psa-sp` fails its macro check
+  (-5.19% against 5%) and a top plans for 610 pJ.
 * Three mutants survive the sign-off's draws in every product (the same three since release 1.5). No port can
   tell them from the design, and the lane bench catches the one that costs power.
 * The saturation of the sum and the count cannot be reached with legal operands and is excluded from coverage.
@@ -127,8 +135,10 @@ None of these fails a target. [doc/release_notes.rst](doc/release_notes.rst), Kn
   3.2 ps (120 MHz), 5.6 ps (140 MHz, at slow and fast) or 5.0 ps (`psa7`) from the sign-off's pick.
 * `scan_en` is a one-cycle signal at the 40 ns test clock only.
 * The 140 MHz grade has little room above it (+0.304 ns on the SRAM read path, +0.598 ns in the worst lane loop).
-* The metal-only ECO stage was qualified on one trial change at 120 MHz. `psa7` and `psa-sp` have no trial of
-  their own, and the farthest logic cells lie about 400 um from a spare cluster.
+* The metal-only ECO stage was qualified on one trial change, in the packet decoder next to the densest spare
+  clusters, on the 120 MHz base and on both derivatives' bases (runs r19, r26). A fix in the farthest logic, about
+  400 um from a spare cluster, was not tried. An ECO file is written for one netlist's loads, and the derivatives
+  needed their own copy of the change.
 * The sign-off weighs a power group by the product of its pins' duties, which puts the `psa-sp` macros' clock-pin
   energy 4.2% under the count-based figure. Their data and address pins add 6%, and the macro report states the
   net difference (+1.8%, run r24).
