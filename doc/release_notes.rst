@@ -678,16 +678,21 @@ of release 1.5 unless a run is named.
   loader's (the basis input near the north pins), lie about 400 um from the nearest cluster (``doc/plan.rst``,
   Spare cells). A fix there takes longer wires, and a fix that needs more spares of a kind than the nearby clusters
   hold takes them from farther away.
-* The metal-only ECO stage was qualified on one trial change at 120 MHz only (run r13 on the release-1.3 base, run
-  r19 and the release run r21 on the release-1.5 base). The packet decoder's unit bench (``tb/psa_packet_tb.sv``)
+* The metal-only ECO stage was qualified on one trial change, in the packet decoder next to the densest spare
+  clusters: at 120 MHz (run r13 on the release-1.3 base, runs r19, r21 and r25 on the release-1.5 base) and on the
+  bases of ``psa7`` and ``psa-sp`` (runs r26 and r29). The derivatives needed their own copy of the change, since
+  an ECO file is written for one netlist's loads (``eco/single_event/change_derivatives.eco``). A fix in the logic
+  farthest from the spares was not tried on any product. The packet decoder's unit bench (``tb/psa_packet_tb.sv``)
   sets header bits at random, bit 16 of grid-size packets among them, and was not run on the trial decoder. The
   trial's sign-off holds the layers above Metal5 with ``[frozen]`` ``layers``, which names the layers that must
   stay, so Metal1 to Metal5 and their vias are the layers left free. Base layers, pins, pin order and outline are
   held with ``keep``, and ``scripts/check_base_layers.py`` compares every layer below Metal1 of the two GDS.
-* ``psa7`` has no metal-only ECO trial of its own, and its static drop assumes the same top straps as the grades.
+* The static drop of ``psa7`` and ``psa-sp`` assumes the same top straps as the grades.
 * The workload energy depends on when the points stop. The goals are judged on the sign-off's workload case, in
-  which 18.4% of the words are used. A grid whose points stop later reads more, up to the release-1.4 figure with
-  one enable per port (666, 666 and 751 pJ per cycle, run r18) when none stops. The model's read counts and the
+  which 18.4% of the words are used. A grid whose points stop later reads more, up to the bound with no lane stopping
+  (682.3, 685.2, 772.4 and 598.3 pJ per cycle in ``psa-120``, ``psa-140``, ``psa7`` and ``psa-sp``, run r27). On
+  that case the sign-off charges the bank macros of ``psa-sp`` 5.7 to 6.2% below their counts, so ``make
+  power-bound PRODUCT=psa-sp`` fails its macro check (-5.19% against 5%) and a top plans for 610 pJ. The model's read counts and the
   sign-off's agree within 5% per memory on that case (``make power-report``). The banks' energy lies 2.4 to 2.6%
   above the counts times the Liberty energies, which leave out the address and data pins.
 * The read-count test covers the ``workload`` and ``stops`` cases at six and seven lanes. The reset cases split a
@@ -702,3 +707,7 @@ of release 1.5 unless a run is named.
   weighting leaves the macros' clock-pin energy about 4% below the count-based figure (finding S1). The macro
   report states the measured difference, including the address, data and enable pins that the counts leave out:
   108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5% (run r24).
+* The global route of ``psa-sp``'s routing stage ends 2,618 tracks over its derated capacity, two thirds of them
+  beside the inner halves of the two column gaps (run r28). Detailed routing takes them in the derating's reserve
+  and with Metal4 at its line-to-via pitch, so 95.8% of its Metal4 wire lies off the 0.48 um tracks (none in
+  ``psa-120``). A later metal-only change through those gaps finds less Metal4 room than in the grades.
