@@ -452,7 +452,8 @@ The figures come from the final layouts of run r12. The layouts of release 1.5 (
 same rule, placed as 23 west, 14 in the lane channels and 3 at the loader in both grades, and 24, 16 and 3 in
 ``psa7``. The farthest cells lie at the edges of the logic (the basis
 input near the north pins, buffers at the die's east edge). The trial fix of run r13 took spares up to 144 um from
-the pins they join and kept 5.0 ns of setup slack through the changed logic. The starting utilization of 52.95%
+the pins they join and kept 5.0 ns of setup slack through the changed logic. On the derivatives' bases the same fix
+took spares up to 178 um from its pins and kept +5.06 ns of setup and +0.19 ns of hold (run r26). The starting utilization of 52.95%
 counts the synthesized cells alone. The spares add 0.35% of the core, so the placed utilization is 54.4% at 120 MHz
 (54.0% without them).
 
