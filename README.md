@@ -161,7 +161,7 @@ The history of releases 1.0 to 1.5, the power-recovery tables and the layouts of
 | `constraints/` | SDC by mode and speed grade |
 | `flow/` | layout scripts by stage, the floorplan of each product, spare cells, the rail-end rule and the metal-only ECO stage |
 | `designs/` | the derivatives' design descriptions (`psa7.json`, `psa-sp.json`) |
-| `eco/` | the trial change of the metal-only ECO stage |
+| `eco/` | the trial change of the metal-only ECO stage, its copy for the derivatives and the trial RTL |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, feed points |
 | `tools/` | tool command lines, synthesis script, versions |
