@@ -7,6 +7,43 @@ release 1.6, the single-port derivative ``psa-sp``. Each entry below says what t
 and runs signed it off, and the figures that those runs measured. A figure belongs to the run named beside it.
 The known limits, in full, close this document.
 
+Release 1.7
+-----------
+
+Release 1.7 changes no RTL, constraint or layout. It qualifies the metal-only ECO stage on the bases of both
+derivatives, fixes the outline of ``psa-sp`` in its limits, and replaces the energy bound that was still quoted
+from release-1.4 layouts with one measured on the shipped layouts.
+
+The locked limits of ``psa-sp`` now hold its outline as a die-area band of 2,871,245 to 2,871,345 um2 around the
+2,871,295 um2 that run r24 measured. The CI runs the lock check through the configuration of every product and
+trial.
+
+``make trial PRODUCT=psa7`` and ``make trial PRODUCT=psa-sp`` put the trial change of ``eco/single_event`` into the
+derivative's own release-1.6 base (run r26, ``runs/r26_derivative_trials.rst``), each with its own sign-off
+configuration (``signoff/psa7_single_event.toml``, ``signoff/psa-sp_single_event.toml``) and, in ``psa7``, the
+trial case's seven-lane copy. The grade's change file failed the fanout limit there, because the derivatives'
+decoders put 8 loads on ``state[1]`` where the grade has them on ``state[0]``, so the derivatives have their own
+copy of the change, with the buffer on ``state[1]`` (``eco/single_event/change_derivatives.eco``). Both then closed
+in metal alone on 14 spares, with at least +5.06 ns of setup and +0.19 ns of hold through the change. The grade's
+trial is unchanged.
+
+Run r27 (``runs/r27_nostop_energy.rst``) measured the energy per cycle of the workload's traffic with no lane
+stopping, in which every bank and the trace buffer read every word, on each product's layout with the sign-off's
+own power check (``make power-bound``): 682.3, 685.2, 772.4 and 598.3 pJ per cycle for ``psa-120``, ``psa-140``,
+``psa7`` and ``psa-sp``, 16 to 21 pJ above run r18's figures on the release-1.4 RTL. On that case the sign-off
+charges the bank macros of ``psa-sp`` 5.7 to 6.2% under their counts, so its macro check fails there and a top
+plans for 610 pJ. Run r28 (``runs/r28_sp_overflow.rst``) located the 2,618 tracks of global-route overflow of
+``psa-sp``'s routing stage, with a congestion picture (``make congestion-report``).
+
+Run r29 (``runs/r29_release.rst``) cloned the release commit 42a8c55 four times with empty build folders and ran
+``make signoff`` for each product to the end (exit 0 each) and then ``--release`` with the locked limits:
+``SIGNOFF PASS psa-120: 32 passed``, ``SIGNOFF PASS psa-140: 32 passed``, ``SIGNOFF PASS psa7: 32 passed`` and
+``SIGNOFF PASS psa-sp: 32 passed`` (not applicable: frozen, levels). In the same run ``make trial`` passed on the
+120 MHz, ``psa7`` and ``psa-sp`` bases (``SIGNOFF PASS psa-120-single_event``, ``psa7-single_event`` and
+``psa-sp-single_event``, 31 passed each), and ``make power-bound`` gave run r27's figures again. The synthesized
+netlists and final layouts of all four products equal those of release 1.6 byte for byte, so every product
+figure below stays that of its earlier run.
+
 Release 1.6
 -----------
 

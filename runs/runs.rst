@@ -334,6 +334,16 @@ Runs
      - 0 (the stages' detailed route)
      - 
      - ``r28_sp_overflow.rst``
+   * - r29
+     - release 1.7 (commit 42a8c55), four fresh clones: ``make signoff``, ``--release``, ``make trial`` on the
+       120 MHz, psa7 and psa-sp bases, ``make power-bound``; every layout equal to release 1.6
+     - +1.064 / +0.304 / +0.516 / +0.924
+     - 0
+     - +0.028 / +0.054 / +0.035 / +0.058
+     - 
+     - 0
+     - 867,980 / 867,124 / 931,172 / 877,538
+     - ``r29_release.rst``
 
 WNS and hold of r1 to r13 are the sign-off command's figures with extracted parasitics; r1 to r3 read the platform's
 copy of the cell Liberty, r4 and later the kit's release. The layout pictures ``layout.png`` (120 MHz) and

@@ -7,7 +7,7 @@ search lanes that each compare one grid point per 60-cycle round against their o
 that broadcasts the event to all of them, and a reduction that keeps each event's best. A lane stops, and stops
 reading its bank, once its sum reaches the event's best. One RTL gives four products: the six-lane block with
 seven 512x32 two-port SRAMs at 120 MHz (`psa-120`, the default) and at 140 MHz (`psa-140`), the seven-lane
-derivative `psa7` at 120 MHz for a top that needs more search rate, and, new in release 1.6, `psa-sp`, the
+derivative `psa7` at 120 MHz for a top that needs more search rate, and, since release 1.6, `psa-sp`, the
 six-lane block at 120 MHz with each memory built from two single-port 256x32 SRAMs in a smaller outline. The
 specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan, clocking and budgets is
 [doc/plan.rst](doc/plan.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
@@ -109,12 +109,13 @@ with a line counting the passed and failed steps.
 
 ## Status
 
-Closed: release 1.6, commit 77eaf92. Run r25 cloned it four times, ran `make signoff` for `psa-sp`, `psa-120`,
-`psa-140` and `psa7` to the end (exit 0 each) and then `--release` with the locked limits: `SIGNOFF PASS psa-sp:
-32 passed`, `SIGNOFF PASS psa-120: 32 passed`, `SIGNOFF PASS psa-140: 32 passed` and `SIGNOFF PASS psa7: 32
-passed` (not applicable: frozen, levels). The netlists and layouts of `psa-120`, `psa-140` and `psa7` equal those
-of release 1.5 byte for byte, so their figures are those of runs r20 and r21. The metal-only ECO trial passed on the 120 MHz base in the same run (`SIGNOFF PASS psa-120-single_event: 31 passed`). Nothing stands in
-`signoff/pending`.
+Closed: release 1.7, commit 42a8c55. Run r29 cloned it four times, ran `make signoff` for `psa-120`, `psa-140`,
+`psa7` and `psa-sp` to the end (exit 0 each) and then `--release` with the locked limits: `SIGNOFF PASS psa-120:
+32 passed`, `SIGNOFF PASS psa-140: 32 passed`, `SIGNOFF PASS psa7: 32 passed` and `SIGNOFF PASS psa-sp: 32
+passed` (not applicable: frozen, levels). In the same run the metal-only ECO trial passed on all three bases
+(`SIGNOFF PASS psa-120-single_event`, `psa7-single_event` and `psa-sp-single_event`, 31 passed each) and `make
+power-bound` repeated the figures of run r27. The netlists and layouts of all four products equal those of release
+1.6 byte for byte. Nothing stands in `signoff/pending`.
 
 ## Known limits
 
