@@ -101,4 +101,5 @@ The other clones gave the verdicts of runs r21 and r25 again, with the same figu
 CI
 --
 
-@CI@
+A fresh clone of commit d054e57 (the release commit with documents after it) ran ``.ci/run`` with an empty
+``HOME``: ``ci: 8 passed, 0 failed`` in 316 s, the lock step through all seven configurations among them.
