@@ -332,6 +332,12 @@ group and 5,280 cycles per event at G = 600, again with no slack. The basis port
 is busy 840 of the 960 cycles (87.5%). Groups of one to three at seven lanes are
 bound by the basis port at 840 cycles per chunk.
 
+For groups of four these figures equal the block's stated rate of 60 x G / LANES
+cycles per event only when G is a multiple of 4 x LANES, since a pass takes whole
+chunks. Otherwise the padding points of the last chunk cost as much as real ones,
+so psa7's 5,280 at G = 600 stands against 60 x 600 / 7 = 5,143, and six lanes take
+1,200 cycles per event at G = 100 (five chunks of 24 points) against 1,000.
+
 ================= ====== ======= ========================= =========== ==========
 block             lanes  clock   cycles per event          time per    basis port
                                  (G = 600, groups of four) event       busy
@@ -348,9 +354,9 @@ chunk of a run also waits for its own load (120 x LANES cycles) and the pipeline
 
 Two cases depend on the RTL, and tests allow for them:
 
-* With N = 3 at six lanes the search and the load of a chunk take the same 720
-  cycles, so the handover of the bank halves adds a few cycles per chunk. A test
-  accepts up to 5% above 720.
+* Where 240 x N equals 120 x LANES (N = 3 at six lanes, N = 2 at four lanes),
+  the search and the load of a chunk take the same time, so the handover of the
+  bank halves adds a few cycles per chunk. A test accepts up to 5% above it.
 * A group of one must wait for the reduction between its rounds, so it takes at
   least 4 x (60 + D) cycles per chunk, where D is the latency from a round's last
   word to its best in the table. D must stay below 120 cycles, so at six lanes a

@@ -45,7 +45,7 @@ the uncertainties (0.25 ns setup, 0.05 ns hold) and the port budgets (3.3 ns in 
 | workload energy per clock cycle | <= 458 pJ (`psa7` 517 pJ) | 423.1 pJ (50.77 mW) | 426.4 pJ (59.70 mW) | 474.1 pJ (56.90 mW) | 394.7 pJ (47.37 mW) | r18, r20, r24 |
 | energy per clock cycle with no lane stopping, the bound to plan the supply for | none (plan the supply) | 682.3 pJ (68.2 mA) | 685.2 pJ (79.9 mA) | 772.4 pJ (77.2 mA) | 598.3 pJ measured, 610 pJ to plan for (61.0 mA) | r27, `make power-bound` |
 | macro energy, sign-off against the model's counts | within 5% per memory | 7 of 7 | 7 of 7 | 8 of 8 | 108.1 against 106.2 pJ per cycle (+1.8%), 14 of 14 macros within 5% | r21, r24, `make power-report` |
-| throughput, G = 600, groups of four | <= 6,000 cycles per event (`psa7` 5,280) | 6,000 | 6,000 | 5,280 | 6,000 | bench run `workload` |
+| throughput, G = 600, groups of four | 60 x G / LANES cycles per event, 6,000 at G = 600 (`psa7` 5,280, its whole-chunk figure at G = 600, against 5,143) | 6,000 | 6,000 | 5,280 | 6,000 | bench run `workload` |
 | scan at 25 MHz | six chains, full scan | 6 chains of 1,303 to 1,304 flops, 42 clock gates | the same | 6 chains of 1,387 to 1,388 flops, 47 clock gates | 6 chains of 1,305 flops, 42 clock gates | r20, r24, `make checks` |
 | cells after synthesis / placed | about 30,000, ceiling 60,000 (`psa7` 64,000) | 39,049 / 48,013 | 39,078 / 47,835 | 42,099 / 51,948 | 39,794 / 48,629 | r20, r24 |
 | layers: signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | router Metal2 to Metal5, no TopMetal2 shape | the same | the same | router Metal2 to Metal5, no TopMetal2 shape | r20, r24, sign-off, `make checks` |
