@@ -147,8 +147,9 @@ Positions are pin centres in um from the block's lower left corner.
 A budget is the time from the clock edge, at the block's mean flop clock arrival, that the neighbour takes (an
 input arrives at most this late) or leaves (an output must be captured this long after the edge). Minimum
 input and output delays are 0 ns, so hold at the ports holds for a neighbour whose own clock arrives with the
-block's mean arrival. Every input except ``res_tready`` and ``rst_n`` is registered at its pin. ``res_tready``
-steers the result flops in the same cycle and ``rst_n`` clears the tready flops directly, both within 3.3 ns.
+block's mean arrival. Every input except ``res_tready`` is registered at its pin. ``res_tready`` steers the
+result flops in the same cycle, and ``rst_n`` also clears the tready and ``res_tvalid`` flops directly, both within
+3.3 ns.
 
 Clock
 -----
@@ -263,7 +264,9 @@ the Power and Test sections give each grade's own figures.
 Reset and stream restart
 ------------------------
 
-``rst_n`` is synchronous and active low. One rising edge with ``rst_n`` low is enough, from any state. From the
+``rst_n`` is synchronous and active low. One rising edge with ``rst_n`` low is enough, from any state. The top
+holds ``rst_n`` low from power-up, and resets the block after a scan shift before functional use
+(``doc/interface.rst``, Ports and Reset). From the
 cycle after ``rst_n`` is first sampled low, ``evt_tready``, ``bas_tready`` and ``res_tvalid`` are low, and
 the first input transfer can happen at the fourth edge after ``rst_n`` is first sampled high again
 (``doc/interface.rst``, Reset). A reset loses every event, basis beat and result in flight, and

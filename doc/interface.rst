@@ -15,7 +15,9 @@ Ports
 port                    dir   width notes
 ======================= ===== ===== =====================================================
 ``clk``                 in    1     120 MHz
-``rst_n``               in    1     active low, synchronous, registered at the pin
+``rst_n``               in    1     active low, synchronous, registered at the pin for the
+                                    reset tree, and also clears the tready and ``res_tvalid``
+                                    flops directly
 ``evt_tdata``           in    64    event stream
 ``evt_tvalid``          in    1
 ``evt_tlast``           in    1     last beat of a packet
@@ -27,7 +29,9 @@ port                    dir   width notes
 ``res_tdata``           out   64    result word
 ``res_tvalid``          out   1
 ``res_tready``          in    1     not registered, see below
-``scan_en``             in    1     high in scan shift, low in function
+``scan_en``             in    1     high in scan shift, low in function. A scan shift leaves
+                                    every flop arbitrary, so functional use resumes only after
+                                    a reset.
 ``scan_in``             in    6     scan chain inputs, connected in the layout
 ``scan_out``            out   6     scan chain outputs, tied low in the RTL
 ======================= ===== ===== =====================================================
@@ -301,8 +305,9 @@ read it
 the loader writes a bank while lanes read it Always different halves, no conflict.
 timing of the event stream against the       Free. Passes are paired with groups by order
 basis stream                                 alone.
-cycles in which a ``tready`` rises or falls, Free, within AXI4-Stream. A test must check
-and the cycle of each result                 order and content only, except for the
+cycles in which a ``tready`` rises or falls, Free, within AXI4-Stream, except in the cycles
+and the cycle of each result                 that the Reset table gives. A test must check
+                                             order and content only, except for the
                                              throughput figures below.
 two configuration packets in a row           Applied in stream order.
 the pass of a group that is still open       Loaded into free bank halves as it arrives.
@@ -369,7 +374,9 @@ Reset
 
 ``rst_n`` is synchronous and active low, and the block has a single clock
 domain, so a reset of the block is the only reset. Its minimum length is one
-rising edge with ``rst_n`` low, and it may last any number of cycles.
+rising edge with ``rst_n`` low, and it may last any number of cycles. Until the
+first rising edge with ``rst_n`` low, the state and every output are undefined, so
+the top holds ``rst_n`` low from power-up.
 
 Let ``rst_n`` first be sampled low at edge k and first sampled high again at
 edge m (m = k + 1 for a minimum-length reset).

@@ -264,6 +264,7 @@ corner (``make path-report``) and +0.37 ns at the slow one (the flow's final rep
 
 Every port is registered at its pin except ``res_tready``, which must steer the output flops in the same cycle.
 Its path is one gate level into the ``res_tvalid`` and ``res_tdata`` flops, well inside the 3.3 ns budget.
+``rst_n`` also clears the tready and ``res_tvalid`` flops directly (Clocking and reset), within the same budget.
 
 Floorplan
 ---------
